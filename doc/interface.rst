@@ -36,7 +36,9 @@ Clocks and resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, followed by one register stage at every
 partition boundary and at the top, so that every part of a domain leaves
-reset in the same cycle.
+reset in the same cycle. The partitions receive the synchronizer's output on
+their ``rst_n`` pin and add the register stage inside. Both clocks must run
+while a reset is low.
 
 Release timing
    Count the rising edges of the domain's clock at which its reset pin is
@@ -48,7 +50,8 @@ Release timing
 
 Minimum length
    Hold each reset low for at least 4 cycles of ``core_clk`` and 4 cycles of
-   ``link_clk`` (40 ns covers both). This is long enough for the
+   ``link_clk`` (40 ns in functional use, 160 ns at the scan shift clocks).
+   This is long enough for the
    synchronizers of both domains, the partition boundary registers and the
    synchronized copy that each domain keeps of the other's reset. Both
    resets together must be asserted once after power-up, since the SRAM
@@ -61,17 +64,22 @@ Core reset alone
    Each lane's link side sees the reset through a synchronized copy. It
    completes the handshake of the word that it presents (``lane<q>_valid``
    stays high until ``lane<q>_ready``), drops the rest of its FIFO, and, if
-   that word was not the last of its frame, then presents one closing word
-   with ``last`` and the cut flag (see `Lane frames`_). It then stays idle
-   until the core reset has ended and a new frame arrives.
+   the lane is inside a frame (it has sent a word of a frame but not its
+   last), then presents one closing word with ``last`` and the cut flag (see
+   `Lane frames`_). This holds also when the lane presents no word because
+   its FIFO is empty. It then stays idle until the core reset has ended and a
+   new frame arrives.
 
 Link reset alone
    ``lane<q>_valid`` falls at once and every link register is cleared. The
    core side of each lane sees the reset through a synchronized copy,
    empties its FIFO, and discards the rest of the frame in flight, and
    every frame whose data arrive while the link reset lasts. Decoding goes
-   on, so slots are still read and freed. The first frame that the lane
-   sends after the reset has the discard flag set in its header.
+   on, so slots are still read and freed. The core side starts again with
+   the first frame whose first payload word arrives after it has seen the
+   link reset end. If at least one frame, or the rest of one, was discarded,
+   the first frame that the lane sends after the reset has the discard flag
+   set in its header.
 
 Both resets
    Each domain behaves as above, and no closing word is sent, because the
@@ -80,8 +88,11 @@ Both resets
 Modes
    ``test_mode`` = 1 holds every clock gate open and takes every internal
    reset straight from the reset pins, so that scan shift cannot reset
-   logic. ``scan_en`` selects shift. In functional use both are 0. Scan
-   chains are not yet stitched, so ``scan_out[19:0]`` is 0.
+   logic, so hold both reset pins high during shift. ``scan_en`` selects
+   shift. In functional use both are 0. The RTL ties ``scan_out`` to 0, and
+   the chains exist in the netlist after scan insertion. Capture
+   (``test_mode`` = 1, ``scan_en`` = 0) serves scan tests only and is not a
+   mode that timing signs off.
 
 Top-level ports
 ---------------
@@ -218,7 +229,8 @@ Frame start
    is the order in which slots were taken, kept in a list of its own.
 
 Decision
-   A decision matches the slot that is WRITING or UNDECIDED with its tag.
+   A decision matches the slot that is WRITING with no recorded decision, or
+   UNDECIDED, with its tag.
    QUEUED and READING slots never match, so they may share a tag with a
    newer frame after the tag has wrapped. An accept moves an UNDECIDED slot
    to QUEUED, at the tail of the read queue. A veto frees it. An accept for
@@ -231,7 +243,8 @@ Read queue
    Accepted slots are read in the order in which they were queued. Each
    partition reads the queue through its own pointer, so the lanes may
    drain at different rates. A slot returns to FREE when all four
-   partitions have finished reading it from memory.
+   partitions have finished reading it from memory. A slot freed by the
+   last ``rd_done`` can be taken by a frame start from the next cycle on.
 
 Decision timing
    The decision path at the top has three register stages and the frame
@@ -254,8 +267,8 @@ Pairs that meet
       * - Events
         - Outcome
       * - Accept at t = s-2 for the oldest UNDECIDED slot, all slots held
-        - The slot is QUEUED, the new frame takes the next oldest
-          UNDECIDED slot.
+        - The slot is QUEUED, and the new frame takes the next oldest
+          UNDECIDED slot, or is dropped if there is none.
       * - Accept at t = s-1 for the oldest UNDECIDED slot, all slots held
         - The new frame overwrites it; the accept is ignored.
       * - Veto at t, frame start at t+2, no slot FREE
@@ -299,7 +312,10 @@ four bits are not 0xC are ignored.
 ``mask`` selects the quadrants that the packet writes. ``count`` is 1 to 8.
 A header with another count, a nonzero reserved bit, or a zero mask makes the
 packet bad at once, and the decoder looks for a header again from the next
-word. The check word is the CRC-16 with polynomial 0x1021, initial value
+word. An address or row word with a nonzero upper bit makes the packet bad
+once its check word has arrived. A packet has no time-out, so a packet cut
+short takes the next words of the downlink as its own and most likely fails
+its check. The check word is the CRC-16 with polynomial 0x1021, initial value
 0xFFFF, no reflection and no final inversion, over all earlier words of the
 packet, each taken as two bytes with the high byte first. A packet whose
 check word differs, or whose register address is not in the map below, is
@@ -307,9 +323,11 @@ bad. Bad packets are counted.
 
 A good register packet writes its registers into the staging copy of each
 selected quadrant and then increments the 8-bit settings version, which
-wraps. Each partition applies the staged settings together at its next slot
-start, or at once when it is not decoding, so that no frame is decoded with
-two sets. The version that was applied at a slot's start is sent at the end
+wraps. Every quadrant takes the new version, including those outside the
+mask. Each partition applies the staged settings together at its next slot
+start, or at once when it holds no slot to read, so that every pixel of a
+slot is decoded with the settings applied at that slot's start, including
+the pixels still in the pipeline when the next slot starts. The version that was applied at a slot's start is sent at the end
 of that frame's payload.
 
 A good pedestal packet writes one row of the pedestal memory of each selected
@@ -352,7 +370,7 @@ Quadrant registers
       * - 5
         - ``WIN_EN``
         - 0x0001
-        - Bit w enables window w (bits 15:4 are 0)
+        - Bit w enables window w (bits 15:4 are ignored)
       * - 6 + 2w
         - ``WIN<w>_LO``
         - 0x0000
@@ -362,14 +380,16 @@ Quadrant registers
         - 0x1F1F (w = 0), 0x0000
         - ``{3'b0, y1[4:0], 3'b0, x1[4:0]}``
 
-   Addresses 14 to 31 are not in the map. Window bounds are inclusive. A
-   window whose x0 > x1 or y0 > y1 holds no pixel.
+   Addresses 14 to 31 are not in the map. x is the column and y the row.
+   Window bounds are inclusive. A window whose x0 > x1 or y0 > y1 holds no
+   pixel.
 
 Decoding
 --------
 
 For each pixel of an accepted frame, with gain code g, code c (0 to 16,383)
-and pedestal P of that pixel:
+and the unsigned 16-bit pedestal P of that pixel, the difference d is taken
+as a signed number:
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +417,8 @@ front end, and its result is -32,768, which no valid sample gives.
 A pixel is kept when it lies in at least one enabled window. Kept pixels
 are packed in raster order in groups of eight. Each group is a 4-bit width
 code k (1 to 15) and eight fields of width k+1, which is the narrowest
-two's-complement width, and at least 2, that holds all eight results. A
+two's-complement width, and at least 2, that holds all eight results. Every
+field is sent most significant bit first. A
 frame's last group is filled up with results of 0. After the last group
 comes the end code 0000, then the 8-bit settings version, then the pedestal
 flag (1 bit), then zeros up to the end of the 64-bit word. The bits run from
@@ -433,7 +454,8 @@ by a reset. A frame is a sequence of 32-bit words:
 
 ``discard`` is 1 in the first header after a link reset discarded a frame
 of this lane. The four counters in H1 are the block's own, counted since
-the core reset and wrapping at 256, as they stand when the header is made:
+the core reset and wrapping at 256, as they stand in the core cycle in which
+the framer takes the frame's first payload word from its partition:
 lost (overwritten or released at a tag wrap), dropped (no slot, or broken),
 ignored decisions and bad configuration packets.
 
@@ -459,11 +481,14 @@ A frame decodes in at most 256 cycles plus a fill of the pipeline, and a
 lane sends 40 bits per core cycle. With frames every 129 cycles and every
 second frame accepted, one accepted frame arrives every 258 cycles. The
 block then delivers every accepted frame, at 465 kHz or more, when each
-frame's lane output is at most 60% of the raw sample bits and the lane is
-the limit throughout the frame. A frame that puts dense rows ahead of a
-long run of sparse rows inside its windows can take up to the lane time of
-the dense part plus the decode time of the sparse part. That case is not
-covered by the throughput target.
+frame's lane output is at most 60% of the raw sample bits, no pedestal row
+is loaded during the burst, and one limit holds for the whole frame: either
+no run of four rows that are read holds more than 62.5% of their raw bits
+(the reader sets the pace), or every such run holds at least 62.5% (the
+lane sets the pace). A frame that puts dense rows ahead of a long run of
+sparse rows inside its windows can take up to the lane time of the dense
+part plus the decode time of the sparse part. That case is not covered by
+the throughput target.
 
 The sustained workload of the testbench offers frames every 129 cycles,
 accepts every second one about two frame periods after it ends, keeps every

@@ -1,0 +1,140 @@
+Abutilon-ROI design review
+==========================
+
+The architecture was reviewed before design work by working concrete cases
+through it and recomputing its budgets. Rows DR-1 to DR-10 are the faults
+found then. Rows DR-11 to DR-14 come from a second review of *Abutilon-ROI
+design specification* after the architecture changed. Each row gives the
+failing case, its severity, the fix or the reason for none, and the
+testbench run or sign-off run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After an idle period with the ingest branch stopped, the first sign
+       of a frame at the partition was the write command in cycle 3, so
+       words 0 to 2 of the first frame of every burst were lost.
+     - Serious
+     - ``pix_valid`` and ``pix_sof`` enter each partition at its north edge,
+       and the input register's clock gate is enabled straight from
+       ``pix_valid``.
+     - ``+test=burst``
+   * - DR-2
+     - A quadrant with every window disabled emitted nothing for a slot, so
+       its lane skipped the tag or merged two frames under one header and
+       CRC.
+     - Serious
+     - Every decoded slot ends with a word that carries ``last``, and a
+       reserved width code (now 0) ends the groups.
+     - ``+test=config``, with one quadrant's windows all disabled and with
+       no pixel inside any window
+   * - DR-3
+     - The bank and reorder scheme held only at 4 pixels per cycle. At 3 a
+       read needed both banks while one was written, and at 2 the
+       two-entry reorder stage overflowed.
+     - Serious
+     - Reads stay 64-bit half words in A-then-B pairs for every value,
+       pauses are whole pairs, and a reorder buffer of four half words
+       feeds the narrower datapath.
+     - The partition bench at 2, 3 and 4 pixels per cycle,
+       ``+test=backpressure``
+   * - DR-4
+     - A frame whose decision never came stayed UNDECIDED. After 32,768
+       frame starts its tag was given again, and one decision matched two
+       slots.
+     - Serious
+     - At every frame start, a slot with the new tag is released as lost.
+       Age is kept in a list of its own.
+     - The Murphi message model at a reduced tag width,
+       ``+test=overflow``
+   * - DR-5
+     - The ``test_mode`` reset bypass sat before the partition's boundary
+       register, which scan put on a chain, so shifted zeros cleared the
+       partition.
+     - Serious
+     - ``test_mode`` selects the reset pin after the last register of every
+       reset path.
+     - The scan shift simulation through every chain, with zeros held in
+       every reset register
+   * - DR-6
+     - At 3 or 2 pixels per cycle a frame decodes in 342 or 512 cycles
+       against one accepted frame every 258, so the accepted rate settles
+       near 351 or 234 kHz.
+     - Serious
+     - None in the design. The specification states that only 4 meets the
+       target, and a smaller value leaves the target open with its figure.
+     - ``+test=workload`` (``accepted_frame_rate_khz``)
+   * - DR-7
+     - A core reset alone cleared the link side with a frame in flight, so
+       the serializer saw no ``last`` and appended the next frame, and a
+       word could be withdrawn before its handshake.
+     - Serious
+     - On a core reset alone the link side completes the handshake of the
+       word that it holds, then sends one closing word with ``last`` and
+       the cut flag.
+     - ``+test=core_reset``, ``+test=link_reset``, ``+test=resets``
+   * - DR-8
+     - The decision path is one cycle longer than the frame start path, so
+       an accept one cycle before ``pix_sof`` lost its frame to an
+       overwrite although "decision first" held at the slot manager.
+     - Minor
+     - The specification states the two-cycle window at the pins.
+     - ``+test=release``, with all slots held and an accept for the oldest
+       tag 0 to 3 cycles before ``pix_sof``
+   * - DR-9
+     - The macros' data input hold (1.05 ns at slow, 0.41 ns at fast) was
+       more than the 0.8 ns clock lead, so all 1,280 macro data inputs
+       failed hold at slow with OCV.
+     - Serious
+     - A macro clock lead of about 1.2 ns at slow, or one buffer for each
+       data bit where the tree cannot give it, never a delay cell.
+     - Hold at the macro inputs at both corners in the sign-off run, and
+       the clock report's macro lead in runs/
+   * - DR-10
+     - Without an enable flip-flop, each of the 4,160 FIFO storage bits
+       needed a hold multiplexer, which put the top at 16,000 to 18,000
+       cells.
+     - Minor
+     - Each FIFO entry has its own clock gate.
+     - The top's first synthesis cell count in runs/
+   * - DR-11
+     - A window over rows 0 to 17 with 16-bit results gives 9,504 bits
+       (58%), but the 14 dropped rows were still read, so the frame took
+       about 324 cycles.
+     - Serious
+     - Reading skips half rows outside every window, so this frame is
+       lane-limited at about 241 cycles. A frame whose windows put dense
+       rows ahead of a long sparse run that is still read can still take
+       over 258 cycles. That case stays open, and the throughput is stated
+       only where one limit holds for the whole frame.
+     - ``+test=config`` with that window, ``+test=workload``
+   * - DR-12
+     - A tag wrap released a READING slot whose lane was stalled, and its
+       frame was overwritten while it was read.
+     - Serious
+     - A tag match at a frame start releases only UNDECIDED slots, and a
+       decision matches only WRITING and UNDECIDED slots.
+     - ``+test=overflow`` (tag wrap with a stalled lane), the Murphi
+       message model
+   * - DR-13
+     - A settings packet changed the windows in the middle of a frame.
+     - Serious
+     - Register writes are staged and applied together at the next slot
+       start. Each frame's payload ends with the settings version applied
+       at its start and a flag for a pedestal row written during its
+       decode.
+     - ``+test=config``
+   * - DR-14
+     - A 4-bit width code had 17 meanings, widths 1 to 16 and the end.
+     - Serious
+     - The minimum width is 2, code k means width k+1, and code 0 is the
+       end.
+     - ``+test=config`` with saturated results (width 16),
+       ``+test=workload``
