@@ -44,9 +44,9 @@ Release timing
    Count the rising edges of the domain's clock at which its reset pin is
    sampled high, starting at 1. The logic of the domain is out of reset
    after edge 3. The first pixel word, decision or downlink word that is
-   accepted is the one sampled at edge 4 of ``core_clk``. The first
-   ``lane<q>_ready`` that completes a transfer is the one sampled at edge 4
-   of ``link_clk``. Anything presented earlier is ignored.
+   accepted is the one sampled at edge 4 of ``core_clk``. Anything presented
+   earlier is ignored. ``lane<q>_valid`` stays low up to edge 4 of
+   ``link_clk``, so the first lane transfer is at edge 5 at the earliest.
 
 Minimum length
    Hold each reset low for at least 4 cycles of ``core_clk`` and 4 cycles of
@@ -67,7 +67,10 @@ Core reset alone
    the lane is inside a frame (it has sent a word of a frame but not its
    last), then presents one closing word with ``last`` and the cut flag (see
    `Lane frames`_). This holds also when the lane presents no word because
-   its FIFO is empty. It then stays idle until the core reset has ended and a
+   its FIFO is empty. Because the link side sees the reset through a
+   synchronizer, it may send a few more words of the frame first, so a cut
+   frame is always a leading part of the whole frame followed by the closing
+   word. The link side then stays idle until the core reset has ended and a
    new frame arrives.
 
 Link reset alone
@@ -77,9 +80,9 @@ Link reset alone
    every frame whose data arrive while the link reset lasts. Decoding goes
    on, so slots are still read and freed. The core side starts again with
    the first frame whose first payload word arrives after it has seen the
-   link reset end. If at least one frame, or the rest of one, was discarded,
-   the first frame that the lane sends after the reset has the discard flag
-   set in its header.
+   link reset end. The first frame that the lane sends after each link reset
+   that its core side saw outside its own reset has the discard flag set in
+   its header, whether or not data were discarded.
 
 Both resets
    Each domain behaves as above, and no closing word is sent, because the
@@ -312,8 +315,8 @@ four bits are not 0xC are ignored.
 ``mask`` selects the quadrants that the packet writes. ``count`` is 1 to 8.
 A header with another count, a nonzero reserved bit, or a zero mask makes the
 packet bad at once, and the decoder looks for a header again from the next
-word. An address or row word with a nonzero upper bit makes the packet bad
-once its check word has arrived. A packet has no time-out, so a packet cut
+word. An address word with a nonzero bit in 15:5 names an address outside
+the map, so the packet is bad. Bits 15:8 of a row word are ignored. A packet has no time-out, so a packet cut
 short takes the next words of the downlink as its own and most likely fails
 its check. The check word is the CRC-16 with polynomial 0x1021, initial value
 0xFFFF, no reflection and no final inversion, over all earlier words of the
@@ -452,10 +455,11 @@ by a reset. A frame is a sequence of 32-bit words:
    * - T1
      - CRC-32 of the frame, with ``lane<q>_last``
 
-``discard`` is 1 in the first header after a link reset discarded a frame
-of this lane. The four counters in H1 are the block's own, counted since
-the core reset and wrapping at 256, as they stand in the core cycle in which
-the framer takes the frame's first payload word from its partition:
+``discard`` is 1 in the first header after a link reset (see `Clocks and
+resets`_). The four counters in H1 are the block's own, counted since
+the core reset and wrapping at 256. They are sampled when the framer makes
+the header, which is after the frame's tag has been issued to its partition
+and before the first word of the frame leaves the lane:
 lost (overwritten or released at a tag wrap), dropped (no slot, or broken),
 ignored decisions and bad configuration packets.
 
@@ -552,7 +556,7 @@ datapath.
    * - ``rd_valid``
      - 1
      - in
-     - Pulse: read slot ``rd_slot`` next. At most two are outstanding.
+     - Pulse: read slot ``rd_slot`` next.
    * - ``rd_slot``
      - 3
      - in
@@ -560,7 +564,7 @@ datapath.
    * - ``rd_done``
      - 1
      - out
-     - Pulse: the oldest outstanding slot has been read from memory.
+     - Pulse: the oldest slot not yet reported has been read from memory.
    * - ``cfg_valid``
      - 1
      - in
@@ -605,7 +609,11 @@ Write commands
 Read commands
    The slot manager holds two credits for each partition. It sends
    ``rd_valid`` with the next queued slot while it has a credit, and gets
-   the credit back with ``rd_done``. The partition reads one slot at a time
+   the credit back when the partition's output stream has transferred that
+   slot's ``out_last`` word to the framer. ``rd_done`` frees the slot in
+   memory and comes earlier. At most two frames of a lane are therefore
+   between issue and the end of their output, which bounds the framer's
+   tag queue at two. The partition reads one slot at a time
    in pairs of cycles, bank A on odd cycles and bank B on even ones, so a
    read never meets a write on one macro. In each group of 16 pixels it
    reads pixels 0-3, 8-11, 4-7 and 12-15. It starts the next slot in the
