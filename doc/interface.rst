@@ -330,7 +330,9 @@ wraps. Every quadrant takes the new version, including those outside the
 mask. Each partition applies the staged settings together at its next slot
 start, or at once when it holds no slot to read, so that every pixel of a
 slot is decoded with the settings applied at that slot's start, including
-the pixels still in the pipeline when the next slot starts. The version that was applied at a slot's start is sent at the end
+the pixels still in the pipeline when the next slot starts. Where two
+commits arrive before a slot start, the slot is decoded with the later set
+and reports the later version. The version that was applied at a slot's start is sent at the end
 of that frame's payload.
 
 A good pedestal packet writes one row of the pedestal memory of each selected
@@ -426,7 +428,9 @@ frame's last group is filled up with results of 0. After the last group
 comes the end code 0000, then the 8-bit settings version, then the pedestal
 flag (1 bit), then zeros up to the end of the 64-bit word. The bits run from
 bit 63 of a partition output word downwards and continue into the next word.
-A frame with no kept pixel is one word that starts with the end code.
+A frame with no kept pixel is one word that starts with the end code. A
+pedestal row is taken as written during a frame's decode when it is written
+between the first and the last memory read of that frame.
 
 Reading skips each run of 16 pixels (half a row) that lies outside every
 enabled window, so a frame whose windows cover part of the rows takes less

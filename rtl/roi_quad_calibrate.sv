@@ -1,0 +1,72 @@
+// Calibration and window filter
+
+module roi_quad_calibrate #(
+  parameter int PIXELS_PER_CYCLE = 4
+) (
+  input  logic                            decode_clk,
+  input  logic                            rst_n,
+  input  logic                            beat_valid,
+  input  logic [PIXELS_PER_CYCLE-1:0]     beat_lane_valid,
+  input  logic [16*PIXELS_PER_CYCLE-1:0]  beat_sample,
+  input  logic [16*PIXELS_PER_CYCLE-1:0]  beat_pedestal,
+  input  logic [5*PIXELS_PER_CYCLE-1:0]   beat_x,
+  input  logic [5*PIXELS_PER_CYCLE-1:0]   beat_y,
+  input  logic                            beat_last,
+  input  logic                            beat_flag,
+  input  logic [47:0]                     gain,
+  input  logic [31:0]                     offset,
+  input  logic [3:0]                      window_enable,
+  input  logic [79:0]                     window_bounds,
+  output logic                            result_valid,
+  output logic [16*PIXELS_PER_CYCLE-1:0]  result,
+  output logic [PIXELS_PER_CYCLE-1:0]     result_kept,
+  output logic                            result_last,
+  output logic                            result_flag,
+  output logic                            calibrate_busy
+);
+
+  logic stage1_valid;
+  logic stage1_last;
+  logic stage1_flag;
+  logic stage2_valid;
+
+  // Run one lane per pixel
+  for (genvar k = 0; k < PIXELS_PER_CYCLE; k++) begin : g_lane
+    roi_quad_lane u_lane (
+      .decode_clk    (decode_clk),
+      .lane_valid    (beat_lane_valid[k]),
+      .sample        (beat_sample[16*k +: 16]),
+      .pedestal      (beat_pedestal[16*k +: 16]),
+      .x             (beat_x[5*k +: 5]),
+      .y             (beat_y[5*k +: 5]),
+      .gain          (gain),
+      .offset        (offset),
+      .window_enable (window_enable),
+      .window_bounds (window_bounds),
+      .result        (result[16*k +: 16]),
+      .kept          (result_kept[k])
+    );
+  end
+
+  // Carry the beat controls alongside the lanes
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= beat_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge decode_clk) begin
+    stage1_last <= beat_last;
+    stage1_flag <= beat_flag;
+    result_last <= stage1_last;
+    result_flag <= stage1_flag;
+  end
+
+  assign result_valid = stage2_valid;
+  assign calibrate_busy = stage1_valid | stage2_valid;
+
+endmodule

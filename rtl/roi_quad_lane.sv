@@ -1,0 +1,98 @@
+// Calibration lane
+
+module roi_quad_lane (
+  input  logic        decode_clk,
+  input  logic        lane_valid,
+  input  logic [15:0] sample,
+  input  logic [15:0] pedestal,
+  input  logic [4:0]  x,
+  input  logic [4:0]  y,
+  input  logic [47:0] gain,
+  input  logic [31:0] offset,
+  input  logic [3:0]  window_enable,
+  input  logic [79:0] window_bounds,
+  output logic [15:0] result,
+  output logic        kept
+);
+
+  logic [1:0]         gain_code;
+  logic [15:0]        subtrahend;
+  logic [15:0]        factor;
+  logic [3:0]         in_window;
+  logic signed [17:0] difference;
+  logic [15:0]        stage1_factor;
+  logic               stage1_invalid;
+  logic               stage1_kept;
+  logic signed [26:0] product_high;
+  logic signed [26:0] product_low;
+  logic               stage2_invalid;
+  logic               stage2_kept;
+  logic signed [34:0] product;
+  logic signed [22:0] rounded;
+
+  assign gain_code = sample[15:14];
+
+  // Select the subtrahend and factor by gain code
+  always_comb begin
+    case (gain_code)
+      2'b00: begin
+        subtrahend = pedestal;
+        factor = gain[15:0];
+      end
+      2'b01: begin
+        subtrahend = offset[15:0];
+        factor = gain[31:16];
+      end
+      default: begin
+        subtrahend = offset[31:16];
+        factor = gain[47:32];
+      end
+    endcase
+  end
+
+  // Test the pixel against the windows
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      in_window[w] = window_enable[w]
+                & (window_bounds[20*w +: 5] <= x)
+                & (x <= window_bounds[20*w+10 +: 5])
+                & (window_bounds[20*w+5 +: 5] <= y)
+                & (y <= window_bounds[20*w+15 +: 5]);
+    end
+  end
+
+  // Subtract the pedestal or offset
+  always_ff @(posedge decode_clk) begin
+    difference <= $signed({4'b0000, sample[13:0]}) - $signed({2'b00, subtrahend});
+    stage1_factor <= factor;
+    stage1_invalid <= (gain_code == 2'b10);
+    stage1_kept <= lane_valid & (|in_window);
+  end
+
+  // Multiply in two halves of the factor
+  always_ff @(posedge decode_clk) begin
+    product_high <= difference * $signed({1'b0, stage1_factor[15:8]});
+    product_low <= difference * $signed({1'b0, stage1_factor[7:0]});
+    stage2_invalid <= stage1_invalid;
+    stage2_kept <= stage1_kept;
+  end
+
+  // Round and saturate
+  assign product = (35'(product_high) <<< 8) + 35'(product_low) + 35'sd2048;
+  assign rounded = 23'(product >>> 12);
+
+  always_comb begin
+    if (stage2_invalid) begin
+      result = 16'h8000;
+    end else if (rounded > 23'sd32767) begin
+      result = 16'sd32767;
+    end else if (rounded < -23'sd32767) begin
+      result = -16'sd32767;
+    end else begin
+      result = 16'(rounded);
+    end
+  end
+
+  assign kept = stage2_kept;
+
+endmodule
