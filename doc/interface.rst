@@ -195,7 +195,9 @@ column p mod 32.
 A frame may start 128 cycles after the previous one at the earliest. A
 frame is broken when ``pix_valid`` is low in one of its 128 cycles, or when
 ``pix_sof`` comes before its 128 words are complete. A broken frame keeps
-its tag, is not decoded, frees its slot, and is counted as dropped. A
+its tag, is not decoded, frees its slot, and is counted as dropped. A frame
+is counted once, so a frame that was already dropped, or vetoed while it was
+written, is not counted again when it breaks. A
 ``pix_sof`` that breaks a frame also starts the next one. ``pix_valid``
 outside a frame is ignored.
 
