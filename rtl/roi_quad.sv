@@ -30,7 +30,8 @@ module roi_quad #(
 
   localparam int LANES = PIXELS_PER_CYCLE;
   localparam int FIFO_DEPTH = (LANES == 4) ? 14 : 6;
-  localparam int BEAT_WIDTH = 17 * LANES + 2;
+  localparam int COUNT_WIDTH = $clog2(LANES + 1);
+  localparam int BEAT_WIDTH = 16 * LANES + COUNT_WIDTH + 2;
 
   logic                  partition_rst_n;
   logic                  phase;
@@ -49,6 +50,7 @@ module roi_quad #(
   logic                  bank_b_enable;
   logic                  pedestal_enable;
   logic                  decode_idle;
+  logic                  decode_drained;
   logic                  write_valid;
   logic                  write_bank;
   logic [8:0]            write_address;
@@ -98,7 +100,7 @@ module roi_quad #(
   logic                  beat_flag;
   logic                  result_valid;
   logic [16*LANES-1:0]   result;
-  logic [LANES-1:0]      result_kept;
+  logic [COUNT_WIDTH-1:0] result_count;
   logic                  result_last;
   logic                  result_flag;
   logic                  calibrate_busy;
@@ -210,6 +212,7 @@ module roi_quad #(
     .bank_a_clk    (bank_a_clk),
     .bank_b_clk    (bank_b_clk),
     .rst_n         (partition_rst_n),
+    .test_mode     (test_mode),
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_address (write_address),
@@ -251,6 +254,7 @@ module roi_quad #(
   roi_quad_pedestal u_pedestal (
     .pedestal_clk    (pedestal_clk),
     .rst_n           (partition_rst_n),
+    .test_mode       (test_mode),
     .read_next       (read_memory),
     .read_row        (read_row),
     .read_entry      (read_entry),
@@ -358,7 +362,7 @@ module roi_quad #(
     .window_bounds   (window_bounds),
     .result_valid    (result_valid),
     .result          (result),
-    .result_kept     (result_kept),
+    .result_count    (result_count),
     .result_last     (result_last),
     .result_flag     (result_flag),
     .calibrate_busy  (calibrate_busy)
@@ -372,7 +376,7 @@ module roi_quad #(
     .decode_clk (decode_clk),
     .rst_n      (partition_rst_n),
     .push       (result_valid),
-    .push_data  ({result_flag, result_last, result_kept, result}),
+    .push_data  ({result_flag, result_last, result_count, result}),
     .pop        (queued_pop),
     .head_valid (queued_valid),
     .head_data  (queued_beat)
@@ -386,9 +390,9 @@ module roi_quad #(
     .rst_n       (partition_rst_n),
     .beat_valid  (queued_valid),
     .beat_result (queued_beat[16*LANES-1:0]),
-    .beat_kept   (queued_beat[17*LANES-1:16*LANES]),
-    .beat_last   (queued_beat[17*LANES]),
-    .beat_flag   (queued_beat[17*LANES+1]),
+    .beat_count  (queued_beat[16*LANES +: COUNT_WIDTH]),
+    .beat_last   (queued_beat[16*LANES+COUNT_WIDTH]),
+    .beat_flag   (queued_beat[16*LANES+COUNT_WIDTH+1]),
     .version     (version),
     .word_room   (word_room),
     .beat_pop    (queued_pop),
@@ -413,8 +417,21 @@ module roi_quad #(
     .output_busy (output_busy)
   );
 
+  // Register that decode has drained
+  // No stage behind the reader can turn busy while the reader is idle, so the
+  // drained state of the last cycle and an idle reader now match the full
+  // test. This keeps the busy flags of every stage off the settings enables.
+  always_ff @(posedge core_clk or negedge partition_rst_n) begin
+    if (!partition_rst_n) begin
+      decode_drained <= 1'b1;
+    end else begin
+      decode_drained <= ~reader_reading & ~feeder_busy & ~calibrate_busy & ~queued_valid & ~packer_busy;
+    end
+  end
+
+  assign decode_idle = decode_drained & ~reader_reading;
+
   // Open the decode branch while any stage holds work
-  assign decode_idle = ~reader_reading & ~feeder_busy & ~calibrate_busy & ~queued_valid & ~packer_busy;
   assign decode_enable = reader_busy | feeder_busy | calibrate_busy | queued_valid | packer_busy | output_busy;
 
   // Tie the scan outputs until chains are stitched

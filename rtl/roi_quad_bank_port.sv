@@ -3,6 +3,7 @@
 module roi_quad_bank_port (
   input  logic         bank_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         write_next,
   input  logic [8:0]   write_address,
   input  logic [127:0] write_word,
@@ -19,6 +20,7 @@ module roi_quad_bank_port (
 );
 
   logic [1:0] read_previous;
+  logic [1:0] capture_clk;
   logic       access_next;
 
   assign access_next = write_next | read_next;
@@ -43,13 +45,23 @@ module roi_quad_bank_port (
   end
 
   // Capture read data beside the macro pins
-  always_ff @(posedge bank_clk) begin
-    if (read_previous[0]) begin
-      captured[63:0] <= read_data[63:0];
+  // Each capture register takes its enable through a clock gate, so that
+  // nothing but the register itself sits behind the 6.5 ns macro output.
+  for (genvar m = 0; m < 2; m++) begin : g_capture
+    roi_clock_gate u_gate_capture (
+      .clk         (bank_clk),
+      .enable      (read_previous[m]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk[m])
+    );
+
+    logic [63:0] half_word;
+
+    always_ff @(posedge capture_clk[m]) begin
+      half_word <= read_data[64*m +: 64];
     end
-    if (read_previous[1]) begin
-      captured[127:64] <= read_data[127:64];
-    end
+
+    assign captured[64*m +: 64] = half_word;
   end
 
   // Open the bank clock around every access and capture

@@ -29,6 +29,7 @@ module roi_quad_lane (
   logic               stage2_kept;
   logic signed [34:0] product;
   logic signed [22:0] rounded;
+  logic [15:0]        limited;
 
   assign gain_code = sample[15:14];
 
@@ -83,16 +84,20 @@ module roi_quad_lane (
 
   always_comb begin
     if (stage2_invalid) begin
-      result = 16'h8000;
+      limited = 16'h8000;
     end else if (rounded > 23'sd32767) begin
-      result = 16'sd32767;
+      limited = 16'sd32767;
     end else if (rounded < -23'sd32767) begin
-      result = -16'sd32767;
+      limited = -16'sd32767;
     end else begin
-      result = 16'(rounded);
+      limited = 16'(rounded);
     end
   end
 
-  assign kept = stage2_kept;
+  // Register the result ahead of the beat queue
+  always_ff @(posedge decode_clk) begin
+    result <= limited;
+    kept <= stage2_kept;
+  end
 
 endmodule

@@ -37,18 +37,24 @@ module roi_quad_output (
     end
   end
 
+  // Load the head register whenever it is free
+  // With no word to load, out_valid falls and the head value does not
+  // matter, so the late word_valid from the packer stays off this enable.
   always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
       out_last <= 1'b0;
-    end else if (head_free && (spare_valid || word_valid)) begin
+    end else if (head_free) begin
       out_data <= spare_valid ? spare_data : word_data;
       out_last <= spare_valid ? spare_last : word_last;
     end
   end
 
+  // Copy the packer word into the spare register while it is empty
+  // The packer offers a word only while the spare is empty, so the copy needs
+  // neither out_ready nor the late word_valid as its enable.
   always_ff @(posedge decode_clk) begin
-    if (head_free ? (spare_valid && word_valid) : word_valid) begin
+    if (!spare_valid) begin
       spare_data <= word_data;
       spare_last <= word_last;
     end

@@ -3,20 +3,20 @@
 module roi_quad_packer #(
   parameter int PIXELS_PER_CYCLE = 4
 ) (
-  input  logic                            decode_clk,
-  input  logic                            rst_n,
-  input  logic                            beat_valid,
-  input  logic [16*PIXELS_PER_CYCLE-1:0]  beat_result,
-  input  logic [PIXELS_PER_CYCLE-1:0]     beat_kept,
-  input  logic                            beat_last,
-  input  logic                            beat_flag,
-  input  logic [7:0]                      version,
-  input  logic                            word_room,
-  output logic                            beat_pop,
-  output logic                            word_valid,
-  output logic [63:0]                     word_data,
-  output logic                            word_last,
-  output logic                            packer_busy
+  input  logic                                   decode_clk,
+  input  logic                                   rst_n,
+  input  logic                                   beat_valid,
+  input  logic [16*PIXELS_PER_CYCLE-1:0]         beat_result,
+  input  logic [$clog2(PIXELS_PER_CYCLE+1)-1:0]  beat_count,
+  input  logic                                   beat_last,
+  input  logic                                   beat_flag,
+  input  logic [7:0]                             version,
+  input  logic                                   word_room,
+  output logic                                   beat_pop,
+  output logic                                   word_valid,
+  output logic [63:0]                            word_data,
+  output logic                                   word_last,
+  output logic                                   packer_busy
 );
 
   localparam int LANES = PIXELS_PER_CYCLE;
@@ -29,6 +29,12 @@ module roi_quad_packer #(
   } collect_state_t;
 
   collect_state_t collect_state;
+  logic           held_valid;
+  logic [15:0]    held_values [LANES];
+  logic [2:0]     held_count;
+  logic           held_last;
+  logic           held_flag;
+  logic           held_take;
   logic [15:0]    waiting [8];
   logic [3:0]     waiting_count;
   logic           waiting_flag;
@@ -44,8 +50,9 @@ module roi_quad_packer #(
   logic [15:0]    group_values [8];
   logic           group_free;
   logic [15:0]    spread;
-  logic [4:0]     width;
-  logic [131:0]   candidate [17];
+  logic           wider;
+  logic [16:2]    width_select;
+  logic [131:0]   candidate [2:16];
   logic [131:0]   formed_bits;
   logic [7:0]     formed_length;
   logic           shift_valid;
@@ -64,23 +71,46 @@ module roi_quad_packer #(
   logic [127:0]   merged;
   logic [7:0]     merged_length;
 
-  // Append the kept lanes to the waiting pixels
+  // Hold the head beat in a register
+  // The queue read takes a good part of a cycle, so the packer works from
+  // this register and refills it in the cycle that it is taken.
+  assign beat_pop = beat_valid & (~held_valid | held_take);
+
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (~held_valid | held_take) begin
+      held_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge decode_clk) begin
+    if (beat_pop) begin
+      for (int k = 0; k < LANES; k++) begin
+        held_values[k] <= beat_result[16*k +: 16];
+      end
+      held_count <= 3'(beat_count);
+      held_last <= beat_last;
+      held_flag <= beat_flag;
+    end
+  end
+
+  // Append the held lanes to the waiting pixels
   always_comb begin
     for (int j = 0; j < SPAN; j++) begin
       gathered[j] = (j < 8) ? waiting[j % 8] : 16'd0;
-    end
-    total = waiting_count;
-    for (int k = 0; k < LANES; k++) begin
-      if (beat_kept[k]) begin
-        gathered[total] = beat_result[16*k +: 16];
-        total = total + 4'd1;
+      for (int k = 0; k < LANES; k++) begin
+        if (j >= k && 4'(j - k) == waiting_count) begin
+          gathered[j] = held_values[k];
+        end
       end
     end
+    total = waiting_count + 4'(held_count);
   end
 
   // Form the next item: a full group, a padded last group or the end code
   always_comb begin
-    beat_pop = 1'b0;
+    held_take = 1'b0;
     item_valid = 1'b0;
     item_end = 1'b0;
     item_flag = waiting_flag;
@@ -89,11 +119,11 @@ module roi_quad_packer #(
     end
     case (collect_state)
       COLLECT: begin
-        beat_pop = beat_valid & group_free;
-        item_flag = beat_flag;
+        held_take = held_valid & group_free;
+        item_flag = held_flag;
         if (total >= 4'd8) begin
           item_valid = 1'b1;
-        end else if (beat_last) begin
+        end else if (held_last) begin
           item_valid = 1'b1;
           item_end = (total == 4'd0);
           for (int j = 0; j < 8; j++) begin
@@ -102,7 +132,7 @@ module roi_quad_packer #(
             end
           end
         end
-        item_valid = item_valid & beat_pop;
+        item_valid = item_valid & held_take;
       end
       FLUSH_GROUP: begin
         item_valid = group_free;
@@ -126,18 +156,18 @@ module roi_quad_packer #(
     end else begin
       case (collect_state)
         COLLECT: begin
-          if (beat_pop) begin
-            waiting_flag <= beat_flag;
+          if (held_take) begin
+            waiting_flag <= held_flag;
             if (total >= 4'd8) begin
               waiting_count <= total - 4'd8;
-            end else if (beat_last) begin
+            end else if (held_last) begin
               waiting_count <= '0;
             end else begin
               waiting_count <= total;
             end
-            if (beat_last && total > 4'd8) begin
+            if (held_last && total > 4'd8) begin
               collect_state <= FLUSH_GROUP;
-            end else if (beat_last && total != 4'd0) begin
+            end else if (held_last && total != 4'd0) begin
               collect_state <= FLUSH_END;
             end
           end
@@ -158,7 +188,7 @@ module roi_quad_packer #(
   end
 
   always_ff @(posedge decode_clk) begin
-    if (beat_pop) begin
+    if (held_take) begin
       for (int j = 0; j < 8; j++) begin
         waiting[j] <= (total >= 4'd8) ? gathered[(j + 8) % SPAN] : gathered[j];
       end
@@ -187,17 +217,19 @@ module roi_quad_packer #(
   end
 
   // Find the narrowest width that holds all eight values
+  // The width is kept one-hot, so that it picks the layout in one AND-OR
+  // level rather than through a decoder and a mux tree.
   always_comb begin
     spread = '0;
     for (int j = 0; j < 8; j++) begin
       spread = spread | (group_values[j] ^ {16{group_values[j][15]}});
     end
-    width = 5'd2;
-    for (int b = 1; b < 15; b++) begin
-      if (spread[b]) begin
-        width = 5'(b + 2);
-      end
+    wider = 1'b0;
+    for (int b = 14; b >= 1; b--) begin
+      width_select[b + 2] = spread[b] & ~wider;
+      wider = wider | spread[b];
     end
+    width_select[2] = ~wider;
   end
 
   // Lay out the group for every width
@@ -211,17 +243,19 @@ module roi_quad_packer #(
     end
   end
 
-  assign candidate[0] = '0;
-  assign candidate[1] = '0;
-
-  // Place the end code, version and pedestal flag
+  // Select the layout of the width, or the end code with version and flag
   always_comb begin
+    formed_bits = '0;
+    formed_length = '0;
+    for (int w = 2; w <= 16; w++) begin
+      if (width_select[w]) begin
+        formed_bits = formed_bits | candidate[w];
+        formed_length = formed_length | 8'(4 + 8 * w);
+      end
+    end
     if (group_end) begin
       formed_bits = {4'b0000, version, group_flag, 119'd0};
       formed_length = 8'd13;
-    end else begin
-      formed_bits = candidate[width];
-      formed_length = 8'd4 + {width, 3'b000};
     end
   end
 
@@ -302,7 +336,7 @@ module roi_quad_packer #(
     end
   end
 
-  assign packer_busy = (collect_state != COLLECT) | (waiting_count != '0) | group_valid | shift_valid
-                     | tail_flush | (accumulator_length != '0);
+  assign packer_busy = held_valid | (collect_state != COLLECT) | (waiting_count != '0) | group_valid
+                     | shift_valid | tail_flush | (accumulator_length != '0);
 
 endmodule

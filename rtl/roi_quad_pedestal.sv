@@ -3,6 +3,7 @@
 module roi_quad_pedestal (
   input  logic         pedestal_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         read_next,
   input  logic [7:0]   read_row,
   input  logic [1:0]   read_entry,
@@ -17,9 +18,9 @@ module roi_quad_pedestal (
   output logic [255:0] pedestals
 );
 
-  logic       read_previous;
   logic [1:0] entry_current;
-  logic [1:0] entry_previous;
+  logic [3:0] capture_entry;
+  logic [3:0] capture_clk;
 
   // Write a held row in any cycle without a read
   assign write_next = write_pending & ~read_next;
@@ -29,30 +30,42 @@ module roi_quad_pedestal (
     if (!rst_n) begin
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
-      read_previous <= 1'b0;
+      capture_entry <= '0;
     end else begin
       macro_enable <= read_next | write_next;
       macro_write <= write_next;
-      read_previous <= macro_enable & ~macro_write;
+      for (int e = 0; e < 4; e++) begin
+        capture_entry[e] <= macro_enable & ~macro_write & (entry_current == 2'(e));
+      end
     end
   end
 
   always_ff @(posedge pedestal_clk) begin
     macro_address <= read_next ? read_row : write_row;
     entry_current <= read_entry;
-    entry_previous <= entry_current;
   end
 
   // Capture each row into the entry of its half word
-  always_ff @(posedge pedestal_clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (read_previous && entry_previous == 2'(e)) begin
-        pedestals[64*e +: 64] <= read_data;
-      end
+  // The entry select sits in the clock gates, so that nothing but the capture
+  // registers load the macro output.
+  for (genvar e = 0; e < 4; e++) begin : g_capture
+    roi_clock_gate u_gate_capture (
+      .clk         (pedestal_clk),
+      .enable      (capture_entry[e]),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk[e])
+    );
+
+    logic [63:0] row;
+
+    always_ff @(posedge capture_clk[e]) begin
+      row <= read_data;
     end
+
+    assign pedestals[64*e +: 64] = row;
   end
 
   // Open the pedestal clock around every access and capture
-  assign pedestal_enable = read_next | write_next | macro_enable | read_previous;
+  assign pedestal_enable = read_next | write_next | macro_enable | (|capture_entry);
 
 endmodule

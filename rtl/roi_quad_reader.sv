@@ -107,9 +107,13 @@ module roi_quad_reader #(
     end
   end
 
+  // Search from the half row register itself
+  // The next half row is only taken on the second read of an active pair,
+  // where the current half row is that register, so the search skips the
+  // select of the current half row.
   always_comb begin
     for (int h = 0; h < 64; h++) begin
-      rows_after[h] = row_mask[h] & (6'(h) > current_half_row);
+      rows_after[h] = row_mask[h] & (6'(h) > half_row);
     end
     next_found = |rows_after;
     next_half_row = '0;

@@ -4,6 +4,7 @@ module roi_quad_slot_mem (
   input  logic         bank_a_clk,
   input  logic         bank_b_clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         write_valid,
   input  logic         write_bank,
   input  logic [8:0]   write_address,
@@ -31,6 +32,7 @@ module roi_quad_slot_mem (
   roi_quad_bank_port u_port_a (
     .bank_clk      (bank_a_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .write_next    (write_valid & ~write_bank),
     .write_address (write_address),
     .write_word    (write_word),
@@ -49,6 +51,7 @@ module roi_quad_slot_mem (
   roi_quad_bank_port u_port_b (
     .bank_clk      (bank_b_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .write_next    (write_valid & write_bank),
     .write_address (write_address),
     .write_word    (write_word),
