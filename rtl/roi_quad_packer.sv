@@ -22,10 +22,9 @@ module roi_quad_packer #(
   localparam int LANES = PIXELS_PER_CYCLE;
   localparam int SPAN = 7 + LANES;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     COLLECT,
-    FLUSH_GROUP,
-    FLUSH_END
+    FLUSH_GROUP
   } collect_state_t;
 
   collect_state_t collect_state;
@@ -42,33 +41,35 @@ module roi_quad_packer #(
   logic [3:0]     total;
   logic           item_valid;
   logic           item_end;
+  logic           item_last;
   logic           item_flag;
   logic [15:0]    item_values [8];
   logic           group_valid;
   logic           group_end;
+  logic           group_last;
   logic           group_flag;
   logic [15:0]    group_values [8];
   logic           group_free;
   logic [15:0]    spread;
   logic           wider;
   logic [16:2]    width_select;
-  logic [131:0]   candidate [2:16];
-  logic [131:0]   formed_bits;
+  logic [12:0]    end_bits;
+  logic [144:0]   candidate [2:16];
+  logic [144:0]   formed_bits;
   logic [7:0]     formed_length;
-  logic           shift_valid;
-  logic [131:0]   shift_bits;
-  logic [7:0]     shift_length;
-  logic           shift_end;
-  logic           shift_take;
-  logic           shift_finish;
-  logic           chunk_go;
-  logic           chunk_final;
-  logic [63:0]    chunk;
-  logic [6:0]     chunk_length;
-  logic [63:0]    accumulator;
-  logic [5:0]     accumulator_length;
+  logic           staged_valid [2];
+  logic [144:0]   staged_bits [2];
+  logic [7:0]     staged_length [2];
+  logic           staged_last [2];
+  logic           staged_write;
+  logic           staged_read;
+  logic           staged_take;
+  logic           merge_take;
+  logic [144:0]   accumulator;
+  logic [7:0]     accumulator_length;
+  logic [5:0]     shift_places;
   logic           tail_flush;
-  logic [127:0]   merged;
+  logic [208:0]   merged;
   logic [7:0]     merged_length;
 
   // Hold the head beat in a register
@@ -109,42 +110,41 @@ module roi_quad_packer #(
   end
 
   // Form the next item: a full group, a padded last group or the end code
+  // The last group of a frame carries the end code behind it, so the end
+  // code costs no cycle of its own unless the frame ends on a group boundary.
   always_comb begin
     held_take = 1'b0;
     item_valid = 1'b0;
     item_end = 1'b0;
+    item_last = 1'b0;
     item_flag = waiting_flag;
     for (int j = 0; j < 8; j++) begin
       item_values[j] = gathered[j];
     end
-    case (collect_state)
-      COLLECT: begin
-        held_take = held_valid & group_free;
-        item_flag = held_flag;
-        if (total >= 4'd8) begin
-          item_valid = 1'b1;
-        end else if (held_last) begin
-          item_valid = 1'b1;
-          item_end = (total == 4'd0);
-          for (int j = 0; j < 8; j++) begin
-            if (4'(j) >= total) begin
-              item_values[j] = 16'd0;
-            end
+    if (collect_state == COLLECT) begin
+      held_take = held_valid & group_free;
+      item_flag = held_flag;
+      if (total >= 4'd8) begin
+        item_valid = 1'b1;
+        item_last = held_last & (total == 4'd8);
+      end else if (held_last) begin
+        item_valid = 1'b1;
+        item_end = (total == 4'd0);
+        item_last = 1'b1;
+        for (int j = 0; j < 8; j++) begin
+          if (4'(j) >= total) begin
+            item_values[j] = 16'd0;
           end
         end
-        item_valid = item_valid & held_take;
       end
-      FLUSH_GROUP: begin
-        item_valid = group_free;
-        for (int j = 0; j < 8; j++) begin
-          item_values[j] = (4'(j) < waiting_count) ? waiting[j] : 16'd0;
-        end
+      item_valid = item_valid & held_take;
+    end else begin
+      item_valid = group_free;
+      item_last = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        item_values[j] = (4'(j) < waiting_count) ? waiting[j] : 16'd0;
       end
-      default: begin
-        item_valid = group_free;
-        item_end = 1'b1;
-      end
-    endcase
+    end
   end
 
   // Keep the remainder and follow the frame end
@@ -153,37 +153,23 @@ module roi_quad_packer #(
       collect_state <= COLLECT;
       waiting_count <= '0;
       waiting_flag <= 1'b0;
-    end else begin
-      case (collect_state)
-        COLLECT: begin
-          if (held_take) begin
-            waiting_flag <= held_flag;
-            if (total >= 4'd8) begin
-              waiting_count <= total - 4'd8;
-            end else if (held_last) begin
-              waiting_count <= '0;
-            end else begin
-              waiting_count <= total;
-            end
-            if (held_last && total > 4'd8) begin
-              collect_state <= FLUSH_GROUP;
-            end else if (held_last && total != 4'd0) begin
-              collect_state <= FLUSH_END;
-            end
-          end
+    end else if (collect_state == COLLECT) begin
+      if (held_take) begin
+        waiting_flag <= held_flag;
+        if (total >= 4'd8) begin
+          waiting_count <= total - 4'd8;
+        end else if (held_last) begin
+          waiting_count <= '0;
+        end else begin
+          waiting_count <= total;
         end
-        FLUSH_GROUP: begin
-          if (group_free) begin
-            waiting_count <= '0;
-            collect_state <= FLUSH_END;
-          end
+        if (held_last && total > 4'd8) begin
+          collect_state <= FLUSH_GROUP;
         end
-        default: begin
-          if (group_free) begin
-            collect_state <= COLLECT;
-          end
-        end
-      endcase
+      end
+    end else if (group_free) begin
+      waiting_count <= '0;
+      collect_state <= COLLECT;
     end
   end
 
@@ -196,7 +182,7 @@ module roi_quad_packer #(
   end
 
   // Hold one item for width search
-  assign group_free = ~group_valid | shift_take;
+  assign group_free = ~group_valid | staged_take;
 
   always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,6 +195,7 @@ module roi_quad_packer #(
   always_ff @(posedge decode_clk) begin
     if (group_free && item_valid) begin
       group_end <= item_end;
+      group_last <= item_last;
       group_flag <= item_flag;
       for (int j = 0; j < 8; j++) begin
         group_values[j] <= item_values[j];
@@ -232,82 +219,109 @@ module roi_quad_packer #(
     width_select[2] = ~wider;
   end
 
-  // Lay out the group for every width
+  // Lay out the group for every width, with the end code behind a last group
+  assign end_bits = {4'b0000, version, group_flag};
+
   for (genvar w = 2; w <= 16; w++) begin : g_width
     always_comb begin
       candidate[w] = '0;
-      candidate[w][131:128] = 4'(w - 1);
+      candidate[w][144:141] = 4'(w - 1);
       for (int j = 0; j < 8; j++) begin
-        candidate[w][127 - j * w -: w] = group_values[j][w-1:0];
+        candidate[w][140 - j * w -: w] = group_values[j][w-1:0];
+      end
+      if (group_last) begin
+        candidate[w][140 - 8 * w -: 13] = end_bits;
       end
     end
   end
 
-  // Select the layout of the width, or the end code with version and flag
+  // Select the layout of the width, or the end code alone
   always_comb begin
     formed_bits = '0;
     formed_length = '0;
     for (int w = 2; w <= 16; w++) begin
       if (width_select[w]) begin
         formed_bits = formed_bits | candidate[w];
-        formed_length = formed_length | 8'(4 + 8 * w);
+        formed_length = formed_length | (group_last ? 8'(17 + 8 * w) : 8'(4 + 8 * w));
       end
     end
     if (group_end) begin
-      formed_bits = {4'b0000, version, group_flag, 119'd0};
+      formed_bits = {end_bits, 132'd0};
       formed_length = 8'd13;
     end
   end
 
-  // Feed the item to the word builder 64 bits at a time
-  assign chunk_go = word_room & ~tail_flush;
-  assign chunk_final = shift_length <= 8'd64;
-  assign shift_finish = shift_valid & chunk_go & chunk_final;
-  assign shift_take = group_valid & (~shift_valid | shift_finish);
+  // Queue two formed items for the word builder
+  // The second entry takes the group that arrives while the output pauses,
+  // so a pause of the framer does not stall the packer input, which runs at
+  // the reader's rate and could never catch up.
+  assign merge_take = staged_valid[staged_read] & word_room & ~tail_flush & (accumulator_length < 8'd64);
+  assign staged_take = group_valid & (~staged_valid[staged_write] | merge_take);
 
   always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift_valid <= 1'b0;
-    end else if (shift_take) begin
-      shift_valid <= 1'b1;
-    end else if (shift_finish) begin
-      shift_valid <= 1'b0;
+      staged_valid[0] <= 1'b0;
+      staged_valid[1] <= 1'b0;
+      staged_write <= 1'b0;
+      staged_read <= 1'b0;
+    end else begin
+      if (merge_take) begin
+        staged_valid[staged_read] <= 1'b0;
+        staged_read <= ~staged_read;
+      end
+      if (staged_take) begin
+        staged_valid[staged_write] <= 1'b1;
+        staged_write <= ~staged_write;
+      end
     end
   end
 
   always_ff @(posedge decode_clk) begin
-    if (shift_take) begin
-      shift_bits <= formed_bits;
-      shift_length <= formed_length;
-      shift_end <= group_end;
-    end else if (shift_valid && chunk_go) begin
-      shift_bits <= {shift_bits[67:0], 64'd0};
-      shift_length <= shift_length - 8'd64;
+    if (staged_take) begin
+      staged_bits[staged_write] <= formed_bits;
+      staged_length[staged_write] <= formed_length;
+      staged_last[staged_write] <= group_last;
     end
   end
 
-  // Append the chunk behind the bits already waiting
-  assign chunk = shift_bits[131:68];
-  assign chunk_length = chunk_final ? shift_length[6:0] : 7'd64;
-  assign merged = {accumulator, 64'd0} | ({chunk, 64'd0} >> accumulator_length);
-  assign merged_length = 8'(accumulator_length) + 8'(chunk_length);
+  // Append the head item behind the bits already waiting
+  // An item is taken only while fewer than 64 bits wait, so the shift stays
+  // within 63 places and what is left after one word fits in 145 bits. The
+  // output word rate alone then limits the packer.
+  assign merged = {accumulator, 64'd0} | ({staged_bits[staged_read], 64'd0} >> shift_places);
+  assign merged_length = accumulator_length + staged_length[staged_read];
 
   // Emit full words, and the last word of a frame padded with zeros
+  // Both outcomes are formed from registers and word_room only picks one, so
+  // the output space never reaches the shifter. The end of a frame can
+  // leave more than one word behind it, so the tail keeps new items out until
+  // its last word has gone.
   always_comb begin
-    word_valid = 1'b0;
-    word_data = merged[127:64];
-    word_last = 1'b0;
-    if (word_room && tail_flush) begin
-      word_valid = 1'b1;
-      word_data = accumulator;
-      word_last = 1'b1;
-    end else if (shift_valid && chunk_go) begin
-      if (merged_length >= 8'd64) begin
-        word_valid = 1'b1;
-        word_last = shift_end & chunk_final & (merged_length == 8'd64);
-      end else if (shift_end && chunk_final) begin
-        word_valid = 1'b1;
-        word_last = 1'b1;
+    word_data = (tail_flush || accumulator_length >= 8'd64) ? accumulator[144:81] : merged[208:145];
+    if (merge_take) begin
+      word_valid = staged_last[staged_read] | (merged_length >= 8'd64);
+      word_last = staged_last[staged_read] & (merged_length <= 8'd64);
+    end else begin
+      word_valid = word_room & (tail_flush | (accumulator_length >= 8'd64));
+      word_last = word_room & tail_flush & (accumulator_length <= 8'd64);
+    end
+  end
+
+  // Copy the low length bits for the shifter
+  // The shifter loads its select lines with over a hundred inputs each, so a
+  // copy of its own keeps that load off the length sum and its compares.
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_places <= '0;
+    end else if (merge_take) begin
+      if (staged_last[staged_read] && merged_length <= 8'd64) begin
+        shift_places <= '0;
+      end else begin
+        shift_places <= merged_length[5:0];
+      end
+    end else if (word_room) begin
+      if (tail_flush && accumulator_length <= 8'd64) begin
+        shift_places <= '0;
       end
     end
   end
@@ -317,26 +331,31 @@ module roi_quad_packer #(
       accumulator <= '0;
       accumulator_length <= '0;
       tail_flush <= 1'b0;
-    end else if (word_room && tail_flush) begin
-      accumulator <= '0;
-      accumulator_length <= '0;
-      tail_flush <= 1'b0;
-    end else if (shift_valid && chunk_go) begin
-      if (merged_length >= 8'd64) begin
-        accumulator <= merged[63:0];
-        accumulator_length <= 6'(merged_length - 8'd64);
-        tail_flush <= shift_end & chunk_final & (merged_length != 8'd64);
-      end else if (shift_end && chunk_final) begin
+    end else if (merge_take) begin
+      if (staged_last[staged_read] && merged_length <= 8'd64) begin
         accumulator <= '0;
         accumulator_length <= '0;
+      end else if (merged_length >= 8'd64) begin
+        accumulator <= merged[144:0];
+        accumulator_length <= merged_length - 8'd64;
+        tail_flush <= staged_last[staged_read];
       end else begin
-        accumulator <= merged[127:64];
-        accumulator_length <= 6'(merged_length);
+        accumulator <= merged[208:64];
+        accumulator_length <= merged_length;
+      end
+    end else if (word_room) begin
+      if (tail_flush && accumulator_length <= 8'd64) begin
+        accumulator <= '0;
+        accumulator_length <= '0;
+        tail_flush <= 1'b0;
+      end else if (accumulator_length >= 8'd64) begin
+        accumulator <= {accumulator[80:0], 64'd0};
+        accumulator_length <= accumulator_length - 8'd64;
       end
     end
   end
 
   assign packer_busy = held_valid | (collect_state != COLLECT) | (waiting_count != '0) | group_valid
-                     | shift_valid | tail_flush | (accumulator_length != '0);
+                     | staged_valid[0] | staged_valid[1] | tail_flush | (accumulator_length != '0);
 
 endmodule
