@@ -186,7 +186,8 @@ Pixel input
 
 A quadrant frame is 32 rows of 32 samples. It arrives as 128 words on 128
 consecutive cycles, with ``pix_sof`` and ``pix_valid`` high on word 0 and
-``pix_valid`` high on words 1 to 127. The four quadrants share
+``pix_valid`` high on words 1 to 127. ``pix_sof`` without ``pix_valid`` is
+ignored. The four quadrants share
 ``pix_valid`` and ``pix_sof``. Word w carries pixels 8w to 8w+7 in raster
 order. Sample i of a word lies in bits 16i+15:16i, with the gain code in the
 top two bits and the 14-bit code below them. Pixel p lies in row p/32 and
@@ -237,7 +238,8 @@ Decision
    A decision matches the slot that is WRITING with no recorded decision, or
    UNDECIDED, with its tag.
    QUEUED and READING slots never match, so they may share a tag with a
-   newer frame after the tag has wrapped. An accept moves an UNDECIDED slot
+   newer frame after the tag has wrapped. A decision that comes after a
+   newer frame with the same tag has started applies to that newer frame. An accept moves an UNDECIDED slot
    to QUEUED, at the tail of the read queue. A veto frees it. An accept for
    a WRITING slot is recorded, and the slot is queued when its last word
    has been written. A veto for a WRITING slot stops the write and frees
@@ -245,7 +247,11 @@ Decision
    for one tag, is ignored and counted.
 
 Read queue
-   Accepted slots are read in the order in which they were queued. Each
+   Accepted slots are read in the order in which they were queued. A
+   recorded accept is queued when the write ends, so an accept that comes
+   later for an UNDECIDED slot can be read first. Where a decision and the
+   end of a write queue two slots in one cycle, the decision's slot comes
+   first. Each
    partition reads the queue through its own pointer, so the lanes may
    drain at different rates. A slot returns to FREE when all four
    partitions have finished reading it from memory. A slot freed by the
@@ -442,7 +448,7 @@ Lane frames
 -----------
 
 Every accepted tag gives exactly one frame on every lane, except a frame cut
-by a reset. A frame is a sequence of 32-bit words:
+by a reset and a frame that breaks while it is written. A frame is a sequence of 32-bit words:
 
 .. list-table::
    :header-rows: 1

@@ -54,6 +54,7 @@ module roi_top (
   logic [3:0]   rd_valid;
   logic [11:0]  rd_slot;
   logic [3:0]   rd_done;
+  logic [3:0]   frame_done;
   logic [3:0]   tag_valid;
   logic [59:0]  tag;
   logic [7:0]   lost_count;
@@ -140,6 +141,9 @@ module roi_top (
     end
   end
 
+  // Mark each frame's last word leaving its partition
+  assign frame_done = out_valid & out_ready & out_last;
+
   // Manage the slots
   roi_slot_manager u_slot_manager (
     .core_clk      (core_clk),
@@ -154,6 +158,7 @@ module roi_top (
     .rd_valid      (rd_valid),
     .rd_slot       (rd_slot),
     .rd_done       (rd_done),
+    .frame_done    (frame_done),
     .tag_valid     (tag_valid),
     .tag           (tag),
     .lost_count    (lost_count),

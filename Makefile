@@ -1,0 +1,35 @@
+# Abutilon-ROI build
+
+SHELL := /bin/bash
+CORES ?= 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: all ci bench mutants early-quad early-top model signoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# Function checks on the RTL
+bench:
+	signoff run signoff/roi_top.toml --only lock,design,bench -j $(CORES) --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run signoff/roi_top.toml --only mutants -j $(CORES) --out $(SIGNOFF_OUT)/mutants
+
+# Constraints and taps before routing
+early-quad: quad-check
+	signoff run signoff/roi_quad.toml --early $(QUAD_RESULTS)/3_place.odb -j $(CORES) --out $(SIGNOFF_OUT)/early_quad
+
+early-top: top-synth
+	signoff run signoff/roi_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(CORES) --out $(SIGNOFF_OUT)/early_top
+
+# Slot protocol models, outside CI
+model:
+	bash model/run.sh
+
+# Checks of every landing
+ci: bench early-quad early-top
+
+clean:
+	rm -rf build/flow build/signoff
