@@ -46,7 +46,9 @@
       "+test=core_reset +seed=1",
       "+test=link_reset +seed=1",
       "+test=resets_min +seed=1",
-      "+test=burst +seed=1"
+      "+test=burst +seed=1",
+      "+test=windows +seed=1",
+      "+test=read_order +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,7 +74,8 @@ Core reset alone
    new frame arrives.
 
 Link reset alone
-   ``lane<q>_valid`` falls at once and every link register is cleared. The
+   ``lane<q>_valid`` falls at once and every link register is cleared, so
+   ``lane<q>_data`` and ``lane<q>_last`` are 0 while the link reset lasts. The
    core side of each lane sees the reset through a synchronized copy,
    empties its FIFO, and discards the rest of the frame in flight, and
    every frame whose data arrive while the link reset lasts. Decoding goes
@@ -179,7 +180,8 @@ The pixel, decision and downlink ports have no ready: a word presented
 outside reset is always taken. A lane word is transferred in a cycle in
 which ``lane<q>_valid`` and ``lane<q>_ready`` are both high. Once
 ``lane<q>_valid`` is high, it and the word stay unchanged until the
-transfer, except at a link reset.
+transfer, except at a link reset. While ``lane<q>_valid`` is low outside a link reset,
+``lane<q>_data`` and ``lane<q>_last`` carry no meaning.
 
 Pixel input
 -----------
