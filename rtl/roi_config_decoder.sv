@@ -121,9 +121,11 @@ module roi_config_decoder (
   );
 
   // Parse one word per downlink cycle
+  // Keep the gate open during reset, because a reset that arrives without an
+  // edge would otherwise leave the parser and its counter in their start state.
   roi_clock_gate u_parse_gate (
     .clk         (core_clk),
-    .enable      (word_valid),
+    .enable      (word_valid || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (parse_clk)
   );
@@ -223,7 +225,7 @@ module roi_config_decoder (
 
   roi_clock_gate u_emit_gate (
     .clk         (core_clk),
-    .enable      (emit_enable),
+    .enable      (emit_enable || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (emit_clk)
   );

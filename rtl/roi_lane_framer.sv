@@ -75,9 +75,11 @@ module roi_lane_framer #(
   logic [64:0] read_data;
 
   // Run the core side only while it has work
+  // Keep the gate open during reset, because a reset that arrives without an
+  // edge would otherwise leave the registers behind it in their start state.
   roi_clock_gate u_core_gate (
     .clk         (core_clk),
-    .enable      (tag_valid || in_valid || frame_open || trailer_pending || tag_count != 2'd0 || lane_down),
+    .enable      (tag_valid || in_valid || frame_open || trailer_pending || tag_count != 2'd0 || lane_down || !core_rst_n),
     .test_enable (test_mode),
     .gated_clk   (core_gated_clk)
   );
@@ -229,10 +231,10 @@ module roi_lane_framer #(
     end
   end
 
-  // Run the link side only while it has a word to send
+  // Run the link side only while it has a word to send, and during reset
   roi_clock_gate u_link_gate (
     .clk         (link_clk),
-    .enable      (lane_valid || !empty || core_down),
+    .enable      (lane_valid || !empty || core_down || !link_rst_n),
     .test_enable (test_mode),
     .gated_clk   (link_gated_clk)
   );
