@@ -22,7 +22,7 @@ early-quad: quad-check
 	signoff run signoff/roi_quad.toml --early $(QUAD_RESULTS)/3_place.odb -j $(CORES) --out $(SIGNOFF_OUT)/early_quad
 
 early-top: top-synth
-	signoff run signoff/roi_top.toml --early $(TOP_RESULTS)/1_synth.v -j $(CORES) --out $(SIGNOFF_OUT)/early_top
+	signoff run signoff/roi_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CORES) --out $(SIGNOFF_OUT)/early_top
 
 # Slot protocol models, outside CI
 model:

@@ -1,0 +1,89 @@
+# Place and route through OpenROAD-flow-scripts
+
+ROI_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROI_PROJECT_DIR := $(abspath $(ROI_FLOW_DIR)/..)
+FLOW_WORK ?= $(ROI_PROJECT_DIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+
+# Each level keeps its stages under build/flow/LEVEL, and a variant other than base under build/flow/LEVEL-VARIANT
+VARIANT_SUFFIX = $(if $(filter base,$(FLOW_VARIANT)),,-$(FLOW_VARIANT))
+QUAD_HOME = $(FLOW_WORK)/roi_quad$(VARIANT_SUFFIX)
+TOP_HOME = $(FLOW_WORK)/roi_top$(VARIANT_SUFFIX)
+QUAD_RESULTS = $(QUAD_HOME)/results
+TOP_RESULTS = $(TOP_HOME)/results
+stage_dirs = RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_DIR=$(ROI_FLOW_DIR) PROJECT_ROOT=$(ROI_PROJECT_DIR) WORK_HOME=$(FLOW_WORK) FLOW_VIEWS=$(FLOW_WORK)/views \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) QUAD_ABSTRACT=$(QUAD_HOME)/abstract
+QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stage_dirs,$(QUAD_HOME))
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(TOP_HOME))
+
+.PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
+.PHONY: top-synth top-constraints top-floorplan top-place top-report top-check
+.PHONY: flow-ci
+
+# Memory views
+# The memories' Liberty gives A_DOUT a capacitance limit of 6.4e-14 in a library whose unit is the picofarad, which
+# stops the resizer. A run-time copy states the intended 64 fF.
+SRAM_VIEWS = $(foreach name,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist, \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_WORK)/views/$(name)_$(corner).lib))
+
+$(FLOW_WORK)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+# Partition
+quad-synth: $(SRAM_VIEWS)
+	$(QUAD_FLOW) synth
+
+quad-constraints: quad-synth
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/check_constraints.tcl \
+	  CHECK_SDC=$(ROI_PROJECT_DIR)/constraints/roi_quad.func.sdc RUN_LOG_NAME_STEM=1_check_func
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/check_constraints.tcl \
+	  CHECK_SDC=$(ROI_PROJECT_DIR)/constraints/roi_quad.shift.sdc RUN_LOG_NAME_STEM=1_check_shift
+
+quad-floorplan: quad-constraints
+	$(QUAD_FLOW) floorplan
+
+quad-place: quad-floorplan
+	$(QUAD_FLOW) place
+
+quad-report: quad-place
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
+
+quad-check: quad-place
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  CHECK_LEVEL=roi_quad CHECK_DB=$(QUAD_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_check_floorplan
+
+# Write each corner's timing view in a session of its own, so that no view takes another corner's delays
+quad-abstract: quad-place
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=3_abstract_slow
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=3_abstract_fast
+
+# Top
+top-synth: $(SRAM_VIEWS) quad-abstract
+	$(TOP_FLOW) synth
+
+top-constraints: top-synth
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/check_constraints.tcl \
+	  CHECK_SDC=$(ROI_PROJECT_DIR)/constraints/roi_top.func.sdc RUN_LOG_NAME_STEM=1_check_func
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/check_constraints.tcl \
+	  CHECK_SDC=$(ROI_PROJECT_DIR)/constraints/roi_top.shift.sdc RUN_LOG_NAME_STEM=1_check_shift
+
+top-floorplan: top-constraints
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-report: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
+
+top-check: top-place
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/check_floorplan.tcl \
+	  CHECK_LEVEL=roi_top CHECK_DB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_check_floorplan
+
+# Partition through global placement, as CI runs it
+flow-ci: quad-check

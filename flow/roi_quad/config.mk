@@ -1,0 +1,59 @@
+# Partition flow settings
+
+# Design
+export DESIGN_NAME = roi_quad
+export DESIGN_NICKNAME = roi_quad
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/roi_quad*.sv)) \
+  $(addprefix $(PROJECT_ROOT)/rtl/,roi_sram_512x64.sv roi_sram_256x64.sv roi_clock_gate.sv roi_reset_stage.sv)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/roi_quad.func.sdc
+
+# Memories
+SRAM_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(name).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(FLOW_VIEWS)/$(name)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(FLOW_VIEWS)/$(name)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach name,$(SRAM_NAMES),$(FLOW_VIEWS)/$(name)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis
+# Map at the slow corner and aim 15% inside the period, so that scan and the tree have room.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ABC_CLOCK_PERIOD_IN_PS = 7083
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+# Keep the units and flatten the wrappers, clock gates and other modules under 600 gate equivalents into them
+export SYNTH_MINIMUM_KEEP_SIZE = 600
+# Optimize across the kept boundaries. Without it, Yosys left a register cell of the reader with an empty output
+# connection and stopped on an assertion (rtlil.cc:88) in its check pass.
+export SYNTH_OPT_HIER = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# Scan takes each flip-flop from 49 to 64 um2, and the tree and repair add 15 to 20%, so the outline allows for
+# 1.3 times the synthesized cell area at 53% utilization.
+export QUAD_UTILIZATION = 53
+export QUAD_CELL_GROWTH = 1.30
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/roi_quad/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/roi_quad/pins.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/common/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/roi_quad/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/roi_quad/keepouts.tcl
+export PDN_TCL = $(FLOW_DIR)/roi_quad/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/check_placed.tcl
