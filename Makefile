@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench mutants early-quad early-top model signoff clean
+.PHONY: all ci bench mutants early-quad early-top model signoff clean pictures quad-widths
 
 all: ci
 
@@ -29,7 +29,18 @@ model:
 	bash model/run.sh
 
 # Checks of every landing
-ci: bench early-quad early-top
+ci: bench quad-widths early-quad early-top
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Layout pictures for the record, from the placed databases
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_picture.tcl
+
+pictures:
+	PICTURE_DB=$(QUAD_RESULTS)/3_place.odb PICTURE_FILE=runs/roi_quad_placed.png PICTURE_RESOLUTION=3.0 $(PICTURE)
+	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=runs/roi_top_placed.png PICTURE_RESOLUTION=8.0 $(PICTURE)
+
+# Partition at 2, 3 and 4 pixels per cycle, outside sign-off since it sets parameters
+quad-widths:
+	bash tests/quad_widths.sh
