@@ -29,7 +29,7 @@ model:
 	bash model/run.sh
 
 # Checks of every landing
-ci: bench quad-widths early-quad early-top
+ci: bench mutants quad-widths early-quad early-top
 
 clean:
 	rm -rf build/flow build/signoff

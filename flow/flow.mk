@@ -61,6 +61,7 @@ quad-check: quad-place
 quad-abstract: quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=3_abstract_slow
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=3_abstract_fast
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=typ RUN_LOG_NAME_STEM=3_abstract_typ
 
 # Top
 top-synth: $(SRAM_VIEWS) quad-abstract

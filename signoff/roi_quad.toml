@@ -13,6 +13,40 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# Port budgets of the partition, the project's own
+# The pixel word has 3.3 ns outside the top and 0.3 ns of top wire; pix_valid and pix_sof run along the north band.
+[[timing.port]]
+name = "pix_data*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "pix_valid"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "pix_sof"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/roi_quad.func.sdc"]

@@ -17,7 +17,16 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "roi_quad"
 lef = "build/flow/roi_quad/abstract/roi_quad.lef"
 gds = "build/flow/roi_quad/results/6_final.gds"
-lib = { slow = "build/flow/roi_quad/abstract/roi_quad_slow.lib", fast = "build/flow/roi_quad/abstract/roi_quad_fast.lib" }
+lib = { slow = "build/flow/roi_quad/abstract/roi_quad_slow.lib", typical = "build/flow/roi_quad/abstract/roi_quad_typ.lib", fast = "build/flow/roi_quad/abstract/roi_quad_fast.lib" }
+
+# Scan ports in functional mode, the project's own budget
+# Chains 0 to 18 are timed on the core clock at 4.2 ns and chain 19 on the link clock at 3.0 ns, so every scan
+# port keeps a bound once the chains are stitched.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[mode]]
 name = "func"
