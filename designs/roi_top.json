@@ -48,7 +48,8 @@
       "+test=resets_min +seed=1",
       "+test=burst +seed=1",
       "+test=windows +seed=1",
-      "+test=read_order +seed=1"
+      "+test=read_order +seed=1",
+      "+test=rows +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,6 +34,7 @@ module roi_quad_ingest (
   logic         frame_delayed;
   logic         frame_start;
   logic         use_late;
+  logic         late_pending;
   logic [2:0]   write_slot;
   logic [6:0]   write_index;
 
@@ -56,6 +57,7 @@ module roi_quad_ingest (
       valid_stage3 <= 1'b0;
       command_valid <= 1'b0;
       late_valid <= 1'b0;
+      late_pending <= 1'b0;
       frame_delayed <= 1'b0;
     end else begin
       valid_stage1 <= pix_valid;
@@ -63,6 +65,7 @@ module roi_quad_ingest (
       valid_stage3 <= valid_stage2;
       command_valid <= wr_valid;
       late_valid <= command_valid;
+      late_pending <= use_late;
       if (frame_start) begin
         frame_delayed <= ~phase;
       end
@@ -87,7 +90,11 @@ module roi_quad_ingest (
   assign use_late = frame_start ? ~phase : frame_delayed;
 
   // Select the word to write next cycle
-  assign write_valid = use_late ? late_valid : command_valid;
+  // A command that went straight to memory last cycle must not be written
+  // again from the late stage. That happens when a frame that starts on the
+  // wrong phase breaks the frame before it, and the repeated bank A write
+  // would land in a cycle in which bank A is read.
+  assign write_valid = use_late ? late_valid & late_pending : command_valid;
   assign write_slot = use_late ? late_slot : command_slot;
   assign write_index = use_late ? late_index : command_index;
   assign write_word = use_late ? word_stage4 : word_stage3;
