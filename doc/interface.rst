@@ -195,13 +195,16 @@ order. Sample i of a word lies in bits 16i+15:16i, with the gain code in the
 top two bits and the 14-bit code below them. Pixel p lies in row p/32 and
 column p mod 32.
 
-A frame may start 128 cycles after the previous one at the earliest. A
-frame is broken when ``pix_valid`` is low in one of its 128 cycles, or when
+A complete frame takes 128 cycles, so a frame can follow the previous one
+after 128 cycles at the earliest. ``pix_sof`` is allowed in any cycle,
+including consecutive ones, and then breaks the frame in progress. A frame
+is broken when ``pix_valid`` is low in one of its 128 cycles, or when
 ``pix_sof`` comes before its 128 words are complete. A broken frame keeps
 its tag, is not decoded, frees its slot, and is counted as dropped. A frame
 is counted once, so a frame that was already dropped, or vetoed while it was
 written, is not counted again when it breaks. A
-``pix_sof`` that breaks a frame also starts the next one. ``pix_valid``
+``pix_sof`` that breaks a frame also starts the next one, which can take
+the broken frame's slot. ``pix_valid``
 outside a frame is ignored.
 
 Slots and tags

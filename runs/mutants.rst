@@ -1,0 +1,34 @@
+Mutants of the testbench
+========================
+
+Run M1 (commit f8ec4cd) ran ``signoff run signoff/roi_top.toml --only
+mutants,coverage``. Coverage passed. Mutants failed both draws::
+
+    FAIL  mutants      1 of 2 items passed, 660 s
+            fail all: 80 % (at least 85), 24 of 30 caught
+
+Survivors included window bounds compared in one quadrant only, a commit
+during decode, the packer's flush of a partial last group, the lane outputs
+during a link reset, and the slot manager's pointer of completed reads.
+Each quadrant and lane is a separate instance, so a mutant drawn in one of
+them is caught only by stimulus that differs per quadrant.
+
+Two runs were added (commit fbd5464): ``windows``, with different settings
+in every quadrant, windows at every bound, reversed and empty windows,
+partial last groups, and commits and pedestal loads during decode; and
+``read_order``, with queue order after a reset and a held lane whose tag
+queue is full. The lane monitor now requires ``lane<q>_data`` and
+``lane<q>_last`` to be 0 during a link reset, as the interface specification
+states. Run M2 caught 28 of 30 over all modules and 17 of 20 in control
+logic, against bars of 26 and 14.
+
+Of the five survivors left, four change nothing at the outputs (a clock
+enable that is only wider, a write to a result lane that the packer never
+reads, a FIFO entry written while both pointers are cleared, and a term that
+is always true together with another), and one is a tag queue overflow that
+the credit rule of the slot manager now makes unreachable.
+
+The ``read_order`` run also showed a fault in the first slot manager, which
+returned a read credit with ``rd_done``: with a lane held and short frames
+read ahead of their output, a third tag was dropped and later frames were
+never delivered. Credits now return with each frame's last output word.
