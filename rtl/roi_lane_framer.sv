@@ -28,11 +28,14 @@ module roi_lane_framer #(
 
   localparam logic [7:0]  HEADER_CODE = 8'hA5;
   localparam logic [7:0]  TRAILER_CODE = 8'h5A;
-  localparam logic [31:0] CRC_INIT = 32'hFFFFFFFF;
   localparam logic [31:0] CLOSING_WORD = {TRAILER_CODE, 7'd0, 1'b1, 16'd0};
 
   logic        core_gated_clk;
   logic        link_gated_clk;
+
+  logic        tag_valid_near;
+  logic [14:0] tag_near;
+  logic [31:0] status_word;
 
   logic        lane_down;
   logic [14:0] tag_head;
@@ -43,24 +46,30 @@ module roi_lane_framer #(
   logic        trailer_pending;
   logic        discard;
   logic [8:0]  word_count;
-  logic [31:0] crc;
+
+  logic        word_valid;
+  logic        word_header;
+  logic        word_trailer;
+  logic        trailer_sent;
+  logic [63:0] word_data;
 
   logic        full;
   logic        header_phase;
+  logic        word_leaves;
+  logic        word_free;
   logic        make_header;
-  logic        write_trailer;
+  logic        load_trailer;
   logic        accept;
   logic        keep_word;
   logic        tag_taken;
   logic        tag_stored;
   logic        tag_pop;
-  logic        write_enable;
+  logic        send_trailer;
+  logic        crc_valid;
+  logic        crc_busy;
+  logic [31:0] crc;
   logic [31:0] header_word;
-  logic [31:0] status_word;
   logic [31:0] trailer_word;
-  logic [31:0] crc_seed;
-  logic [63:0] crc_data;
-  logic [31:0] crc_next;
   logic [64:0] write_data;
 
   logic        core_down;
@@ -73,13 +82,18 @@ module roi_lane_framer #(
   logic        open_after;
   logic        read_enable;
   logic [64:0] read_data;
+  logic        held_valid;
+  logic [64:0] held_word;
+  logic [31:0] low_half;
+  logic        low_last;
 
   // Run the core side only while it has work
   // Keep the gate open during reset, because a reset that arrives without an
   // edge would otherwise leave the registers behind it in their start state.
   roi_clock_gate u_core_gate (
     .clk         (core_clk),
-    .enable      (tag_valid || in_valid || frame_open || trailer_pending || tag_count != 2'd0 || lane_down || !core_rst_n),
+    .enable      (tag_valid || tag_valid_near || in_valid || frame_open || trailer_pending || word_valid || crc_busy ||
+                  tag_count != 2'd0 || lane_down || !core_rst_n),
     .test_enable (test_mode),
     .gated_clk   (core_gated_clk)
   );
@@ -93,9 +107,26 @@ module roi_lane_framer #(
     end
   end
 
+  // Register the tag and the counters beside the framer
+  // The slot manager sits up to 3 mm away. A tag reaches the partition many
+  // cycles before its first output word, so the extra cycle costs nothing.
+  always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tag_valid_near <= 1'b0;
+      tag_near <= '0;
+      status_word <= '0;
+    end else begin
+      tag_valid_near <= tag_valid;
+      if (tag_valid) begin
+        tag_near <= tag;
+      end
+      status_word <= {lost_count, dropped_count, ignored_count, bad_packets};
+    end
+  end
+
   // Queue the tags of issued slots
   assign tag_taken = tag_pop && tag_count != 2'd0;
-  assign tag_stored = tag_valid && (tag_count != 2'd2 || tag_taken);
+  assign tag_stored = tag_valid_near && (tag_count != 2'd2 || tag_taken);
 
   always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -107,60 +138,85 @@ module roi_lane_framer #(
       if (tag_taken && tag_count == 2'd2) begin
         tag_head <= tag_tail;
       end else if (tag_stored && tag_count == (tag_taken ? 2'd1 : 2'd0)) begin
-        tag_head <= tag;
+        tag_head <= tag_near;
       end
       if (tag_stored && tag_count == (tag_taken ? 2'd2 : 2'd1)) begin
-        tag_tail <= tag;
+        tag_tail <= tag_near;
       end
     end
   end
 
-  // Choose the word for the FIFO: header, payload or trailer
+  // Pass each word through one register on its way into the FIFO
+  // A trailer leaves only once the CRC over the whole frame, the trailer
+  // word included, stands in the CRC register.
+  assign word_leaves = word_valid && !full && (!word_trailer || (trailer_sent && !crc_busy));
+  assign word_free = !word_valid || word_leaves;
+
+  // Choose the next word: header, payload or trailer
   assign header_phase = !frame_open && !trailer_pending;
-  assign make_header = !lane_down && header_phase && tag_count != 2'd0 && !full;
-  assign write_trailer = !lane_down && trailer_pending && !full;
+  assign make_header = !lane_down && header_phase && tag_count != 2'd0 && word_free;
+  assign load_trailer = !lane_down && trailer_pending && word_free;
 
   // Keep taking words while the link is in reset, so that decoding goes on
-  assign in_ready = lane_down || (frame_open && (frame_dropping || !full));
+  assign in_ready = lane_down || (frame_open && (frame_dropping || word_free));
   assign accept = in_valid && in_ready;
   assign keep_word = accept && !lane_down && !frame_dropping;
   assign tag_pop = make_header || (accept && !frame_open);
-  assign write_enable = make_header || keep_word || write_trailer;
 
   assign header_word = {HEADER_CODE, QUADRANT, discard, 6'd0, tag_head};
-  assign status_word = {lost_count, dropped_count, ignored_count, bad_packets};
   assign trailer_word = {TRAILER_CODE, 7'd0, 1'b0, 7'd0, word_count};
 
-  // Take the trailer through the same CRC unit: with a zero seed, the low half
-  // carries the running CRC byte-swapped into the trailer word
-  always_comb begin
-    if (header_phase) begin
-      crc_seed = CRC_INIT;
-      crc_data = {header_word, status_word};
-    end else if (trailer_pending) begin
-      crc_seed = '0;
-      crc_data = {32'd0, trailer_word ^ {crc[7:0], crc[15:8], crc[23:16], crc[31:24]}};
+  // Hold the trailer word in the low half, where the CRC unit takes a half word
+  always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_valid <= 1'b0;
+      word_header <= 1'b0;
+      word_trailer <= 1'b0;
+      trailer_sent <= 1'b0;
+      word_data <= '0;
+    end else if (lane_down) begin
+      word_valid <= 1'b0;
+      trailer_sent <= 1'b0;
     end else begin
-      crc_seed = crc;
-      crc_data = in_data;
+      if (make_header || keep_word || load_trailer) begin
+        word_valid <= 1'b1;
+        word_header <= make_header;
+        word_trailer <= load_trailer;
+      end else if (word_leaves) begin
+        word_valid <= 1'b0;
+      end
+      if (make_header) begin
+        word_data <= {header_word, status_word};
+      end else if (load_trailer) begin
+        word_data <= {32'd0, trailer_word};
+      end else if (keep_word) begin
+        word_data <= in_data;
+      end
+      if (word_leaves) begin
+        trailer_sent <= 1'b0;
+      end else if (send_trailer) begin
+        trailer_sent <= 1'b1;
+      end
     end
   end
+
+  // Feed the CRC unit each word as it enters the FIFO, and the trailer as soon as it is held
+  assign send_trailer = word_valid && word_trailer && !trailer_sent;
+  assign crc_valid = (word_leaves && !word_trailer) || send_trailer;
 
   roi_crc32 u_crc (
-    .crc_in  (crc_seed),
-    .data    (crc_data),
-    .crc_out (crc_next)
+    .clk        (core_gated_clk),
+    .rst_n      (core_rst_n),
+    .clear      (lane_down),
+    .data_valid (crc_valid),
+    .data_first (word_header),
+    .data_half  (word_trailer),
+    .data       (word_data),
+    .busy       (crc_busy),
+    .crc        (crc)
   );
 
-  always_comb begin
-    if (header_phase) begin
-      write_data = {header_word, status_word, 1'b0};
-    end else if (trailer_pending) begin
-      write_data = {trailer_word, ~crc_next, 1'b1};
-    end else begin
-      write_data = {in_data, 1'b0};
-    end
-  end
+  assign write_data = word_trailer ? {word_data[31:0], ~crc, 1'b1} : {word_data, 1'b0};
 
   // Track the frame on the core side
   always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
@@ -170,7 +226,6 @@ module roi_lane_framer #(
       trailer_pending <= 1'b0;
       discard <= 1'b0;
       word_count <= '0;
-      crc <= '0;
     end else if (lane_down) begin
       trailer_pending <= 1'b0;
       discard <= 1'b1;
@@ -186,18 +241,16 @@ module roi_lane_framer #(
         frame_dropping <= 1'b0;
         discard <= 1'b0;
         word_count <= '0;
-        crc <= crc_next;
       end
       if (keep_word) begin
         word_count <= word_count + 9'd1;
-        crc <= crc_next;
         trailer_pending <= in_last;
       end
       if (accept && in_last) begin
         frame_open <= 1'b0;
         frame_dropping <= 1'b0;
       end
-      if (write_trailer) begin
+      if (load_trailer) begin
         trailer_pending <= 1'b0;
       end
     end
@@ -212,7 +265,7 @@ module roi_lane_framer #(
     .link_gated_clk (link_gated_clk),
     .link_rst_n     (link_rst_n),
     .test_mode      (test_mode),
-    .write_enable   (write_enable),
+    .write_enable   (word_leaves),
     .write_clear    (lane_down),
     .write_data     (write_data),
     .full           (full),
@@ -234,23 +287,43 @@ module roi_lane_framer #(
   // Run the link side only while it has a word to send, and during reset
   roi_clock_gate u_link_gate (
     .clk         (link_clk),
-    .enable      (lane_valid || !empty || core_down || !link_rst_n),
+    .enable      (lane_valid || held_valid || !empty || core_down || !link_rst_n),
     .test_enable (test_mode),
     .gated_clk   (link_gated_clk)
   );
 
-  // Send each FIFO word as two lane words, high half first
+  // Read the next FIFO word into a holding register ahead of the lane
+  // Refill it only while it is empty, so that the 16-way read is not timed
+  // through lane_ready. The low half waits in a register of its own, which
+  // frees the holding register one lane word early and keeps the lane busy.
   assign load = !lane_valid || lane_ready;
   assign open_after = (lane_valid && lane_ready) ? !lane_last : link_frame_open;
   assign closing_due = core_down || cut_pending;
-  assign read_enable = load && !closing_due && !empty && half;
+  assign read_enable = !closing_due && !empty && !held_valid;
 
+  always_ff @(posedge link_gated_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      held_valid <= 1'b0;
+      held_word <= '0;
+    end else if (closing_due) begin
+      held_valid <= 1'b0;
+    end else if (read_enable) begin
+      held_valid <= 1'b1;
+      held_word <= read_data;
+    end else if (load && !half) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Send each FIFO word as two lane words, high half first
   always_ff @(posedge link_gated_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       lane_valid <= 1'b0;
       lane_data <= '0;
       lane_last <= 1'b0;
       half <= 1'b0;
+      low_half <= '0;
+      low_last <= 1'b0;
       link_frame_open <= 1'b0;
       cut_pending <= 1'b0;
     end else begin
@@ -266,11 +339,20 @@ module roi_lane_framer #(
           lane_last <= 1'b1;
         end
       end else if (load) begin
-        lane_valid <= !empty;
-        if (!empty) begin
-          half <= !half;
-          lane_data <= half ? read_data[32:1] : read_data[64:33];
-          lane_last <= half && read_data[0];
+        if (half) begin
+          lane_valid <= 1'b1;
+          lane_data <= low_half;
+          lane_last <= low_last;
+          half <= 1'b0;
+        end else begin
+          lane_valid <= held_valid;
+          if (held_valid) begin
+            lane_data <= held_word[64:33];
+            lane_last <= 1'b0;
+            low_half <= held_word[32:1];
+            low_last <= held_word[0];
+            half <= 1'b1;
+          end
         end
       end
     end
