@@ -489,7 +489,7 @@ The closing word after a core reset alone is ``{8'h5A, 7'b0, 1'b1,
 16'h0000}`` with ``lane<q>_last``, and is not followed by a CRC.
 
 Each lane has a FIFO of 16 words of 64 bits and a last bit between the core
-and link clocks. A full FIFO holds back the partition's output stream,
+and link clocks, with one further word held on each side of it. A full FIFO holds back the partition's output stream,
 which pauses decoding in whole pairs of cycles. A lane held not ready long
 enough stops its partition's reading, so accepted slots stay READING, the
 slots fill, and later frames are first overwritten and then dropped, as
