@@ -29,7 +29,7 @@ module roi_quad #(
 );
 
   localparam int LANES = PIXELS_PER_CYCLE;
-  localparam int FIFO_DEPTH = (LANES == 4) ? 14 : 6;
+  localparam int FIFO_DEPTH = (LANES == 4) ? 14 : 7;
   localparam int COUNT_WIDTH = $clog2(LANES + 1);
   localparam int BEAT_WIDTH = 16 * LANES + COUNT_WIDTH + 2;
 

@@ -29,6 +29,9 @@ module roi_quad_calibrate #(
 
   logic [15:0]                 lane_result [PIXELS_PER_CYCLE];
   logic [PIXELS_PER_CYCLE-1:0] lane_kept;
+  logic                        stage0_valid;
+  logic                        stage0_last;
+  logic                        stage0_flag;
   logic                        stage1_valid;
   logic                        stage1_last;
   logic                        stage1_flag;
@@ -76,19 +79,23 @@ module roi_quad_calibrate #(
   // Carry the beat controls alongside the lanes
   always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
     end else begin
-      stage1_valid <= beat_valid;
+      stage0_valid <= beat_valid;
+      stage1_valid <= stage0_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge decode_clk) begin
-    stage1_last <= beat_last;
-    stage1_flag <= beat_flag;
+    stage0_last <= beat_last;
+    stage0_flag <= beat_flag;
+    stage1_last <= stage0_last;
+    stage1_flag <= stage0_flag;
     stage2_last <= stage1_last;
     stage2_flag <= stage1_flag;
     result_last <= stage2_last;
@@ -96,6 +103,6 @@ module roi_quad_calibrate #(
   end
 
   assign result_valid = stage3_valid;
-  assign calibrate_busy = stage1_valid | stage2_valid | stage3_valid;
+  assign calibrate_busy = stage0_valid | stage1_valid | stage2_valid | stage3_valid;
 
 endmodule

@@ -17,8 +17,12 @@ module roi_quad_lane (
 
   logic [1:0]         gain_code;
   logic [15:0]        subtrahend;
-  logic [15:0]        factor;
   logic [3:0]         in_window;
+  logic [13:0]        stage0_code;
+  logic [15:0]        stage0_subtrahend;
+  logic [1:0]         stage0_gain_code;
+  logic               stage0_kept;
+  logic [15:0]        factor;
   logic signed [17:0] difference;
   logic [15:0]        stage1_factor;
   logic               stage1_invalid;
@@ -33,21 +37,12 @@ module roi_quad_lane (
 
   assign gain_code = sample[15:14];
 
-  // Select the subtrahend and factor by gain code
+  // Select the subtrahend by gain code
   always_comb begin
     case (gain_code)
-      2'b00: begin
-        subtrahend = pedestal;
-        factor = gain[15:0];
-      end
-      2'b01: begin
-        subtrahend = offset[15:0];
-        factor = gain[31:16];
-      end
-      default: begin
-        subtrahend = offset[31:16];
-        factor = gain[47:32];
-      end
+      2'b00: subtrahend = pedestal;
+      2'b01: subtrahend = offset[15:0];
+      default: subtrahend = offset[31:16];
     endcase
   end
 
@@ -62,12 +57,32 @@ module roi_quad_lane (
     end
   end
 
+  // Register the operands before subtracting
+  // Samples and pedestals are captured beside memories that lie far apart,
+  // so the subtraction starts one cycle later from registers of its own
+  // rather than from both sides of the reorder buffer.
+  always_ff @(posedge decode_clk) begin
+    stage0_code <= sample[13:0];
+    stage0_subtrahend <= subtrahend;
+    stage0_gain_code <= gain_code;
+    stage0_kept <= lane_valid & (|in_window);
+  end
+
+  // Select the factor by gain code
+  always_comb begin
+    case (stage0_gain_code)
+      2'b00: factor = gain[15:0];
+      2'b01: factor = gain[31:16];
+      default: factor = gain[47:32];
+    endcase
+  end
+
   // Subtract the pedestal or offset
   always_ff @(posedge decode_clk) begin
-    difference <= $signed({4'b0000, sample[13:0]}) - $signed({2'b00, subtrahend});
+    difference <= $signed({4'b0000, stage0_code}) - $signed({2'b00, stage0_subtrahend});
     stage1_factor <= factor;
-    stage1_invalid <= (gain_code == 2'b10);
-    stage1_kept <= lane_valid & (|in_window);
+    stage1_invalid <= (stage0_gain_code == 2'b10);
+    stage1_kept <= stage0_kept;
   end
 
   // Multiply in two halves of the factor
