@@ -1,7 +1,8 @@
 Abutilon-ROI integration notes
 ==============================
 
-Abutilon-ROI (``roi_top``) is a hard block of 5,790 x 1,650 um on IHP SG13G2.
+Abutilon-ROI (``roi_top``) is a hard block of about 6,408 x 1,806 um on IHP
+SG13G2.
 It holds four copies of the hardened partition ``roi_quad`` and 20 SRAM
 macros. You place it as one macro, give it two clocks, two resets and one
 supply, and connect it to the pixel front end, the trigger, the

@@ -260,8 +260,14 @@ The macros of one partition cover 4 x 784.48 x 191.34 + 784.48 x 118.78 =
 693,600 um2. The cells are estimated at 360,000 um2 after scan, clock tree
 and repair, which is 17,000 cells at about 21 um2 each. At 53% utilization
 the core needs (693,600 + 360,000) / 0.53 = 1,988,000 um2, which is a square
-of about 1,410 um. The side is recomputed from the first synthesis, and
-runs/ records it.
+of about 1,410 um.
+
+The first synthesis in the flow gave 451,575 um2 of cells, well above the
+estimate (run P2 in runs/). Scan takes each flip-flop from 49 to 64 um2, and
+the tree and repair add 15 to 20%, so the flow allows 1.3 times the
+synthesized area: (693,600 + 587,000) / 0.53 = 2,416,000 um2, a square of
+about 1,555 um. The flow derives the side from each synthesis in this way,
+so the figures below use 1,555 um where the plan used 1,410 um.
 
 The macros stand in one column against the west edge, 784.5 um wide. Each
 pair of macros faces its pins into a channel between them, so the write
@@ -309,25 +315,25 @@ to south, are:
      - Pedestal capture, decode entry
 
 The fixed bands add up to 60 + 4 x 191.3 + 2 x 110 + 2 x 30 + 118.8 =
-1,224 um, which leaves 186 um of the 1,410 um for the south band. Each
+1,224 um, which leaves about 330 um of the 1,555 um for the south band. Each
 channel is 784.5 x 110 um (86,300 um2). It holds the 256 data registers of
 its two macros and their address and control registers, about 16,000 um2
 of scan flip-flops by estimate, and the wiring from the macros' pins to the
 logic column. The halos separate edges without pins and carry no
 signals.
 
-East of the macros, 1,410 - 784.5 = 625.5 um remain. A logic column about
-610 um wide runs the full height there, with a gap of about 15 um along the
-macros' east edges. Ingest is in its north part, and the reader, decode,
+East of the macros, 1,555 - 784.5 = 770 um remain, and a logic column runs
+the full height there. Ingest is in its north part, and the reader, decode,
 windows and packer in its south part, next to the south-edge pins.
 
 The macros' clock-to-output is 6.5 ns at the slow corner, so read data is
 captured by flip-flops beside the macro pins in the channels. No signal
 crosses a macro, because the macros block Metal1 to Metal4 and Metal5
 carries the grid. The partition routes on Metal1 to Metal5. Its grid has
-Metal1 rails, horizontal Metal5 straps that also cross the macros' vertical
-Metal4 supply pins, and vertical TopMetal1 straps, which are the partition's
-supply pins.
+Metal1 rails and vertical TopMetal1 straps, which are the partition's supply
+pins. Metal1 and Metal5 both run east to west, so the rails join TopMetal1
+through via stacks, and Metal5 straps lie only over the macros, where they
+cross the macros' vertical Metal4 supply pins and join TopMetal1.
 
 Pins are placed as follows:
 
@@ -353,12 +359,16 @@ holds the top's logic. The outline follows:
 * height 30 + 1,410 + 210 = 1,650 um
 * aspect ratio 5,790 / 1,650 = 3.5
 
-Partition q has its lower left corner at (30 + 1,440q, 210) um. The
+With the recomputed partition of about 1,564 um including its edge margin,
+the flow places the partitions 30.24 um apart (30 um on the track grid), and
+the outline becomes about 6,408 x 1,806 um, an aspect ratio of 3.55 (run T1
+in runs/). Partition q has its lower left corner at about
+(30 + 1,594q, 212) um. The
 channels between partitions are plain and 30 um wide. The 30 um band along
 the north edge holds the input buffers of the pixel ports, each data bus
 above its partition, and the buffered ``pix_valid`` and ``pix_sof`` nets to
 the four partitions. Only ``pix_valid`` and ``pix_sof`` also run down the
-central channel (x = 2,880 to 2,910 um), on upper metal, to the slot
+central channel (about x = 3,188 to 3,218 um), on upper metal, to the slot
 manager.
 
 In the south strip, the decoder and the decision port registers are at the
