@@ -50,8 +50,9 @@ testbench run or sign-off run that covers it.
        frame starts its tag was given again, and one decision matched two
        slots.
      - Serious
-     - At every frame start, a slot with the new tag is released as lost.
-       Age is kept in a list of its own.
+     - At every frame start, an UNDECIDED slot with the new tag is
+       released as lost (narrowed by DR-12). Age is kept in a list of its
+       own.
      - The Murphi message model at a reduced tag width,
        ``+test=overflow``
    * - DR-5
@@ -62,7 +63,8 @@ testbench run or sign-off run that covers it.
      - ``test_mode`` selects the reset pin after the last register of every
        reset path.
      - The scan shift simulation through every chain, with zeros held in
-       every reset register
+       every reset register. Not run yet, since the chains are not
+       stitched.
    * - DR-6
      - At 3 or 2 pixels per cycle a frame decodes in 342 or 512 cycles
        against one accepted frame every 258, so the accepted rate settles
@@ -79,7 +81,7 @@ testbench run or sign-off run that covers it.
      - On a core reset alone the link side completes the handshake of the
        word that it holds, then sends one closing word with ``last`` and
        the cut flag.
-     - ``+test=core_reset``, ``+test=link_reset``, ``+test=resets``
+     - ``+test=core_reset``, ``+test=link_reset``, ``+test=resets_min``
    * - DR-8
      - The decision path is one cycle longer than the frame start path, so
        an accept one cycle before ``pix_sof`` lost its frame to an
@@ -96,7 +98,8 @@ testbench run or sign-off run that covers it.
      - A macro clock lead of about 1.2 ns at slow, or one buffer for each
        data bit where the tree cannot give it, never a delay cell.
      - Hold at the macro inputs at both corners in the sign-off run, and
-       the clock report's macro lead in runs/
+       the clock report's macro lead in runs/. Not run yet, since no level
+       has a clock tree.
    * - DR-10
      - Without an enable flip-flop, each of the 4,160 FIFO storage bits
        needed a hold multiplexer, which put the top at 16,000 to 18,000
@@ -114,7 +117,7 @@ testbench run or sign-off run that covers it.
        rows ahead of a long sparse run that is still read can still take
        over 258 cycles. That case stays open, and the throughput is stated
        only where one limit holds for the whole frame.
-     - ``+test=config`` with that window, ``+test=workload``
+     - ``+test=rows``, which runs that window at the sustained rate
    * - DR-12
      - A tag wrap released a READING slot whose lane was stalled, and its
        frame was overwritten while it was read.
@@ -130,7 +133,7 @@ testbench run or sign-off run that covers it.
        start. Each frame's payload ends with the settings version applied
        at its start and a flag for a pedestal row written during its
        decode.
-     - ``+test=config``
+     - ``+test=config``, ``+test=windows``
    * - DR-14
      - A 4-bit width code had 17 meanings, widths 1 to 16 and the end.
      - Serious
