@@ -1,0 +1,152 @@
+Runs
+====
+
+Each row is one run of the flow or of the function checks. Timing is the
+slow corner unless stated, read by the flow's report after placement with
+ideal clocks, 5% derates and the SDC's uncertainty. No run has reached
+routing, so overflow and DRC counts are not yet measured. The records beside
+this file give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS slow / fast (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - df8b2e8
+     - ``roi_quad``
+     - synthesis (Yosys alone)
+     -
+     -
+     -
+     -
+     -
+     - 393,689
+     - First synthesis and the choice of pixels per cycle
+   * - T0
+     - a0dd57f
+     - ``roi_top`` units
+     - synthesis (Yosys alone)
+     -
+     -
+     -
+     -
+     -
+     - 397,391
+     - First synthesis and the choice of pixels per cycle
+   * - P2
+     - f8ec4cd
+     - ``roi_quad``
+     - placement
+     - +0.154
+     - 0
+     - -0.799 / -0.333
+     - 3,409 (trial global route)
+     -
+     - 512,301
+     - Placement of both levels
+   * - T1
+     - 36e266f
+     - ``roi_top``
+     - placement
+     - -5.695
+     - -1,818
+     - +0.156 / +0.033
+     -
+     -
+     - 552,913
+     - Placement of both levels
+   * - T2
+     - 814d81b
+     - ``roi_top``
+     - placement
+     - +0.819
+     - 0
+     - +0.134 / +0.025
+     -
+     -
+     - 632,115
+     - Placement of both levels
+   * - P3
+     - 4b176b3
+     - ``roi_quad``
+     - placement
+     - +1.109
+     - 0
+     - -0.801 / -0.334
+     - 2,922 (trial global route)
+     -
+     - 518,556
+     - Placement of both levels
+   * - P4
+     - 2c6d36c
+     - ``roi_quad``
+     - placement, CI
+     - +1.061
+     - 0
+     - -0.798 / -0.333
+     -
+     -
+     - 519,612
+     -
+   * - T3
+     - 2c6d36c
+     - ``roi_top``
+     - placement
+     - +0.621
+     - 0
+     - +0.134 / +0.025
+     -
+     -
+     - 633,472
+     -
+
+The hold misses of the partition lie at the memories' data inputs, which
+need the early macro clock of the clock-tree stage.
+
+Function runs, with ``signoff run signoff/roi_top.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+     - Record
+   * - B1
+     - 6fd6800
+     - design, bench (stand-in slot manager)
+     - 9 runs pass, rate 464.87 kHz
+     - Throughput of the sustained workload
+   * - B2
+     - 6fd6800
+     - bench, one repeated frame
+     - rate 463.34 kHz
+     - Throughput of the sustained workload
+   * - B3
+     - 2c6d36c
+     - design, bench
+     - 12 runs pass, rate 465.13 kHz
+     - Throughput of the sustained workload
+   * - M1
+     - f8ec4cd
+     - mutants, coverage
+     - coverage passes, mutants 24 of 30 and 14 of 20
+     - Mutants of the testbench
+   * - M2
+     - 2c6d36c
+     - mutants, coverage
+     - coverage passes, mutants 28 of 30 and 19 of 20
+     - Mutants of the testbench
+
+Run P4 and the function runs at 2c6d36c are the CI run of that commit.

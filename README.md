@@ -9,7 +9,7 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Placed partition](runs/roi_quad_placed.png)
 
-The partition as placed (run P2 in the run table): the five memories stand
+The partition as placed (run P4 in the run table): the five memories stand
 against the west edge with their pins facing the two channels, and the logic
 column runs east of them.
 
@@ -21,18 +21,22 @@ trees and sign-off of the layout are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Accepted frame rate, sustained workload | at least 465 kHz | 465.13 kHz | bench B3 |
-| Accepted frames lost | 0 | 0 | bench B3 |
-| Output bits of the workload | 55% to 60% | 57.91% | bench B3 |
-| Slot release after a veto | at most 5 cycles | 2 cycles | bench B3 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | mutants M2 |
-| Line and branch coverage | 90% | passed | mutants M1 |
-| Partition setup slack, slow corner, placed | -0.42 ns or better | see run table | flow P2 |
-| Top setup slack, slow corner, placed | -0.42 ns or better | see run table | flow T1 |
-| Partition utilization | 53% | 49.8% | flow P2 |
-| Partition cells at synthesis | 17,000 planned, 34,000 locked | 30,581 | flow P2 |
-| Top cells at synthesis | 12,000 planned, 24,000 locked | 26,824 | flow T1 |
-| Everything else in the requirements | | not yet run | |
+| Accepted frame rate, sustained workload | at least 465 kHz | 465.13 kHz | B3 |
+| Accepted frames lost | 0 | 0 | B3 |
+| Output bits of the workload | 55% to 60% | 57.91% | B3 |
+| Slot release after a veto | at most 5 cycles | 2 cycles | B3 |
+| Testbench runs on the RTL | all pass | 12 of 12 | B3 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | M2 |
+| Line and branch coverage | 90% | passes | M2 |
+| Partition setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +1.061 ns | P4 |
+| Top setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +0.621 ns | T3 |
+| Partition hold WNS at the memory inputs, slow / fast | 0 | -0.798 / -0.333 ns, before the early macro clock | P4 |
+| Partition utilization after placement | 53% | 49.8%, before scan and clock tree | P4 |
+| Partition outline | near square | 1,569.6 x 1,568.7 um | P4 |
+| Top outline | about 3.5:1 | 6,429.6 x 1,810.2 um (3.55:1) | T3 |
+| Partition cells placed | 34,000 locked, 1.5 times at synthesis | 39,194 (3,385 buffers) | P4 |
+| Top cells placed | 24,000 locked, 1.5 times at synthesis | 39,743 (4,672 buffers) | T3 |
+| Clock trees, scan, routing, DRC, LVS, IR drop, power, ECO | the requirements' targets | not run yet | |
 
 The run table and the record of each run are in `runs/`.
 
