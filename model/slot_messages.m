@@ -55,7 +55,7 @@ var
   queued_before: array [slot_t] of array [slot_t] of boolean;
   accepted_before: array [slot_t] of array [slot_t] of boolean;
 
--- Helpers
+-- Functions
 
 function tag_of(id: id_t): tag_t;
 begin
