@@ -21,6 +21,7 @@ QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stag
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(TOP_HOME))
 
 .PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
+.PHONY: quad-cts quad-grt
 .PHONY: top-synth top-constraints top-floorplan top-place top-report top-check
 .PHONY: flow-ci
 
@@ -49,6 +50,15 @@ quad-floorplan: quad-constraints
 
 quad-place: quad-floorplan
 	$(QUAD_FLOW) place
+
+# Clock tree with its repair, and global route with its repair, each reported on the saved database
+quad-cts: quad-place
+	$(QUAD_FLOW) cts
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_report
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_clock.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_report_clock
+
+quad-grt: quad-cts
+	$(QUAD_FLOW) grt
 
 quad-report: quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report

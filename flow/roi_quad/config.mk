@@ -57,3 +57,27 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/check_placed.tcl
+# Clear the channels of stray cells and release their regions before legalization, so that later buffers may go there
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/roi_quad/placed.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too, so a leaf takes at most 8 sinks and the trunk gets a buffer every
+# 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/roi_quad/clock_sinks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/roi_quad/clock_taps.tcl
+# Repair in POST_CTS_TCL instead, after the port budgets have been read again against the built tree. The stage has
+# dropped SDC_FILE by then, so the constraints' path is passed as CLOCKED_SDC_FILE.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCKED_SDC_FILE = $(SDC_FILE)
+# Repair hold to a small margin only, since every hold buffer counts against the 10% area limit
+export HOLD_SLACK_MARGIN = 0.03
+# The late kit update bans these cells, so no stage from the tree on adds them
+export ECO_BANNED_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+  sg13g2_buf_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
+
+# Global route
+# Read the layer adjustments again before routing, and report the clocks and timing on the routed parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_quad/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_quad/routed.tcl
