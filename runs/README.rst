@@ -110,8 +110,20 @@ this file give the cause and fix of each run that decided something.
      - 633,472
      -
 
-The hold misses of the partition lie at the memories' data inputs, which
-need the early macro clock of the clock-tree stage.
+   * - P5
+     - f92b701
+     - ``roi_quad``
+     - clock tree, global route not converged
+     - -0.159 (gating check)
+     - -0.159
+     - +0.044 / -0.049
+     - 401
+     -
+     - 595,513
+     - Partition clock tree and trial global route
+
+The hold misses of the partition in P2 to P4 lie at the memories' data
+inputs, which need the early macro clock of the clock-tree stage; P5 has it.
 
 Function runs, with ``signoff run signoff/roi_top.toml``:
 

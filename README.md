@@ -16,8 +16,9 @@ column runs east of them.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints and
-the flow through placement exist for both levels. Routing, scan, clock
-trees and sign-off of the layout are open.
+the flow through placement exist for both levels, and the partition's flow
+goes on through its clock tree. Global routing does not converge yet, and
+scan, routing and sign-off of the layout are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +37,11 @@ trees and sign-off of the layout are open.
 | Top outline | about 3.5:1 | 6,429.6 x 1,810.2 um (3.55:1) | T3 |
 | Partition cells placed | 34,000 locked, 1.5 times at synthesis | 39,194 (3,385 buffers) | P4 |
 | Top cells placed | 24,000 locked, 1.5 times at synthesis | 39,743 (4,672 buffers) | T3 |
-| Clock trees, scan, routing, DRC, LVS, IR drop, power, ECO | the requirements' targets | not run yet | |
+| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.99 to 1.10 / 0.48 to 0.50 ns | P5 |
+| Partition hold WNS after the tree, slow / fast | 0 | +0.044 / -0.049 ns | P5 |
+| Partition hold buffers | under 10% of cell area | 1.03% | P5 |
+| Partition global route overflow | 0 | 401, not converged | P5 |
+| Scan, top clock tree, routing, DRC, LVS, IR drop, power, ECO | the requirements' targets | not run yet | |
 
 The run table and the record of each run are in `runs/`.
 
@@ -54,6 +59,7 @@ package) for the protocol models.
 | `make mutants` | Mutants and coverage of the testbench |
 | `make model` | The Murphi models of the slot protocol (outside CI) |
 | `make quad-place`, `make top-place` | Each level through placement |
+| `make quad-cts`, `make quad-grt` | The partition through its clock tree, and global route (not yet converging) |
 | `make quad-check`, `make top-check` | The floorplan check of each placed level |
 | `make pictures` | The layout pictures in `runs/` |
 
