@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci bench mutants early-quad early-top model signoff clean pictures quad-widths
+.PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
 
 all: ci
 
