@@ -110,6 +110,17 @@ this file give the cause and fix of each run that decided something.
      - 633,472
      -
 
+   * - P6
+     - f92b701
+     - ``roi_quad``
+     - placement, CI, with channel regions
+     - -2.111
+     - -15.6
+     - -0.807 / -0.337
+     -
+     -
+     - 530,144
+     - Partition clock tree and trial global route
    * - P5
      - f92b701
      - ``roi_quad``

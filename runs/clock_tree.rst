@@ -78,3 +78,14 @@ pedestal branch gate, whose enable arrives late because the gate sits early
 in the tree. A few port paths of the ingest and configuration units miss
 hold at fast, where repair stopped with RSZ-0064. Skew at the registers,
 0.44 ns at slow, is more than the port budgets allow and is open.
+
+Timing at placement
+-------------------
+
+With the regions, the capture registers stay in the channels and the
+reorder buffer's registers in the logic column, so the paths between them
+run about 800 um. The placement stage repairs only slew and capacitance, and
+its report (run P6, the CI run of commit f92b701) reads a slow setup WNS of
+-2.111 ns, TNS -15.6 ns, at ``u_feeder/beat_sample``. Timing repair after
+the tree brings the partition to -0.159 ns (P5), on the one gating check.
+Before the regions, placement read +1.061 ns (P4).

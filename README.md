@@ -29,7 +29,8 @@ scan, routing and sign-off of the layout are open.
 | Testbench runs on the RTL | all pass | 12 of 12 | B3 |
 | Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | M2 |
 | Line and branch coverage | 90% | passes | M2 |
-| Partition setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +1.061 ns | P4 |
+| Partition setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +1.061 ns without channel regions; -2.111 ns with them, before timing repair | P4, P6 |
+| Partition setup WNS, slow, after the tree and repair | -0.42 ns or better | -0.159 ns (one gating check) | P5 |
 | Top setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +0.621 ns | T3 |
 | Partition hold WNS at the memory inputs, slow / fast | 0 | -0.798 / -0.333 ns, before the early macro clock | P4 |
 | Partition utilization after placement | 53% | 49.8%, before scan and clock tree | P4 |
