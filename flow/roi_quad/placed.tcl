@@ -72,6 +72,132 @@ foreach region [$block getRegions] {
   puts "Placement: $pulled cells pulled into [$region getName], $pushed pushed out"
 }
 
+# Push the gates between channels east of the column
+# Gates that join two channels through their drivers or loads, such as the feeder's sample selects, are pulled or
+# dropped into one channel, and their other nets then cross the memories, where no layer is free. East of the
+# column, each of their nets leaves its channel through the channel's mouth instead. Cells left over the memories go
+# east for the same reason, since legalization would drop them into the nearest channel.
+set column_low [[$block getCoreArea] yMax]
+set column_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_low [expr {min($column_low, [[$inst getBBox] yMin])}]
+    set column_high [expr {max($column_high, [[$inst getBBox] yMax])}]
+  }
+}
+set boxes {}
+set members [dict create]
+foreach region [$block getRegions] {
+  lappend boxes [lindex [$region getBoundaries] 0]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      dict set members $inst 1
+    }
+  }
+}
+proc channel_of {inst boxes} {
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+set moves {}
+foreach inst [$block getInsts] {
+  if {[dict exists $members $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $column_edge} {
+    continue
+  }
+  set on_port 0
+  set reached [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      set on_port 1
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] ne $inst && ([$iterm isOutputSignal] || [$pin isOutputSignal])} {
+        dict set reached [channel_of [$pin getInst] $boxes] 1
+      }
+    }
+  }
+  dict unset reached -1
+  set own [channel_of $inst $boxes]
+  set over [expr {$own < 0 && $y >= $column_low && $y < $column_high}]
+  if {!$on_port && ($over || [dict size $reached] > 1)} {
+    lappend moves $inst $y
+  }
+}
+foreach {inst y} $moves {
+  $inst setLocation $column_edge $y
+}
+puts "Placement: [expr {[llength $moves] / 2}] cells between channels pushed out"
+
+# Drive each channel of a net that spans channels from a buffer at the channel's mouth
+# Such nets, mostly write_word to both ports, otherwise get a Steiner tree straight across the memories, which the
+# router cannot move out of. With a buffer at each mouth, the nets meet east of the column. The buffers are made in
+# the database, since insert_buffer crashed here on naming the new cell.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set inserted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driven 0
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          set driven 1
+        }
+      }
+      continue
+    }
+    if {[$iterm isClocked]} {
+      set loads [dict create]
+      break
+    }
+    lassign [$inst getLocation] x y
+    set channel [channel_of $inst $boxes]
+    if {$channel >= 0 && $x < $column_edge} {
+      dict lappend loads $channel [list $iterm $y]
+    }
+  }
+  if {!$driven || [dict size $loads] < 2} {
+    continue
+  }
+  dict for {channel entries} $loads {
+    set buffer [odb::dbInst_create $block $buffer_master "mouth_buffer_$inserted"]
+    set output [odb::dbNet_create $block "mouth_net_$inserted"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set y 0
+    foreach entry $entries {
+      lassign $entry iterm load_y
+      $iterm disconnect
+      $iterm connect $output
+      incr y $load_y
+    }
+    $buffer setLocation $column_edge [expr {$y / [llength $entries]}]
+    $buffer setPlacementStatus PLACED
+    incr inserted
+  }
+}
+global_connect
+puts "Placement: $inserted buffers inserted at the channel mouths"
+
 # Release the channel regions
 # They only steer the global placer. Kept, they would bar the detailed placer from putting tree, repair and port
 # buffers into the channels, which the nets at the memory pins need.

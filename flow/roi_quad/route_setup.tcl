@@ -3,3 +3,9 @@
 # Read the layer adjustments again, and keep the banned cells out of the repairs at this stage
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(ECO_BANNED_CELLS)
+
+# Open Metal5 for the channel mouths
+# Every net into a channel between the memories enters through its east mouth, and there the horizontal demand
+# reached the capacity of Metal3 and Metal5 by one track a routing cell. Metal5 carries no cell pins and is a fifth
+# used, so it gets 0.05 in place of 0.15, while Metal3 keeps its room for pin access.
+set_global_routing_layer_adjustment Metal5 0.05
