@@ -121,6 +121,17 @@ this file give the cause and fix of each run that decided something.
      -
      - 530,144
      - Partition clock tree and trial global route
+   * - P7
+     - 730a774
+     - ``roi_quad``
+     - global route, clean run after CI
+     - -0.214 (gating check)
+     - -0.259
+     - -0.037 / -0.216
+     - 0
+     -
+     - 601,660
+     - Partition clock tree and trial global route
    * - P5
      - f92b701
      - ``roi_quad``
