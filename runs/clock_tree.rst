@@ -89,3 +89,50 @@ its report (run P6, the CI run of commit f92b701) reads a slow setup WNS of
 -2.111 ns, TNS -15.6 ns, at ``u_feeder/beat_sample``. Timing repair after
 the tree brings the partition to -0.159 ns (P5), on the one gating check.
 Before the regions, placement read +1.061 ns (P4).
+
+Global route without overflow
+-----------------------------
+
+Commit 730a774 moves the cells whose drivers or loads lie in two channel
+regions, and any cell left over a memory, to the east edge of the memory
+column, and gives each signal net with loads in two channels one buffer at
+each channel mouth (260 buffers, mostly on ``write_word``). Metal5 keeps
+more of its capacity for signals (adjustment 0.05). Nets crossing the
+memories fell from 198 to 1 (``test_mode``). Run P7, a clean run from
+synthesis of that commit (``make quad-report quad-grt``), routed globally
+with no overflow::
+
+    Metal2   142859   76456   53.52%   0 / 0 / 0
+    Metal3   272642  134058   49.17%   0 / 0 / 0
+    Metal4   352233   96752   27.47%   0 / 0 / 0
+    Metal5   526286   87081   16.55%   0 / 0 / 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P7
+     - Slow setup WNS / TNS (ns)
+     - Slow hold WNS (ns)
+     - Fast hold WNS / TNS (ns)
+     - Hold buffers
+   * - Placement
+     - -1.102 / -7.049
+     - -0.806 (no tree)
+     - -0.336 / -92.7 (no tree)
+     - 0
+   * - Clock tree and repair
+     - -0.102 / -0.102
+     - +0.049
+     - -0.062 / -0.674
+     - 649 (0.98%)
+   * - Global route and repair
+     - -0.214 / -0.259
+     - -0.037
+     - -0.216 / -0.507
+     - 913 (1.38%)
+
+The worst setup path is still the gating check of the pedestal branch gate.
+Hold repair stopped with RSZ-0064 on about 150 endpoints led by the ingest's
+``late_index`` registers, and skew at the registers on the routed
+parasitics is 0.79 ns at slow, which the tree must bring down before
+detailed routing.

@@ -17,8 +17,9 @@ column runs east of them.
 
 The design is not signed off. The RTL, the testbench, the constraints and
 the flow through placement exist for both levels, and the partition's flow
-goes on through its clock tree. Global routing does not converge yet, and
-scan, routing and sign-off of the layout are open.
+goes on through its clock tree and global route, which converges. Hold at
+the fast corner, clock skew, scan, detailed routing and sign-off of the
+layout are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +42,8 @@ scan, routing and sign-off of the layout are open.
 | Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.99 to 1.10 / 0.48 to 0.50 ns | P5 |
 | Partition hold WNS after the tree, slow / fast | 0 | +0.044 / -0.049 ns | P5 |
 | Partition hold buffers | under 10% of cell area | 1.03% | P5 |
-| Partition global route overflow | 0 | 401, not converged | P5 |
+| Partition global route overflow | 0 | 0 | P7 |
+| Partition setup / hold WNS after global route, slow | -0.42 ns or better / 0 | -0.214 / -0.037 ns | P7 |
 | Scan, top clock tree, routing, DRC, LVS, IR drop, power, ECO | the requirements' targets | not run yet | |
 
 The run table and the record of each run are in `runs/`.
@@ -60,7 +62,7 @@ package) for the protocol models.
 | `make mutants` | Mutants and coverage of the testbench |
 | `make model` | The Murphi models of the slot protocol (outside CI) |
 | `make quad-place`, `make top-place` | Each level through placement |
-| `make quad-cts`, `make quad-grt` | The partition through its clock tree, and global route (not yet converging) |
+| `make quad-cts`, `make quad-grt` | The partition through its clock tree and global route |
 | `make quad-check`, `make top-check` | The floorplan check of each placed level |
 | `make pictures` | The layout pictures in `runs/` |
 
