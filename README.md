@@ -30,8 +30,8 @@ layout are open.
 | Testbench runs on the RTL | all pass | 12 of 12 | B3 |
 | Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | M2 |
 | Line and branch coverage | 90% | passes | M2 |
-| Partition setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +1.061 ns without channel regions; -2.111 ns with them, before timing repair | P4, P6 |
-| Partition setup WNS, slow, after the tree and repair | -0.42 ns or better | -0.159 ns (one gating check) | P5 |
+| Partition setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +1.061 ns without channel regions; -1.102 ns with them, before timing repair | P4, P7 |
+| Partition setup WNS, slow, after the tree and repair | -0.42 ns or better | -0.102 ns (one gating check) | P7 |
 | Top setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +0.621 ns | T3 |
 | Partition hold WNS at the memory inputs, slow / fast | 0 | -0.798 / -0.333 ns, before the early macro clock | P4 |
 | Partition utilization after placement | 53% | 49.8%, before scan and clock tree | P4 |
@@ -39,9 +39,9 @@ layout are open.
 | Top outline | about 3.5:1 | 6,429.6 x 1,810.2 um (3.55:1) | T3 |
 | Partition cells placed | 34,000 locked, 1.5 times at synthesis | 39,194 (3,385 buffers) | P4 |
 | Top cells placed | 24,000 locked, 1.5 times at synthesis | 39,743 (4,672 buffers) | T3 |
-| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.99 to 1.10 / 0.48 to 0.50 ns | P5 |
-| Partition hold WNS after the tree, slow / fast | 0 | +0.044 / -0.049 ns | P5 |
-| Partition hold buffers | under 10% of cell area | 1.03% | P5 |
+| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.99 to 1.10 / 0.47 to 0.50 ns | P7 |
+| Partition hold WNS after the tree, slow / fast | 0 | +0.049 / -0.062 ns | P7 |
+| Partition hold buffers after global route | under 10% of cell area | 1.38% | P7 |
 | Partition global route overflow | 0 | 0 | P7 |
 | Partition setup / hold WNS after global route, slow | -0.42 ns or better / 0 | -0.214 / -0.037 ns | P7 |
 | Scan, top clock tree, routing, DRC, LVS, IR drop, power, ECO | the requirements' targets | not run yet | |
