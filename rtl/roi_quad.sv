@@ -255,6 +255,7 @@ module roi_quad #(
     .pedestal_clk    (pedestal_clk),
     .rst_n           (partition_rst_n),
     .test_mode       (test_mode),
+    .read_busy       (reader_busy),
     .read_next       (read_memory),
     .read_row        (read_row),
     .read_entry      (read_entry),

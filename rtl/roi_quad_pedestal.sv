@@ -4,6 +4,7 @@ module roi_quad_pedestal (
   input  logic         pedestal_clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         read_busy,
   input  logic         read_next,
   input  logic [7:0]   read_row,
   input  logic [1:0]   read_entry,
@@ -66,6 +67,8 @@ module roi_quad_pedestal (
   end
 
   // Open the pedestal clock around every access and capture
-  assign pedestal_enable = read_next | write_next | macro_enable | (|capture_entry);
+  // The gate sits ahead of the early memory clock, so its enable comes from registers alone. The reader's busy flag
+  // covers every cycle with a read, and the held row covers every write.
+  assign pedestal_enable = read_busy | write_pending | macro_enable | (|capture_entry);
 
 endmodule

@@ -187,7 +187,7 @@ module roi_top (
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[3:0]),
-    .scan_out  (),
+    .scan_out  (scan_out[3:0]),
     .pix_data  (pix_q0_data),
     .pix_valid (pix_valid),
     .pix_sof   (pix_sof),
@@ -240,7 +240,7 @@ module roi_top (
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[7:4]),
-    .scan_out  (),
+    .scan_out  (scan_out[7:4]),
     .pix_data  (pix_q1_data),
     .pix_valid (pix_valid),
     .pix_sof   (pix_sof),
@@ -293,7 +293,7 @@ module roi_top (
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[11:8]),
-    .scan_out  (),
+    .scan_out  (scan_out[11:8]),
     .pix_data  (pix_q2_data),
     .pix_valid (pix_valid),
     .pix_sof   (pix_sof),
@@ -346,7 +346,7 @@ module roi_top (
     .test_mode (test_mode),
     .scan_en   (scan_en),
     .scan_in   (scan_in[15:12]),
-    .scan_out  (),
+    .scan_out  (scan_out[15:12]),
     .pix_data  (pix_q3_data),
     .pix_valid (pix_valid),
     .pix_sof   (pix_sof),
@@ -392,8 +392,8 @@ module roi_top (
     .lane_last       (lane3_last)
   );
 
-  // Leave the top's own chains empty until scan is stitched
-  // Tie the scan outputs low until the chains are stitched
-  assign scan_out = '0;
+  // Tie the top's own chain outputs low
+  // Scan insertion after synthesis stitches chains 16 to 19 and drives these ports from the last register of each.
+  assign scan_out[19:16] = '0;
 
 endmodule
