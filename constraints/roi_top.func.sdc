@@ -16,7 +16,13 @@ set_timing_derate -late 1.05 -net_delay
 # Functional mode
 # Hold the test controls low, so that clock gates follow their enables and resets come from the synchronizers.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# Scan enable
+# Sign-off holds scan_en low in this mode. The flow leaves it free with an input budget, so that hold repair also
+# covers the shift paths from each register to the next one's scan input.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -77,3 +83,9 @@ set_max_delay 6.666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+
+# Scan enable in the flow
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core_outside -max 4.2 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}

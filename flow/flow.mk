@@ -21,7 +21,7 @@ QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stag
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(TOP_HOME))
 
 .PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
-.PHONY: quad-cts quad-grt
+.PHONY: quad-cts quad-grt quad-route quad-final
 .PHONY: top-synth top-constraints top-floorplan top-place top-report top-check
 .PHONY: flow-ci
 
@@ -60,6 +60,13 @@ quad-cts: quad-place
 quad-grt: quad-cts
 	$(QUAD_FLOW) grt
 
+# Detailed route with antenna repair, fill, the final report and the GDS
+quad-route: quad-grt
+	$(QUAD_FLOW) route
+
+quad-final: quad-route
+	$(QUAD_FLOW) finish
+
 quad-report: quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
 
@@ -67,11 +74,16 @@ quad-check: quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/check_floorplan.tcl \
 	  CHECK_LEVEL=roi_quad CHECK_DB=$(QUAD_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_check_floorplan
 
-# Write each corner's timing view in a session of its own, so that no view takes another corner's delays
-quad-abstract: quad-place
-	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=3_abstract_slow
-	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=3_abstract_fast
-	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl CORNERS=typ RUN_LOG_NAME_STEM=3_abstract_typ
+# Write each corner's timing view in a session of its own, so that no view takes another corner's delays.
+# The views come from the placed partition unless ABSTRACT_STAGE=6_final asks for the routed one.
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_NEEDS = $(if $(filter 6_final,$(ABSTRACT_STAGE)),quad-final,quad-place)
+QUAD_ABSTRACT_RUN = $(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE)
+
+quad-abstract: $(ABSTRACT_NEEDS)
+	$(QUAD_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_slow
+	$(QUAD_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_fast
+	$(QUAD_ABSTRACT_RUN) CORNERS=typ RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_typ
 
 # Top
 top-synth: $(SRAM_VIEWS) quad-abstract

@@ -1,9 +1,11 @@
 # Partition views for the top
 
-# Load the placed partition at the one corner of this session
+# Load the partition at the one corner of this session
+# ABSTRACT_STAGE names the database: 3_place lets the top start early, 6_final gives the views for sign-off.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Read the functional constraints without the port drivers
@@ -17,12 +19,25 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
+# Time a built tree with propagated clocks, so that the views carry the partition's clock latency
+if {$stage != "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(OBJECTS_DIR)/abstract.sdc
-estimate_parasitics -placement
+if {$stage != "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Extract the routed wires, or estimate them before routing
+if {$stage == "6_final"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of this corner and the abstract
 set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(QUAD_ABSTRACT)
 write_timing_model -scene $corner -library_name roi_quad_$corner $::env(QUAD_ABSTRACT)/roi_quad_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(QUAD_ABSTRACT)/roi_quad.lef
-puts "Abstract: roi_quad.lef and roi_quad_$corner.lib written"
+puts "Abstract: roi_quad.lef and roi_quad_$corner.lib written from $stage"

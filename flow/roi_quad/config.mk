@@ -81,3 +81,8 @@ export ECO_BANNED_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlyga
 # Read the layer adjustments again before routing, and report the clocks and timing on the routed parasitics
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_quad/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_quad/routed.tcl
+
+# Detailed route and finishing
+# Decaps would add leakage to the idle power budget, so the rows are filled with plain fillers only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
