@@ -60,9 +60,18 @@ quad-cts: quad-place
 quad-grt: quad-cts
 	$(QUAD_FLOW) grt
 
-# Detailed route with antenna repair, fill, the final report and the GDS
+# Detailed route with antenna repair, then one round of repair on the extracted wires, which the final stages take
+# as the routed database
 quad-route: quad-grt
 	$(QUAD_FLOW) route
+	if [ ! $(QUAD_RESULTS)/5_4_eco.odb -nt $(QUAD_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract && \
+	  $(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_3_fillcell ECO_TARGET=5_4_eco \
+	    RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(QUAD_RESULTS)/5_4_eco.odb $(QUAD_RESULTS)/5_route.odb; \
+	fi
+
+# Fill, the final report and the GDS
 
 quad-final: quad-route
 	$(QUAD_FLOW) finish

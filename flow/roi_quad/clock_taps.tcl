@@ -7,5 +7,6 @@ foreach entry $::memory_clocks {
   puts "Clock taps: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
 }
 
+source $::env(FLOW_DIR)/common/clock_fanout.tcl
 source $::env(FLOW_DIR)/common/repair_clocked.tcl
 source $::env(FLOW_DIR)/common/report_clock.tcl

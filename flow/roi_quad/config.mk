@@ -21,6 +21,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
+# Cells that the late kit update bans
+# Synthesis and every repair avoid them, and the routing stage swaps the drive-1 buffers that synthesis puts on
+# assignments for their drive-2 twins, so that the update changes no cell and only re-times the design.
+export ECO_BANNED_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+  sg13g2_buf_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
+export DONT_USE_CELLS = $(ECO_BANNED_CELLS)
+
 # Synthesis
 # Map at the slow corner and aim 15% inside the period, so that scan and the tree have room.
 export LIB_FILES = $(SLOW_LIB_FILES)
@@ -49,14 +56,22 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/roi_quad/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/roi_quad/keepouts.tcl
+# Replace the flip-flops by their scan twins ahead of the power grid, after which replacement has crashed
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/common/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/roi_quad/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
 
 # Placement
+# Repair slew and capacitance with margins. Extracted wires in the channels slewed up to 4 ns where the global
+# route's estimate stayed under the library's 2.5 ns, and the memories' inputs allow only 0.6 ns.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/check_placed.tcl
+# Four chains of core_clk registers, stitched by location once the cells are placed
+export SCAN_CHAINS = core_clk:0,1,2,3
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/roi_quad/global_placed.tcl
 # Clear the channels of stray cells and release their regions before legalization, so that later buffers may go there
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/roi_quad/placed.tcl
 
@@ -73,9 +88,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCKED_SDC_FILE = $(SDC_FILE)
 # Repair hold to a small margin only, since every hold buffer counts against the 10% area limit
 export HOLD_SLACK_MARGIN = 0.03
-# The late kit update bans these cells, so no stage from the tree on adds them
-export ECO_BANNED_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
-  sg13g2_buf_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
 
 # Global route
 # Read the layer adjustments again before routing, and report the clocks and timing on the routed parasitics
@@ -86,3 +98,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_quad/routed.tcl
 # Decaps would add leakage to the idle power budget, so the rows are filled with plain fillers only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Repair on the routed database
+# Repair the routed partition on extracted wires, with margins for the slow corner's larger capacitance and for the
+# frozen design's 0.25 ns of setup slack, which the late update's wire capacitance takes back.
+export ECO_SLEW_MARGIN = 30
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.25

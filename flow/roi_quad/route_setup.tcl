@@ -9,3 +9,8 @@ set_dont_use $::env(ECO_BANNED_CELLS)
 # reached the capacity of Metal3 and Metal5 by one track a routing cell. Metal5 carries no cell pins and is a fifth
 # used, so it gets 0.05 in place of 0.15, while Metal3 keeps its room for pin access.
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Open Metal3 a little at the mouths as well
+# With the scan chains stitched, channel B's mouth overflowed on Metal5 by one track in three routing cells, while
+# Metal3 stayed under half used, so Metal3 keeps 0.4 of its tracks for pin access in place of 0.5.
+set_global_routing_layer_adjustment Metal3 0.4

@@ -1,0 +1,110 @@
+# Repair on the routed database
+
+# Load the routed and filled stage with the clocked constraints
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(CLOCKED_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+# Read the routed wires of the stage
+# The extraction rules are nominal, and sign-off takes 1.12 times their capacitance at the slow corner, so the
+# repairs below keep margins on slew, capacitance and setup.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SOURCE).spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Record every cell before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair with the fillers out of the way
+remove_fillers
+
+# Swap every banned cell for its drive-2 twin, which has the same pins
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[lsearch -exact $::env(ECO_BANNED_CELLS) $name] >= 0} {
+    set twin [regsub {_1$} $name _2]
+    if {[string match sg13g2_dlygate* $name]} {
+      set twin sg13g2_buf_2
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+}
+puts "Repair: $swapped banned cells swapped"
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Find every cell that is new, resized or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+puts "Repair: [llength $changed] cells added, resized or moved"
+
+# Route again every net that touches a changed cell
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Repair: [dict size $touched] nets routed again"
+global_route -end_incremental
+global_connect
+
+# Route, check antennas and fill as the routing stage does
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Save the database before any extraction, which would drop the router's patches
+write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
