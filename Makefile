@@ -3,8 +3,11 @@
 SHELL := /bin/bash
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
+PYTHON_EXE ?= python3
 
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
+.PHONY: signoff signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
+.PHONY: utilization hold-buffers idle-power tm2-spacing clock-report
 
 all: ci
 
@@ -29,7 +32,61 @@ model:
 	bash model/run.sh
 
 # Checks of every landing
-ci: bench mutants quad-widths early-quad early-top
+ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
+
+# Sign-off of every level from a clean checkout, then the project's own checks
+# The top is built on views written from the routed partition, and its sign-off reads the partition's run.
+signoff: ABSTRACT_STAGE = 6_final
+signoff: signoff-quad signoff-top own-checks
+
+signoff-quad: quad-final
+	signoff run signoff/roi_quad.toml -j $(CORES) --out $(SIGNOFF_OUT)/roi_quad
+
+signoff-top: top-final signoff-quad
+	signoff run signoff/roi_top.toml -j $(CORES) --out $(SIGNOFF_OUT)/roi_top
+
+# The project's own checks of what sign-off does not measure
+own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report
+
+reset-x:
+	bash scripts/check_reset_x.sh
+
+scan-shift:
+	bash tests/scan_shift.sh $(QUAD_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+
+flat-timing: $(SRAM_VIEWS)
+	bash scripts/flat_timing.sh
+
+utilization:
+	CHECK_DB=$(QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
+
+hold-buffers:
+	CHECK_DB=$(QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
+
+idle-power:
+	POWER_LEVEL=roi_quad POWER_DB=$(QUAD_RESULTS)/6_final.odb \
+	  POWER_SPEF=$(SIGNOFF_OUT)/roi_quad/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
+	POWER_LEVEL=roi_top POWER_DB=$(TOP_RESULTS)/6_final.odb \
+	  POWER_SPEF=$(SIGNOFF_OUT)/roi_top/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(TOP_RESULTS)/6_final.gds
+
+clock-report: $(SRAM_VIEWS)
+	SPEF_SLOW=$(SIGNOFF_OUT)/roi_quad/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/roi_quad/parasitics/fast_1p32V_m40C.spef WORK=build/clock_report/roi_quad \
+	  bash scripts/clock_report.sh $(QUAD_RESULTS)/6_final.odb constraints/roi_quad.func.sdc constraints/roi_quad.shift.sdc
+	SPEF_SLOW=$(SIGNOFF_OUT)/roi_top/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/roi_top/parasitics/fast_1p32V_m40C.spef WORK=build/clock_report/roi_top \
+	  BLOCK_LIBERTY_SLOW=$(QUAD_HOME)/abstract/roi_quad_slow.lib BLOCK_LIBERTY_FAST=$(QUAD_HOME)/abstract/roi_quad_fast.lib \
+	  bash scripts/clock_report.sh $(TOP_RESULTS)/6_final.odb constraints/roi_top.func.sdc constraints/roi_top.shift.sdc
+
+# Bad inputs that the own checks must reject; the layout cases need a final partition
+own-checks-test:
+	bash tests/tm2_spacing.sh
+	bash scripts/check_reset_x.sh --self-test
 
 clean:
 	rm -rf build/flow build/signoff

@@ -50,8 +50,9 @@ Release timing
 
 Minimum length
    Hold each reset low for at least 4 cycles of ``core_clk`` and 4 cycles of
-   ``link_clk`` (40 ns in functional use, 160 ns at the scan shift clocks).
-   This is long enough for the
+   ``link_clk``, so that 4 rising edges of each clock sample it low. That is
+   33.3 ns in functional use, where ``core_clk`` is the slower clock, and
+   160 ns at the scan shift clocks. This is long enough for the
    synchronizers of both domains, the partition boundary registers and the
    synchronized copy that each domain keeps of the other's reset. Both
    resets together must be asserted once after power-up, since the SRAM

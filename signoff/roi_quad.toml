@@ -2,10 +2,18 @@ include = "signoff/roi_quad.limits.toml"
 design = "designs/roi_quad.json"
 name = "roi_quad"
 
+# Flow folder, so that a trial variant can be judged with -D flow=build/flow/roi_quad-NAME
+[vars]
+flow = "build/flow/roi_quad"
+
 [files]
-synth = "build/flow/roi_quad/results/1_2_yosys.v"
-odb = "build/flow/roi_quad/results/6_final.odb"
-gds = "build/flow/roi_quad/results/6_final.gds"
+synth = "$flow/results/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
+
+# The kit's extra rules run only at a release for a design of this size, as sign-off does there
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -60,3 +68,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis"
+
+# Frame start at the partition pins
+[[allow]]
+what = "unread_input"
+names = ["pix_sof"]
+reason = "the partition learns each frame start from the top's write command, which also carries the slot; pix_sof stays on the north edge beside pix_valid, where the floorplan of both levels places it"
+
+# Power over the sustained workload's full-load window
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"

@@ -2,10 +2,20 @@ include = "signoff/roi_top.limits.toml"
 design = "designs/roi_top.json"
 name = "roi_top"
 
+# Flow folders of both levels, so that a trial can be judged with -D flow=... -D quad=...
+[vars]
+flow = "build/flow/roi_top"
+quad = "build/flow/roi_quad"
+quad_signoff = "build/signoff/roi_quad"
+
 [files]
-synth = "build/flow/roi_top/results/1_2_yosys.v"
-odb = "build/flow/roi_top/results/6_final.odb"
-gds = "build/flow/roi_top/results/6_final.gds"
+synth = "$flow/results/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
+
+# The kit's extra rules run only at a release for a design of this size, as sign-off does there
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -15,9 +25,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "roi_quad"
-lef = "build/flow/roi_quad/abstract/roi_quad.lef"
-gds = "build/flow/roi_quad/results/6_final.gds"
-lib = { slow = "build/flow/roi_quad/abstract/roi_quad_slow.lib", typical = "build/flow/roi_quad/abstract/roi_quad_typ.lib", fast = "build/flow/roi_quad/abstract/roi_quad_fast.lib" }
+lef = "$quad/abstract/roi_quad.lef"
+gds = "$quad/results/6_final.gds"
+lib = { slow = "$quad/abstract/roi_quad_slow.lib", typical = "$quad/abstract/roi_quad_typ.lib", fast = "$quad/abstract/roi_quad_fast.lib" }
+report = "$quad_signoff/report.json"
 
 # Scan ports in functional mode, the project's own budget
 # Chains 0 to 18 are timed on the core clock at 4.2 ns and chain 19 on the link clock at 3.0 ns, so every scan
@@ -48,3 +59,9 @@ scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-flop synchronizer in every domain that it resets"
+
+# Power over the sustained workload's full-load window
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
