@@ -69,7 +69,10 @@ set_output_delay {*}$core_outside -max 4.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Scan enable in the flow
+# scan_en changes only between shift and capture at the 40 ns test clocks, so the flow gives it the whole period.
+# With the functional budget its fan-out tree to every scan register was the worst path, and at the top its paths to
+# link_clk registers fell under the crossing bound.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core_outside -max 4.5 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }

@@ -22,7 +22,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_
 
 .PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
 .PHONY: quad-cts quad-grt quad-route quad-final
-.PHONY: top-synth top-constraints top-floorplan top-place top-report top-check
+.PHONY: top-synth top-constraints top-floorplan top-place top-report top-check top-cts top-grt top-route top-final
 .PHONY: flow-ci
 
 # Memory views
@@ -109,6 +109,26 @@ top-floorplan: top-constraints
 
 top-place: top-floorplan
 	$(TOP_FLOW) place
+
+# Clock trunk and tree, global route, detailed route with one repair round on the extracted wires, then the final
+# stages, as for the partition
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
+top-route: top-grt
+	$(TOP_FLOW) route
+	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract && \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_3_fillcell ECO_TARGET=5_4_eco \
+	    RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report

@@ -71,7 +71,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Four chains of core_clk registers, stitched by location once the cells are placed
 export SCAN_CHAINS = core_clk:0,1,2,3
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/roi_quad/global_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_placed.tcl
 # Clear the channels of stray cells and release their regions before legalization, so that later buffers may go there
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/roi_quad/placed.tcl
 

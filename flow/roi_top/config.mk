@@ -19,6 +19,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
+# Cells that the late kit update bans
+# Synthesis and every repair avoid them, and the routing stage swaps the drive-1 buffers that synthesis puts on
+# assignments for their drive-2 twins.
+export ECO_BANNED_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 \
+  sg13g2_buf_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1
+export DONT_USE_CELLS = $(ECO_BANNED_CELLS)
+
 # Synthesis
 # Map at the slow corner and aim 15% inside the link period.
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
@@ -44,6 +51,8 @@ export FASTROUTE_TCL = $(FLOW_DIR)/common/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export TAPCELL_TCL = $(FLOW_DIR)/roi_top/keepouts.tcl
+# Replace the flip-flops by their scan twins ahead of the power grid, after which replacement has crashed
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/common/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/roi_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
 
@@ -54,4 +63,54 @@ export SLEW_MARGIN = 60
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/check_placed.tcl
+# Three chains of core_clk registers and one of link_clk registers, stitched by location once the cells are placed.
+# The partitions' chains reach their ports through the RTL.
+export SCAN_CHAINS = core_clk:16,17,18 link_clk:19
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_placed.tcl
+
+# Clock tree
+# The core clock runs on a trunk of placed buffers from the root beside its pin to a leaf under each partition's clock
+# pin, with a buffer every 400 um, so that every path from the root has the same buffers and length. The tree builder
+# works only below the trunk, on the taps that take the top's own registers, behind the clock gates and on link_clk.
+export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_TRUNK_SEGMENT = 400
+export CLOCK_TRUNK_Y = 100
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export PRE_CTS_TCL = $(FLOW_DIR)/roi_top/clock_trunk.tcl
+# Liberty's fanout limit of 8 binds the tree too, so a leaf takes at most 8 sinks and the tree gets a buffer every
+# 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# Balance the gated branches against each other, and each partition against the top's mean register arrival, with
+# buffers of about 0.12 ns each at the slow corner
+export CLOCK_DELAY_CELL = sg13g2_buf_2
+export CLOCK_BALANCE_STEP = 0.12
+export POST_CTS_TCL = $(FLOW_DIR)/roi_top/clock_balance.tcl
+# Repair in POST_CTS_TCL instead, after the port budgets have been read again against the built tree. The stage has
+# dropped SDC_FILE by then, so the constraints' path is passed as CLOCKED_SDC_FILE.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCKED_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.03
+
+# Global route
+# Place the partitions' antenna diodes and read the layer adjustments again before routing, and report the clocks
+# and timing on the routed parasitics
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_top/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/roi_top/routed.tcl
+
+# Detailed route and finishing
+# Decaps would add leakage to the idle power budget, so the rows are filled with plain fillers only
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Partition layout
+# The partition's abstract sits beside its results, and its GDS joins the top's once the partition is finished.
+QUAD_GDS = $(abspath $(QUAD_ABSTRACT)/../results/6_final.gds)
+export ADDITIONAL_GDS = $(wildcard $(QUAD_GDS))
+
+# Repair on the routed database
+export ECO_SLEW_MARGIN = 30
+export ECO_CAP_MARGIN = 20
+export ECO_SETUP_MARGIN = 0.1
