@@ -74,25 +74,26 @@ foreach inst [$block getInsts] {
 }
 puts "Repair: [llength $changed] cells added, resized or moved"
 
-# Route again every net that touches a changed cell
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Repair: [dict size $touched] nets routed again"
+# Finish the global route of the changed nets
 global_route -end_incremental
 global_connect
+
+# Route every signal net again from its guide
+# Routing only the nets of the changed cells left the router in its repair passes for over an hour, since the new
+# wires met a finished layout everywhere. A fresh route of the whole block takes about seven minutes. The wires go
+# after the incremental global route, which would otherwise route every net again and stop on congestion.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "Repair: wires of $destroyed nets removed"
+
+# Repair antennas on the global routes first
+# A repair after detailed routing sends the router through the whole block again, which took over 20 minutes here.
+repair_antennas -iterations 3
 
 # Route, check antennas and fill as the routing stage does
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]

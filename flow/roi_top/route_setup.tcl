@@ -4,6 +4,16 @@
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(ECO_BANNED_CELLS)
 
+# Leave more of Metal2 and Metal3 to the router in the framers
+# The incremental route after timing repair overflowed by up to four tracks in 40 routing cells of the framer under
+# the third partition, on the lower layers where the FIFO entries' pins are, while Metal4 stayed 12% used.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+
+# Read the constraints again, so that the repairs at this stage time the built tree with the current budgets
+set ::clock_tree_built 1
+read_sdc $::env(CLOCKED_SDC_FILE)
+
 # Put a diode beside each partition input and beside each gate that a partition drives
 # The partition's abstract carries no antenna values, so a long net across its edge can break the antenna rule in the
 # GDS while check_antennas passes.
