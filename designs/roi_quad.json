@@ -36,7 +36,18 @@
     ],
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=release",
+      "+test=overflow",
+      "+test=config +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=link_reset +seed=1",
+      "+test=resets_min +seed=1",
+      "+test=burst +seed=1",
+      "+test=windows +seed=1",
+      "+test=read_order +seed=1",
+      "+test=rows +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

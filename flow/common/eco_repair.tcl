@@ -9,11 +9,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
-# Read the routed wires of the stage
-# The extraction rules are nominal, and sign-off takes 1.12 times their capacitance at the slow corner, so the
-# repairs below keep margins on slew, capacitance and setup.
+# Read the routed wires of the stage, scaled for each corner as sign-off scales them
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SOURCE).spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SOURCE)_$corner.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -28,6 +26,78 @@ foreach inst [$block getInsts] {
 
 # Repair with the fillers out of the way
 remove_fillers
+
+# Place a new cell beside a point and legalize it later
+proc eco_add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Buffer every output port that shares its net with logic
+# Sign-off wants a buffer between each switching port and the logic, and the scan chains end on a register's own
+# output net, which may also feed its functional logic.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] != "OUTPUT" || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$port getFirstPinLocation] found x y
+  set buffer [eco_add_cell sg13g2_buf_4 "port_buffer_$port_buffers" $x $y]
+  set branch [odb::dbNet_create $block "port_net_$port_buffers"]
+  $port disconnect
+  $port connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  incr port_buffers
+}
+puts "Repair: $port_buffers output ports buffered"
+
+# Give every register far from its clock driver a clock buffer of its own
+# The tree builder put one register of the north edge on a leaf of the south edge, 1,500 um away, and its clock pin
+# slewed 244 ps at the typical corner.
+set clock_buffers 0
+set reach [ord::microns_to_dbu 300]
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver == ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+    set buffer [eco_add_cell sg13g2_buf_8 "clock_buffer_$clock_buffers" $x $y]
+    set branch [odb::dbNet_create $block "clock_net_$clock_buffers"]
+    $branch setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr clock_buffers
+  }
+}
+puts "Repair: $clock_buffers far clock sinks buffered"
+global_connect
 
 # Swap every banned cell for its drive-2 twin, which has the same pins
 set swapped 0

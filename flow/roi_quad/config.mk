@@ -100,8 +100,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Repair on the routed database
-# Repair the routed partition on extracted wires, with margins for the slow corner's larger capacitance and for the
-# frozen design's 0.25 ns of setup slack, which the late update's wire capacitance takes back.
-export ECO_SLEW_MARGIN = 30
-export ECO_CAP_MARGIN = 20
-export ECO_SETUP_MARGIN = 0.25
+# Repair the routed partition on extracted wires, scaled for each corner as sign-off scales them, with small margins
+# on slew and capacitance and 0.3 ns on setup for the frozen design's 0.25 ns, which the late update's wire
+# capacitance takes back.
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.3

@@ -111,6 +111,6 @@ QUAD_GDS = $(abspath $(QUAD_ABSTRACT)/../results/6_final.gds)
 export ADDITIONAL_GDS = $(wildcard $(QUAD_GDS))
 
 # Repair on the routed database
-export ECO_SLEW_MARGIN = 30
-export ECO_CAP_MARGIN = 20
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.1
