@@ -32,3 +32,30 @@ The ``read_order`` run also showed a fault in the first slot manager, which
 returned a read credit with ``rd_done``: with a lane held and short frames
 read ahead of their output, a third tag was dropped and later frames were
 never delivered. Credits now return with each frame's last output word.
+
+Partition draws
+---------------
+
+The partition's own sign-off run draws its mutants from the partition's RTL
+and tests them through the top's bench, with the partition at ``dut.u_quad0``.
+In run P8 (commit 59f259c) the partition's configuration listed only the
+workload run, and 22 of 30 mutants over all modules were caught, against a
+bar of 26. The partition now takes all twelve runs of the top's bench, and
+run M3 (commit a7689b6, ``--only design,bench,mutants,coverage``) caught 28
+of 30 over all modules and 17 of 20 in control logic, with one proved
+equivalent. Coverage passes.
+
+Five survivors are left and are listed here as weaknesses of the bench:
+
+- ``u_ingest.frame_delayed`` never reset. The register is loaded before it
+  is read in every frame, so no run sees its reset value.
+- ``calibrate_busy`` inverted or stuck at 1 in the decode branch's clock
+  enable. Both keep the branch clock running longer, which changes power
+  and not function. No run measures the clock enable.
+- ``in_reset`` stuck at 1 at the memory bank gates, which then stay open,
+  also a change of power only.
+- In the reader's command queue, the test for an empty queue stuck at 1.
+  With at most one command waiting in every run the two entries behave the
+  same, so no run fills the queue while a slot starts. A run that queues two
+  read commands for one partition during a start would catch it, and none
+  exists yet.

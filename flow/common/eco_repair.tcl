@@ -27,6 +27,24 @@ foreach inst [$block getInsts] {
 # Repair with the fillers out of the way
 remove_fillers
 
+# Swap every banned cell for its drive-2 twin, which has the same pins
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[lsearch -exact $::env(ECO_BANNED_CELLS) $name] >= 0} {
+    set twin [regsub {_1$} $name _2]
+    if {[string match sg13g2_dlygate* $name]} {
+      set twin sg13g2_buf_2
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+}
+puts "Repair: $swapped banned cells swapped"
+
+# Open the global route to changes first, so that it routes every net that the steps below add
+global_route -start_incremental
+
 # Place a new cell beside a point and legalize it later
 proc eco_add_cell {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -99,21 +117,7 @@ foreach net [$block getNets] {
 puts "Repair: $clock_buffers far clock sinks buffered"
 global_connect
 
-# Swap every banned cell for its drive-2 twin, which has the same pins
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[lsearch -exact $::env(ECO_BANNED_CELLS) $name] >= 0} {
-    set twin [regsub {_1$} $name _2]
-    if {[string match sg13g2_dlygate* $name]} {
-      set twin sg13g2_buf_2
-    }
-    $inst swapMaster [[ord::get_db] findMaster $twin]
-    incr swapped
-  }
-}
-puts "Repair: $swapped banned cells swapped"
-global_route -start_incremental
+# Repair slew, capacitance, setup and hold on the routed wires
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
