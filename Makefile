@@ -13,9 +13,9 @@ all: ci
 
 include flow/flow.mk
 
-# Function checks on the RTL
+# Function checks on the RTL, with coverage from the RTL freeze on
 bench:
-	signoff run signoff/roi_top.toml --only lock,design,bench -j $(CORES) --out $(SIGNOFF_OUT)/bench
+	signoff run signoff/roi_top.toml --only lock,design,bench,coverage -j $(CORES) --out $(SIGNOFF_OUT)/bench
 
 mutants:
 	signoff run signoff/roi_top.toml --only mutants -j $(CORES) --out $(SIGNOFF_OUT)/mutants

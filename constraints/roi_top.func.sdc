@@ -91,4 +91,9 @@ set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+
+  # Leave the setup of scan_en at the link_clk registers out of the flow. The input counts from the core clock's
+  # mean arrival, 4.7 ns into the tree, so the crossing bound cut the path short by 1.1 ns. The shift mode times it
+  # at the test clocks, where both clocks run at 40 ns.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks link_clk]
 }

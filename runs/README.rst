@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or of the function checks. Timing is the
-slow corner unless stated, read by the flow's report after placement with
-ideal clocks, 5% derates and the SDC's uncertainty. No run has reached
-routing, so overflow and DRC counts are not yet measured. The records beside
-this file give the cause and fix of each run that decided something.
+slow corner unless stated, with 5% derates and the SDC's uncertainty: after
+placement with ideal clocks, after the tree and global route with the
+flow's estimates, and after routing as ``signoff`` reports it, on extracted
+parasitics. The records beside this file give the cause and fix of each run
+that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,39 @@ this file give the cause and fix of each run that decided something.
      -
      - 601,660
      - Partition clock tree and trial global route
+   * - L1
+     - 730a774
+     - ``roi_quad``, no scan
+     - GDS, sign-off without the function checks
+     - -1.974
+     - 
+     - -0.003 / -0.054
+     - 0
+     - 0
+     - 601,800
+     - Detailed routing and the first sign-off runs
+   * - P8
+     - 59f259c
+     - ``roi_quad`` with scan
+     - global route
+     - +0.166
+     - 0
+     - +0.030 / +0.005
+     - 0
+     -
+     - 701,409
+     - Detailed routing and the first sign-off runs
+   * - P8, round 1
+     - 59f259c
+     - ``roi_quad`` with scan
+     - GDS after one repair round, whole sign-off
+     - -0.052 (gating check)
+     - -0.052
+     - met / met
+     - 0
+     - 0
+     - 702,560
+     - Detailed routing and the first sign-off runs
    * - P5
      - f92b701
      - ``roi_quad``

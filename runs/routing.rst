@@ -1,0 +1,117 @@
+Detailed routing and the first sign-off runs
+============================================
+
+Trial route of the unscanned partition (L1)
+-------------------------------------------
+
+Run L1 took the global route of run P7 (commit 730a774, no scan) through
+detailed routing, fill and GDS, and sign-off judged it with
+``signoff run signoff/roi_quad.toml -D flow=... --only logic,timing,layout,decks``.
+Detailed routing converged in 392 s at 8 threads, from 10,666 markers after
+the first pass to none after the sixth, and antenna checking found nothing.
+From global route to GDS the run took 14 minutes.
+
+Sign-off passed placement, macros, grid, routing, antenna, power, IR drop,
+DRC (the kit's main and extra rules, 71 minutes), LVS, equivalence with the
+synthesized netlist, crossings, constraints and exceptions. It failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off's line
+     - Cause
+   * - electrical
+     - ``slew/func/slow_1p08V_125C: 115 pins over; worst u_slot_mem/place11257/A 4.461 ns (at most 2.507)``
+     - nets between the channels and the logic column, 600 to 1,000 um long,
+       driven by drive-1 gates
+   * - electrical
+     - ``fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_1_0_0_pixel_clk/X 16 (at most 8)``
+     - the tree builder hung 16 leaf buffers on two branch buffers of the
+       pixel input branch
+   * - slack
+     - ``setup/func/slow_1p08V_125C: -1.974 ns``, ``hold/func/fast_1p32V_m40C: -0.053875 ns``
+     - the slews above, and pixel input registers clocked later than the
+       mean arrival that their budget counts from
+   * - clocks
+     - ``slew/func/typ_1p20V_25C: 511.26 ps (at most 150), u_ingest/valid_stage1$_DFF_PN0_/CLK; 13 of 4593 pins over``
+     - the same two overloaded branch buffers
+   * - structure
+     - unread ``pix_sof``, ``scan_en``, ``scan_in``; constant ``scan_out``
+     - no scan yet; ``pix_sof`` is now listed with its reason
+   * - rtl
+     - ``1617 of 4581 registers' next states differ from the RTL``
+     - the layout predates the change to the pedestal clock gate's enable
+
+The global route's estimate had kept every slew under the library's 2.5 ns,
+while the extracted wires gave up to 4.5 ns, so the estimate does not bound
+the long channel nets. Three changes followed. Placement and the tree repair
+slew and capacitance with margins of 30% and 20%. A script after the tree
+splits every clock net with more than eight sinks into groups of up to
+eight, each behind its own buffer at the group's centre. A repair round
+after detailed routing extracts the routed wires in a session of its own,
+repairs slew, capacitance, setup (to a 0.25 ns margin) and hold on them,
+legalizes only new and resized cells, and routes again the nets that they
+touch (``flow/common/eco_repair.tcl``, run by ``make quad-route``).
+Extraction drops the router's patches from the wires in memory, so the
+repair session reads the parasitics from a file and never extracts, or the
+database it writes breaks the router (DRT-1010, non-orthogonal wires).
+
+Partition with scan, from synthesis to GDS (P8)
+-----------------------------------------------
+
+Run P8 (commits 297b4bc to 712c926) took the partition from synthesis with
+scan, the pedestal gate's new enable, the banned cells left out, slew and
+capacitance margins and the clock fanout split, through routing and repair
+rounds to GDS. Synthesis gave 33,960 cells. Scan replaced 4,593 flip-flops
+(+12.8% cell area) and stitched four chains of 1,148 or 1,149 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow / fast (ns)
+     - Other
+   * - Clock tree and repair
+     - +0.058
+     - +0.046 / +0.030
+     - skew 0.525 / 0.312 ns; memory lead 0.89 to 1.02 / 0.42 to 0.48 ns;
+       298 hold buffers (0.39%)
+   * - Global route
+     - +0.166
+     - +0.030 / +0.005
+     - no overflow after Metal3 gave up 0.1 more at the channel mouths;
+       758 hold buffers (0.98%)
+   * - Detailed route, sign-off parasitics
+     - -1.32
+     - -0.04
+     - 55 slews, 35 loads over; no router marker
+   * - First repair round, sign-off
+     - -0.052 (gating check of ``u_gate_bank_a``)
+     - met
+     - 5 slews, 2 loads, 4 unbuffered scan outputs, one clock pin at
+       244 ps; DRC, LVS, IR drop, power, equivalence, RTL and gate
+       simulation pass
+   * - Second repair round, sign-off
+     - met
+     - met
+     - 7 new nets unrouted; 3 slews and 4 loads still over
+
+The first repair round read nominal parasitics, on which the bank gate's
+enable had +0.37 ns, while sign-off's slow corner takes 1.12 times the
+capacitance and gave -0.052 ns. Extraction now writes each corner's file
+scaled as sign-off scales it, and the round then saw -0.05 ns and repaired
+it. The register that missed the clock slew limit sat at the north edge
+on a leaf of the south edge, 1,500 um from its driver, so the round gives
+every clock sink over 300 um from its driver a buffer of its own. The round
+also buffers every output port that shares its net with logic, which the
+scan chains' last registers did. The second round added these cells before
+the incremental global route was opened, so their nets got no guide and
+stayed unrouted; the third round adds them after it.
+
+Routing only the repaired nets into the finished layout kept the router in
+its repair passes for over an hour (3,998 markers after the first pass, 181
+after the ninth). The round now removes every signal wire after the
+incremental global route and routes the whole block again from its guides,
+which took about 15 minutes with antennas repaired on the guides first.
