@@ -71,8 +71,9 @@ set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[19]}]
 # Asynchronous resets
 # Each reset pin asserts without a clock and is released through its synchronizers. Bound its paths to the synchronizers
 # of both domains by the link period and drop their hold checks, since the pin has no clock relation to either domain.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$link_outside 0.0 [get_ports link_rst_n]
+# The inputs count from the clock's edge, not from its mean arrival, so that the bound covers the reset net alone.
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock link_clk 0.0 [get_ports link_rst_n]
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
 

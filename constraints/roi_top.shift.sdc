@@ -48,12 +48,9 @@ set_input_delay {*}$link_outside -max 10.0 [get_ports {lane*_ready scan_in[19]}]
 set_input_delay {*}$link_outside -min 0.0 [get_ports {lane*_ready scan_in[19]}]
 
 # Asynchronous resets
-# In shift the reset pins reach every register through the test bypass. Bound those paths by the link period and drop
-# their hold checks, since the pins have no clock relation to either domain.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$link_outside 0.0 [get_ports link_rst_n]
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
+# Hold both reset pins inactive in shift. The test bypass takes them straight to every register, so a reset during
+# shift would clear the chains, and the test program keeps them high.
+set_case_analysis 1 [get_ports {core_rst_n link_rst_n}]
 
 # Lane FIFO crossings
 # Scan chains stay within one clock, and the FIFO paths between the clocks keep the bound they have in functional mode.

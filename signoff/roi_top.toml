@@ -65,3 +65,15 @@ reason = "asynchronous reset pins, each released through a two-flop synchronizer
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# Lane FIFO crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_framer*.u_fifo.read_gray", "u_framer*.u_fifo.read_pointer", "u_framer*.u_fifo.write_gray", "u_framer*.u_fifo.write_pointer"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer of the other clock. A pointer's top bit equals its Gray code's, and synthesis keeps one register for both."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_framer*.u_fifo.g_entry[*].entry_word"]
+to = ["u_framer*.held_word"]
+reason = "FIFO entries, which the link side reads only after the write pointer that covers them has crossed"

@@ -42,8 +42,40 @@ foreach inst [$block getInsts] {
 }
 puts "Repair: $swapped banned cells swapped"
 
+# Reconnect every clone that the tree builder left with an open input
+# At the top the tree builder cloned a register tap buffer and left the copy's input open, which stopped the clock of
+# eight status registers. The copy takes the input net of the buffer that it was cloned from.
+set reconnected 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] != "NULL" || $original == "NULL"} {
+      continue
+    }
+    set source [[$original findITerm [[$iterm getMTerm] getName]] getNet]
+    if {$source != "NULL"} {
+      $iterm connect $source
+      incr reconnected
+    }
+  }
+}
+puts "Repair: $reconnected open clone inputs reconnected"
+
 # Open the global route to changes first, so that it routes every net that the steps below add
 global_route -start_incremental
+
+# Find a free name for a new cell and its net, since an earlier round may have used the first ones
+proc eco_free_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst "${prefix}_buffer_$index"] != "NULL" || [$block findNet "${prefix}_net_$index"] != "NULL"} {
+    incr index
+  }
+  return $index
+}
 
 # Place a new cell beside a point and legalize it later
 proc eco_add_cell {master name x y} {
@@ -67,8 +99,9 @@ foreach port [$block getBTerms] {
     continue
   }
   lassign [$port getFirstPinLocation] found x y
-  set buffer [eco_add_cell sg13g2_buf_4 "port_buffer_$port_buffers" $x $y]
-  set branch [odb::dbNet_create $block "port_net_$port_buffers"]
+  set index [eco_free_name port]
+  set buffer [eco_add_cell sg13g2_buf_4 "port_buffer_$index" $x $y]
+  set branch [odb::dbNet_create $block "port_net_$index"]
   $port disconnect
   $port connect $branch
   [$buffer findITerm A] connect $net
@@ -78,6 +111,7 @@ foreach port [$block getBTerms] {
 puts "Repair: $port_buffers output ports buffered"
 
 # Give every register far from its clock driver a clock buffer of its own
+# Only register clock pins count, so that the trunk's buffers, which stand 400 um apart, keep their places.
 # The tree builder put one register of the north edge on a leaf of the south edge, 1,500 um away, and its clock pin
 # slewed 244 ps at the typical corner.
 set clock_buffers 0
@@ -97,15 +131,19 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] != "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] findMTerm GCLK] != "NULL"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
       continue
     }
-    set buffer [eco_add_cell sg13g2_buf_8 "clock_buffer_$clock_buffers" $x $y]
-    set branch [odb::dbNet_create $block "clock_net_$clock_buffers"]
+    set index [eco_free_name clock]
+    set buffer [eco_add_cell sg13g2_buf_8 "clock_buffer_$index" $x $y]
+    set branch [odb::dbNet_create $block "clock_net_$index"]
     $branch setSigType CLOCK
     $iterm disconnect
     $iterm connect $branch
@@ -118,7 +156,11 @@ puts "Repair: $clock_buffers far clock sinks buffered"
 global_connect
 
 # Repair slew, capacitance, setup and hold on the routed wires
+# The functional constraints hold test_mode low, and the resizer leaves a constant net alone, so the test enables of
+# the top's clock gates slewed 4.7 ns. The repair of slew and capacitance sees test_mode free.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -7,66 +7,86 @@ their quadrant. The top (`roi_top`) tags every frame, takes the trigger's
 accept or veto for each tag, and sends every accepted frame, calibrated,
 cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
-![Placed partition](runs/roi_quad_placed.png)
+![Routed partition](runs/roi_quad_routed.png)
 
-The partition as placed (run P4 in the run table): the five memories stand
+The routed partition (run P8 in the run table): the five memories stand
 against the west edge with their pins facing the two channels, and the logic
 column runs east of them.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints and
-the flow through placement exist for both levels, and the partition's flow
-goes on through its clock tree and global route, which converges. Hold at
-the fast corner, clock skew, scan, detailed routing and sign-off of the
-layout are open.
+The design is not signed off. Both levels have scan, a clock tree, a routed
+database and a GDS. The partition's whole sign-off run is on record, and
+its misses are listed in `signoff/pending`. The RTL is frozen (see below).
+The kit's late update has not been taken yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Accepted frame rate, sustained workload | at least 465 kHz | 465.13 kHz | B3 |
-| Accepted frames lost | 0 | 0 | B3 |
-| Output bits of the workload | 55% to 60% | 57.91% | B3 |
-| Slot release after a veto | at most 5 cycles | 2 cycles | B3 |
-| Testbench runs on the RTL | all pass | 12 of 12 | B3 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 19 of 20 | M2 |
-| Line and branch coverage | 90% | passes | M2 |
-| Partition setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +1.061 ns without channel regions; -1.102 ns with them, before timing repair | P4, P7 |
-| Partition setup WNS, slow, after the tree and repair | -0.42 ns or better | -0.102 ns (one gating check) | P7 |
-| Top setup WNS, slow, placed, ideal clocks | -0.42 ns or better (this stage) | +0.621 ns | T3 |
-| Partition hold WNS at the memory inputs, slow / fast | 0 | -0.798 / -0.333 ns, before the early macro clock | P4 |
-| Partition utilization after placement | 53% | 49.8%, before scan and clock tree | P4 |
-| Partition outline | near square | 1,569.6 x 1,568.7 um | P4 |
-| Top outline | about 3.5:1 | 6,429.6 x 1,810.2 um (3.55:1) | T3 |
-| Partition cells placed | 34,000 locked, 1.5 times at synthesis | 39,194 (3,385 buffers) | P4 |
-| Top cells placed | 24,000 locked, 1.5 times at synthesis | 39,743 (4,672 buffers) | T3 |
-| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.99 to 1.10 / 0.47 to 0.50 ns | P7 |
-| Partition hold WNS after the tree, slow / fast | 0 | +0.049 / -0.062 ns | P7 |
-| Partition hold buffers after global route | under 10% of cell area | 1.38% | P7 |
-| Partition global route overflow | 0 | 0 | P7 |
-| Partition setup / hold WNS after global route, slow | -0.42 ns or better / 0 | -0.214 / -0.037 ns | P7 |
-| Scan, top clock tree, routing, DRC, LVS, IR drop, power, ECO | the requirements' targets | not run yet | |
+| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P8 |
+| Accepted frames lost | 0 | 0 | P8 |
+| Output bits of the workload | 55% to 60% | 57.91% | P8 |
+| Slot release after a veto | at most 5 cycles | 2 cycles | P8 |
+| Testbench runs on the RTL and the partition netlist | all pass | 12 of 12 | P8, M3 |
+| Mutants caught, all / control, partition draws | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | M3 |
+| Line and branch coverage | 90% | passes | M3 |
+| Partition setup WNS, slow, sign-off | 0 | +0.363 ns (func, slow) | P8 |
+| Partition hold WNS, slow / fast, sign-off | 0 | +0.090 / +0.026 ns | P8 |
+| Partition DRC, LVS, antennas, routing | clean | DRC 0, LVS, antennas and routing pass | P8 |
+| Partition static IR drop | 2.0% of the supply | 0.08% (supplies ideal at the TopMetal1 pins) | P8 |
+| Partition utilization | 53% | 55.8% | P8 |
+| Partition hold buffers | under 10% of cell area | +0.090 / +0.026 nsBUF | P8 |
+| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.89 to 1.02 / 0.42 to 0.48 ns (after the tree) | P8 |
+| Idle against full-load standard-cell power | at most 15% | 4.4% (2.28 of 51.24 mW, placement estimate of the wires) | P8 |
+| Scan chains, partition / top | 4 / 20, shift passes | passes on the routed partition (4 chains of 1,148 or 1,149) and on the placed top with all 20 chains | P8, T4 |
+| Top setup / hold WNS, slow | 0 | TOP_TIMING | T4 |
+| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | TOP_TM2 | T4 |
+| Partition outline | near square | 1,591 x 1,591 um | P8 |
+| Top outline | about 3.5:1 | 6,514 x 1,830 um (3.56:1) | T4 |
+| Late kit update by ECO | the same targets | not started | |
 
 The run table and the record of each run are in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen from commit 6f09f40 on. A later change to `rtl/`
+needs a reason from a report, a review or a failing test, named in its
+commit. Coverage runs in CI from the freeze on.
 
 ## Using the repository
 
 You need the installed tools of this machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2
-platform, OpenROAD, Yosys with `read_slang`, Verilator, and `rumur` (Debian
-package) for the protocol models.
+platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout with its Python module, and `rumur` (Debian package) for the
+protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench through `signoff`, the partition through global placement with the floorplan check, and the early sign-off checks of both levels. `.ci/run` calls it. |
-| `make bench` | `signoff run --only lock,design,bench` on the top |
-| `make mutants` | Mutants and coverage of the testbench |
+| `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
+| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It takes hours. |
+| `make quad-final`, `make top-final` | Each level to its final database and GDS |
+| `make own-checks` | The project's own checks on the final databases |
+| `make bench`, `make mutants` | The function checks of `signoff` on the RTL |
 | `make model` | The Murphi models of the slot protocol (outside CI) |
-| `make quad-place`, `make top-place` | Each level through placement |
-| `make quad-cts`, `make quad-grt` | The partition through its clock tree and global route |
-| `make quad-check`, `make top-check` | The floorplan check of each placed level |
 | `make pictures` | The layout pictures in `runs/` |
 
 Build outputs go to `build/`, which is not part of the repository.
+
+## The project's own checks
+
+`signoff` is the sign-off. These scripts measure only what it does not, and
+each has been seen to fail on a bad input:
+
+| Check | Script | Bad input |
+|---|---|---|
+| Four-state reset simulation (Icarus) | `scripts/check_reset_x.sh` | a lane reset removed (`--self-test`) |
+| Scan shift through every chain | `tests/scan_shift.sh` | a broken link and a removed reset bypass (`--self-test`) |
+| Flat timing across the hierarchy | `scripts/flat_timing.sh` | a missing or cut partition SPEF (`tests/flat_timing.sh`) |
+| Utilization and aspect of each level | `scripts/check_utilization.tcl` | memories removed (`tests/check_cases.sh`) |
+| Hold-buffer share of cell area | `scripts/check_hold_buffers.tcl` | added hold buffers (`tests/check_cases.sh`) |
+| Idle against full-load power | `scripts/check_idle_power.sh` | the full window read as idle (`--self-test`) |
+| TopMetal2 wide-line spacing | `scripts/tm2_spacing.py` | two lines 4 um apart (`tests/tm2_spacing.sh`) |
+| Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree (`tests/clock_report.sh`) |
 
 ## Documents
 
