@@ -166,6 +166,28 @@ that decided something.
      - 0
      - 702,560
      - Detailed routing and the first sign-off runs
+   * - P8, round 3
+     - f30852e
+     - ``roi_quad`` with scan
+     - GDS after the third repair round, whole sign-off
+     - +0.363
+     - 0
+     - +0.090 / +0.026
+     - 0
+     - 0
+     - 703,650
+     - Detailed routing and the first sign-off runs
+   * - M3
+     - a7689b6
+     - ``roi_quad`` function checks
+     - mutants and coverage with all twelve runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants of the testbench
    * - P5
      - f92b701
      - ``roi_quad``

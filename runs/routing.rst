@@ -97,6 +97,11 @@ rounds to GDS. Synthesis gave 33,960 cells. Scan replaced 4,593 flip-flops
      - met
      - met
      - 7 new nets unrouted; 3 slews and 4 loads still over
+   * - Third repair round, whole sign-off
+     - +0.363
+     - +0.090 / +0.026
+     - 3 slews (2.76 ns) and one load (325 fF) over; every other check
+       passes
 
 The first repair round read nominal parasitics, on which the bank gate's
 enable had +0.37 ns, while sign-off's slow corner takes 1.12 times the
@@ -115,3 +120,34 @@ its repair passes for over an hour (3,998 markers after the first pass, 181
 after the ninth). The round now removes every signal wire after the
 incremental global route and routes the whole block again from its guides,
 which took about 15 minutes with antennas repaired on the guides first.
+
+The third round's whole run (``signoff run signoff/roi_quad.toml
+--record``) passed 27 checks, among them DRC with no marker, LVS, IR drop
+(0.08% with the supplies ideal at the TopMetal1 pins), power (92.5 mW, of
+which 29.3 mW in the memories), equivalence, RTL comparison, gate-level
+simulation of all twelve runs, mutants and coverage. Port skew is 0.353 ns
+and the worst clock pin slew 70 ps. The four electrical items that remain
+are listed in ``signoff/pending``. Each repair round moves the long channel
+nets, so that a few of them come out just over the limits again after the
+block is routed anew.
+
+The project's own checks on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization and aspect
+     - 55.8% (band 48% to 58%), aspect 1.000: pass
+   * - Hold-buffer share
+     - 781 buffers, 1.01% of cell area: pass
+   * - Idle against full load
+     - 2.28 mW against 51.24 mW, 4.4%: pass (wires estimated from placement)
+   * - Scan shift
+     - 4 chains, no mismatch: pass
+   * - Clock report
+     - insertion 2.52 to 3.09 ns slow, skew 0.571 ns with 142 registers over
+       0.30 ns from the mean; memory lead 0.88 to 1.05 ns slow and 0.41 to
+       0.46 ns fast, under the plan's 1.2 and 0.55 ns: fail. Sign-off's hold
+       at every memory input passes at both corners.

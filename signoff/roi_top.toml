@@ -7,6 +7,7 @@ name = "roi_top"
 flow = "build/flow/roi_top"
 quad = "build/flow/roi_quad"
 quad_signoff = "build/signoff/roi_quad"
+quad_lef = "build/flow/roi_quad/abstract/roi_quad.lef"
 
 [files]
 synth = "$flow/results/1_2_yosys.v"
@@ -25,7 +26,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "roi_quad"
-lef = "$quad/abstract/roi_quad.lef"
+lef = "$quad_lef"
 gds = "$quad/results/6_final.gds"
 lib = { slow = "$quad/abstract/roi_quad_slow.lib", typical = "$quad/abstract/roi_quad_typ.lib", fast = "$quad/abstract/roi_quad_fast.lib" }
 report = "$quad_signoff/report.json"
