@@ -247,16 +247,90 @@ if {$level eq "roi_top"} {
 }
 
 # Scan chains
+# Follow each chain from its scan_in port through buffers and scan inputs to its scan_out port. Every scan flip-flop
+# must lie on exactly one chain, and each level has its own chain ports.
 set scan_flops 0
 foreach inst $cells {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
     incr scan_flops
   }
 }
+set chain_ports [dict create roi_quad {0 1 2 3} roi_top {16 17 18 19}]
 if {$scan_flops == 0} {
-  puts "N/A   scan chains: no scan flip-flop in the design yet"
+  check "scan chains" 0 "no scan flip-flop in the design"
 } else {
-  check "scan chains" 0 "$scan_flops scan flip-flops, and this script does not trace chains yet"
+  set visited [dict create]
+  set chain_report {}
+  set chain_faults 0
+  foreach index [dict get $chain_ports $level] {
+    set input [$block findBTerm "scan_in\[$index\]"]
+    set output [$block findBTerm "scan_out\[$index\]"]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+      puts "      chain $index: no connected scan ports"
+      incr chain_faults
+      continue
+    }
+    set net [$input getNet]
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+      # Search the net and the buffer trees behind it for the next scan input or the chain's port
+      set found {}
+      set queue [list $net]
+      set seen [dict create]
+      while {[llength $queue] && !$ended} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$current getName]]} {
+          continue
+        }
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+          if {[$bterm getName] eq "scan_out\[$index\]"} {
+            set ended 1
+          }
+        }
+        foreach iterm [$current getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          set master [[$inst getMaster] getName]
+          if {$pin eq "SCD"} {
+            lappend found $inst
+          } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $master]} {
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            if {[$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+      if {$ended} {
+        break
+      }
+      if {[llength $found] != 1} {
+        puts "      chain $index: [llength $found] scan inputs follow register $length"
+        incr chain_faults
+        break
+      }
+      set inst [lindex $found 0]
+      if {[dict exists $visited [$inst getName]]} {
+        puts "      chain $index: [$inst getName] is reached twice"
+        incr chain_faults
+        break
+      }
+      dict set visited [$inst getName] $index
+      incr length
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {!$ended} {
+      puts "      chain $index: stops after $length registers without reaching scan_out\[$index\]"
+      incr chain_faults
+    }
+    lappend chain_report "$index:$length"
+  }
+  set unchained [expr {$scan_flops - [dict size $visited]}]
+  check "scan chains" [expr {$chain_faults == 0 && $unchained == 0}] \
+    "registers by chain [join $chain_report {, }], $unchained of $scan_flops scan flip-flops on no chain"
 }
 
 # Verdict
