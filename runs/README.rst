@@ -177,6 +177,17 @@ that decided something.
      - 0
      - 703,650
      - Detailed routing and the first sign-off runs
+   * - T4
+     - b917c76
+     - ``roi_top`` with scan
+     - GDS after the second repair round, whole sign-off
+     - +0.456
+     - 0
+     - -0.749 / -0.231
+     - 0
+     - 0
+     - 998,649
+     - Detailed routing and the first sign-off runs
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

@@ -151,3 +151,66 @@ The project's own checks on this database:
        0.30 ns from the mean; memory lead 0.88 to 1.05 ns slow and 0.41 to
        0.46 ns fast, under the plan's 1.2 and 0.55 ns: fail. Sign-off's hold
        at every memory input passes at both corners.
+
+Top with scan, from synthesis to GDS (T4)
+-----------------------------------------
+
+Run T4 (commits ab42fc3 to b917c76) built the top on views of the partition
+of run P8, from synthesis with scan through the clock trunk, global route,
+detailed route, two repair rounds and GDS. Scan replaced 6,745 flip-flops
+and stitched three core_clk chains of 2,038 or 2,039 registers and one
+link_clk chain of 629.
+
+With soft blockages over the channels only, timing-driven placement moved
+slot manager gates into the north band beside ``pix_sof``, 1.6 mm from the
+rest of the unit, and a path between two of its registers missed by 3.75 ns
+at placement. A soft blockage over the north band took the placement figure
+to -0.41 ns. At global route the incremental route after timing repair
+overflowed in the framer under the third partition (GRT-0116, up to 4
+tracks in 40 routing cells), so the top leaves more of Metal2 and Metal3 to
+the router, and it re-reads its constraints at that stage, since the stage's
+own copy still gave ``scan_en`` the functional budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow / fast (ns)
+     - Other
+   * - Global route
+     - -0.132
+     - +0.032 / +0.005
+     - no overflow; core_clk mean arrival 4.72 ns slow, register skew
+       0.60 ns; partitions' clock pins 2.1 to 2.35 ns ahead of the top's
+       registers; 4,797 hold buffers (4.5%)
+   * - Second repair round, whole sign-off
+     - +0.456
+     - -0.749 / -0.231
+     - DRC 0, electrical, crossings, equivalence, RTL comparison, gate
+       simulation, power (435 mW, of which 370 mW in the partitions) pass
+
+The first sign-off run of the top found a buffer that the tree builder had
+cloned from a register tap with its input left open, so eight status
+registers of the configuration decoder had no clock (structure, constrained,
+equivalence, RTL and gate simulation failed on it). The repair round now
+connects such a clone to its original's input. The branch then arrives
+0.9 ns after the mean, which leaves the 15 hold misses and the one port
+register over the port skew limit that ``signoff/pending`` lists. The same
+run showed the reset pins' crossing bound counting from the clock's mean
+arrival (recovery -0.47 ns), and the shift mode bounding the reset net to
+every register by 6.666 ns (-4.6 ns); the inputs now count from the clock
+edge, and shift holds both reset pins inactive.
+
+The top was placed and routed against the partition's abstract from its
+global route, and sign-off judged it with that LEF. LVS finds six top wires
+that touch the routed partition's Metal2 and Metal4 at its west edge, where
+the obstructions of the two abstracts differ. ``make signoff`` builds the
+top on the routed partition's abstract, which this run did not.
+
+The project's own checks on the top: utilization 57.9% of the core outside
+the partitions and aspect 3.554 (pass), hold buffers 6.27% (pass), TopMetal2
+has no line wider than 5 um (pass), the scan shift through all 20 chains of
+the final databases (pass), flat timing with setup +1.057 ns and hold
+-0.818 ns at slow (fail, the same late branch). The idle power check and the
+clock report were not run on the top.

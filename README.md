@@ -11,14 +11,18 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 The routed partition (run P8 in the run table): the five memories stand
 against the west edge with their pins facing the two channels, and the logic
-column runs east of them.
+column runs east of them. The routed top (run T4) is in
+`runs/roi_top_routed.png`.
 
 ## Status
 
 The design is not signed off. Both levels have scan, a clock tree, a routed
-database and a GDS. The partition's whole sign-off run is on record, and
-its misses are listed in `signoff/pending`. The RTL is frozen (see below).
-The kit's late update has not been taken yet.
+database and a GDS, and a whole `signoff run` of each is on record (runs P8
+and T4). The partition passes every check but four electrical items. The
+top meets setup and misses hold on 15 scan inputs behind one late clock
+branch, its IR drop share, and LVS at six wires along a partition's edge.
+Every miss stands in `signoff/pending` with its figure. The RTL is frozen
+(see below). The kit's late update has not been taken yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,10 +42,15 @@ The kit's late update has not been taken yet.
 | Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.89 to 1.02 / 0.42 to 0.48 ns (after the tree) | P8 |
 | Idle against full-load standard-cell power | at most 15% | 4.4% (2.28 of 51.24 mW, placement estimate of the wires) | P8 |
 | Scan chains, partition / top | 4 / 20, shift passes | passes on the routed partition (4 chains of 1,148 or 1,149) and on the placed top with all 20 chains | P8, T4 |
-| Top setup / hold WNS, slow | 0 | TOP_TIMING | T4 |
-| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | TOP_TM2 | T4 |
+| Top setup WNS, slow, sign-off | 0 | +0.456 ns | T4 |
+| Top hold WNS, slow / fast, sign-off | 0 | -0.749 / -0.231 ns on 15 scan inputs behind a late clock branch | T4 |
+| Top static IR drop | 1.0% of the supply | 1.59% | T4 |
+| Top DRC / LVS | clean | DRC 0; LVS 6 top wires touch the partition at its edge | T4 |
+| Top hold buffers | under 10% of cell area | 6.27% | T4 |
+| Flat timing across the levels, slow | 0 | setup +1.057 ns, hold -0.818 ns | T4 |
+| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | no line wider than 5 um, passes | T4 |
 | Partition outline | near square | 1,591 x 1,591 um | P8 |
-| Top outline | about 3.5:1 | 6,514 x 1,830 um (3.56:1) | T4 |
+| Top outline | about 3.5:1 | 6,514 x 1,833 um (3.55:1) | T4 |
 | Late kit update by ECO | the same targets | not started | |
 
 The run table and the record of each run are in `runs/`.
