@@ -24,6 +24,13 @@ branch, its IR drop share, and LVS at six wires along a partition's edge.
 Every miss stands in `signoff/pending` with its figure. The RTL is frozen
 (see below). The kit's late update has not been taken yet.
 
+Runs P8 and T4 ran the stages of `make signoff` one at a time in build
+variants, with repair rounds added between them as the records in `runs/`
+describe. `make signoff` itself has not yet run from a clean checkout in one
+piece, and the top of run T4 was built on the partition's views from its
+global route, not on those of the routed partition as `make signoff` builds
+it.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P8 |
