@@ -43,26 +43,8 @@ foreach inst [$block getInsts] {
 puts "Repair: $swapped banned cells swapped"
 
 # Reconnect every clone that the tree builder left with an open input
-# At the top the tree builder cloned a register tap buffer and left the copy's input open, which stopped the clock of
-# eight status registers. The copy takes the input net of the buffer that it was cloned from.
-set reconnected 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original_name]} {
-    continue
-  }
-  set original [$block findInst $original_name]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] != "NULL" || $original == "NULL"} {
-      continue
-    }
-    set source [[$original findITerm [[$iterm getMTerm] getName]] getNet]
-    if {$source != "NULL"} {
-      $iterm connect $source
-      incr reconnected
-    }
-  }
-}
-puts "Repair: $reconnected open clone inputs reconnected"
+source $::env(FLOW_DIR)/common/clock_clones.tcl
+puts "Repair: [reconnect_open_clones] open clone inputs reconnected"
 
 # Open the global route to changes first, so that it routes every net that the steps below add
 global_route -start_incremental
@@ -161,6 +143,9 @@ global_connect
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
+
+# Buffer every net that still comes near a slew or capacitance limit on the extracted wires
+source $::env(FLOW_DIR)/common/eco_limits.tcl
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

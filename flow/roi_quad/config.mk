@@ -105,4 +105,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # capacitance takes back.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
+# Buffer the nets that reach 95% of a slew or capacitance limit on the extracted wires, which the resizer's own
+# estimate misses
+export ECO_LIMIT_FRACTION = 0.95
 export ECO_SETUP_MARGIN = 0.3
