@@ -1,6 +1,10 @@
 # Clock tree balance
 
 source /opt/signoff/sdc.tcl
+
+# Give every clone of a tree buffer its clock before the branches are measured
+source $::env(FLOW_DIR)/common/clock_clones.tcl
+puts "Clock balance: [reconnect_open_clones] open clone inputs reconnected"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set corner [lindex $::env(CORNERS) 0]

@@ -125,6 +125,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Split a net's registers into groups within a reach of each group's first register, so that no tap serves registers
+# far apart. One tap served 45 registers of the configuration decoder and eight of its status registers 1.5 mm
+# away, and the tree builder cloned the tap beside those eight with its input left open.
+proc register_groups {registers reach} {
+  set groups {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set index -1
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) <= $reach} {
+        set index $i
+        break
+      }
+    }
+    if {$index < 0} {
+      lappend groups [list $x $y [list $iterm]]
+    } else {
+      lassign [lindex $groups $index] group_x group_y members
+      lset groups $index [list $group_x $group_y [concat $members [list $iterm]]]
+    }
+  }
+  return [lmap group $groups {lindex $group 2}]
+}
 set tree_nets {}
 set register_taps 0
 foreach net $mixed_nets {
@@ -144,24 +168,26 @@ foreach net $mixed_nets {
   if {![llength $gates] || ![llength $registers]} {
     continue
   }
-  set x 0.0
-  set y 0.0
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] register_x register_y
-    set x [expr {$x + $register_x}]
-    set y [expr {$y + $register_y}]
+  foreach group [register_groups $registers [ord::microns_to_dbu $::env(CLOCK_TAP_REACH)]] {
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] register_x register_y
+      set x [expr {$x + $register_x}]
+      set y [expr {$y + $register_y}]
+    }
+    set x [ord::dbu_to_microns [expr {round($x / [llength $group])}]]
+    set y [ord::dbu_to_microns [expr {round($y / [llength $group])}]]
+    set buffer [trunk_buffer clock_registers_$register_taps $x $y]
+    [$buffer findITerm A] connect $net
+    set register_net [trunk_net $buffer]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $register_net
+    }
+    lappend tree_nets [$register_net getName]
+    incr register_taps
   }
-  set x [ord::dbu_to_microns [expr {round($x / [llength $registers])}]]
-  set y [ord::dbu_to_microns [expr {round($y / [llength $registers])}]]
-  set buffer [trunk_buffer clock_registers_$register_taps $x $y]
-  [$buffer findITerm A] connect $net
-  set register_net [trunk_net $buffer]
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $register_net
-  }
-  lappend tree_nets [$register_net getName]
-  incr register_taps
 }
 global_connect
 puts "Clock trunk: $register_taps register taps beside clock gates, [llength $tree_nets] nets for the tree builder"
