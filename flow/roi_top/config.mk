@@ -76,6 +76,9 @@ export CLOCK_TRUNK_CELL = sg13g2_buf_8
 export CLOCK_TRUNK_SEGMENT = 400
 export CLOCK_TRUNK_Y = 100
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
+# The registers beside clock gates on one net take a tap buffer for each group within 500 um of the group's first
+# register
+export CLOCK_TAP_REACH = 500
 export PRE_CTS_TCL = $(FLOW_DIR)/roi_top/clock_trunk.tcl
 # Liberty's fanout limit of 8 binds the tree too, so a leaf takes at most 8 sinks and the tree gets a buffer every
 # 100 um.
@@ -113,4 +116,7 @@ export ADDITIONAL_GDS = $(wildcard $(QUAD_GDS))
 # Repair on the routed database
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
+# Buffer the nets that reach 95% of a slew or capacitance limit on the extracted wires, which the resizer's own
+# estimate misses
+export ECO_LIMIT_FRACTION = 0.95
 export ECO_SETUP_MARGIN = 0.1
