@@ -23,10 +23,10 @@ set partition_names [lsort [lmap cell $partitions {get_full_name $cell}]]
 puts "Flat: $label, partitions [join $partition_names {, }]"
 
 # Read the parasitics, each partition's under its instance
+# The reader takes each file's own divider. Setting the network's divider to the file's one first left 1.58 million
+# SPEF lines unmatched and 210,000 drivers without parasitics, since the flat netlists' names hold the slashes.
 proc read_parasitics {file args} {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
   read_spef {*}$args $file
-  sta::set_path_divider /
 }
 # The top's SPEF must come first and no timing may run in between. OpenSTA then joins each partition net to the top
 # net at its hierarchical pin, and a top net read later would replace the joined network.
