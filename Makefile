@@ -68,7 +68,7 @@ hold-buffers:
 idle-power:
 	POWER_LEVEL=roi_quad POWER_DB=$(QUAD_RESULTS)/6_final.odb \
 	  POWER_SPEF=$(SIGNOFF_OUT)/roi_quad/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
-	POWER_LEVEL=roi_top POWER_DB=$(TOP_RESULTS)/6_final.odb \
+	POWER_LEVEL=roi_top POWER_DB=$(TOP_RESULTS)/6_final.odb POWER_QUAD_LIB=$(QUAD_HOME)/abstract/roi_quad_typ.lib \
 	  POWER_SPEF=$(SIGNOFF_OUT)/roi_top/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
 
 tm2-spacing:

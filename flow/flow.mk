@@ -60,16 +60,22 @@ quad-cts: quad-place
 quad-grt: quad-cts
 	$(QUAD_FLOW) grt
 
-# Detailed route with antenna repair, then one round of repair on the extracted wires, which the final stages take
-# as the routed database
+# Detailed route with antenna repair, then two rounds of repair on the extracted wires, which the final stages take
+# as the routed database. The second round reads the wires of the first one's route, so that it sees the nets that
+# the first round's resizer added and could only estimate from wire load models.
+eco_rounds = if [ ! $(2)/5_5_eco.odb -nt $(2)/5_3_fillcell.odb ]; then \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract && \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_3_fillcell ECO_TARGET=5_4_eco \
+	    RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_4_eco RUN_LOG_NAME_STEM=5_5_extract && \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_4_eco ECO_TARGET=5_5_eco \
+	    RUN_LOG_NAME_STEM=5_5_eco && \
+	  cp $(2)/5_5_eco.odb $(2)/5_route.odb; \
+	fi
+
 quad-route: quad-grt
 	$(QUAD_FLOW) route
-	if [ ! $(QUAD_RESULTS)/5_4_eco.odb -nt $(QUAD_RESULTS)/5_3_fillcell.odb ]; then \
-	  $(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract && \
-	  $(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_3_fillcell ECO_TARGET=5_4_eco \
-	    RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(QUAD_RESULTS)/5_4_eco.odb $(QUAD_RESULTS)/5_route.odb; \
-	fi
+	$(call eco_rounds,$(QUAD_FLOW),$(QUAD_RESULTS))
 
 # Fill, the final report and the GDS
 
@@ -93,6 +99,7 @@ quad-abstract: $(ABSTRACT_NEEDS)
 	$(QUAD_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_slow
 	$(QUAD_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_fast
 	$(QUAD_ABSTRACT_RUN) CORNERS=typ RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_typ
+	python3 $(ROI_FLOW_DIR)/roi_quad/abstract_obs.py $(QUAD_HOME)/abstract/roi_quad.lef
 
 # Top
 top-synth: $(SRAM_VIEWS) quad-abstract
@@ -110,7 +117,7 @@ top-floorplan: top-constraints
 top-place: top-floorplan
 	$(TOP_FLOW) place
 
-# Clock trunk and tree, global route, detailed route with one repair round on the extracted wires, then the final
+# Clock trunk and tree, global route, detailed route with two repair rounds on the extracted wires, then the final
 # stages, as for the partition
 top-cts: top-place
 	$(TOP_FLOW) cts
@@ -120,12 +127,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_FLOW) route
-	if [ ! $(TOP_RESULTS)/5_4_eco.odb -nt $(TOP_RESULTS)/5_3_fillcell.odb ]; then \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract && \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_3_fillcell ECO_TARGET=5_4_eco \
-	    RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
-	fi
+	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS))
 
 top-final: top-route
 	$(TOP_FLOW) finish
