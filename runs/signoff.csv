@@ -7,18 +7,18 @@ roi_quad,bench_idle_end_ns,111200
 roi_quad,bench_idle_start_ns,106200
 roi_quad,bench_output_bits_pct,57.91
 roi_quad,bench_slot_release_cycles,2
-roi_quad,cell_area_um2,703650
+roi_quad,cell_area_um2,704345
 roi_quad,core_area_um2,2.50421e+06
 roi_quad,die_area_um2,2.53144e+06
 roi_quad,excepted_endpoints,0
 roi_quad,exceptions,4
-roi_quad,hold_slack_ns,0.026414
+roi_quad,hold_slack_ns,0.02994
 roi_quad,period_ns,8.333
-roi_quad,power_mw,92.5429
-roi_quad,setup_slack_ns,0.362525
+roi_quad,power_mw,92.5953
+roi_quad,setup_slack_ns,0.247486
 roi_quad,synth_cells,33960
 roi_quad,timed_endpoints,20734
-roi_quad,wire_length_um,2.72222e+06
+roi_quad,wire_length_um,2.72423e+06
 roi_top,bench_accepted_frame_rate_khz,465.14
 roi_top,bench_accepted_frames_lost,0
 roi_top,bench_full_load_end_ns,103211

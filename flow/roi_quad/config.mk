@@ -101,11 +101,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Repair on the routed database
 # Repair the routed partition on extracted wires, scaled for each corner as sign-off scales them, with small margins
-# on slew and capacitance and 0.3 ns on setup for the frozen design's 0.25 ns, which the late update's wire
-# capacitance takes back.
+# on slew and capacitance and 0.4 ns on setup for the frozen design's 0.25 ns, which the late update's wire
+# capacitance takes back. Each round routes the block again, which moved the worst path by up to 0.45 ns.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
 # Buffer the nets that reach 95% of a slew or capacitance limit on the extracted wires, which the resizer's own
 # estimate misses
 export ECO_LIMIT_FRACTION = 0.95
-export ECO_SETUP_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.4
