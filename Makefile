@@ -91,12 +91,14 @@ own-checks-test:
 clean:
 	rm -rf build/flow build/signoff
 
-# Layout pictures for the record, from the placed databases
+# Layout pictures for the record, from the placed and final databases
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/save_picture.tcl
 
 pictures:
 	PICTURE_DB=$(QUAD_RESULTS)/3_place.odb PICTURE_FILE=runs/roi_quad_placed.png PICTURE_RESOLUTION=3.0 $(PICTURE)
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=runs/roi_top_placed.png PICTURE_RESOLUTION=8.0 $(PICTURE)
+	PICTURE_DB=$(QUAD_RESULTS)/6_final.odb PICTURE_FILE=runs/roi_quad_routed.png PICTURE_RESOLUTION=3.0 $(PICTURE)
+	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=runs/roi_top_routed.png PICTURE_RESOLUTION=8.0 $(PICTURE)
 
 # Partition at 2, 3 and 4 pixels per cycle, outside sign-off since it sets parameters
 quad-widths:

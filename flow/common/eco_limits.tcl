@@ -25,15 +25,18 @@ proc eco_limit_nets {fraction} {
     if {$value < $fraction * $limit} {
       continue
     }
-    # Brackets of an escaped instance name need escapes in the pattern, a macro's bus bits must stay plain
+    # Brackets of an escaped instance name need escapes in the pattern, a macro's bus bits and ports stay plain
     set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
     if {$pin eq ""} {
       set pin [get_pins -quiet $name]
     }
-    if {[llength $pin] != 1} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
       error "Limits: pin $name of the limit report not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && ![dict exists $nets [get_full_name $net]]} {
       dict set nets [get_full_name $net] [list $net $name $limit $value]
     }
@@ -56,21 +59,32 @@ proc eco_buffer_limits {fraction} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    # An input port's net takes its buffer at the port's pin
+    set port ""
+    foreach bterm [$db_net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port $bterm
+      }
+    }
+    if {$port ne ""} {
+      lassign [$port getFirstPinLocation] - x y
+    } elseif {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
       puts "Limits: $pin at $value against $limit has no cell driver to buffer"
       continue
+    } else {
+      lassign [$driver getAvgXY] - x y
     }
-    lassign [$driver getAvgXY] - x y
     set clock [expr {[$db_net getSigType] eq "CLOCK"}]
     set cell [expr {$clock ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
     set buffer [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name limit_buffer -net_name limit_net]]
     # A clock keeps its type on both nets
     if {$clock} {
-      [$driver getNet] setSigType CLOCK
+      [[$buffer findITerm A] getNet] setSigType CLOCK
       [[$buffer findITerm X] getNet] setSigType CLOCK
     }
-    puts "Limits: $pin at $value against $limit, [$buffer getName] ($cell) after [[$driver getInst] getName]"
+    set source [expr {$port ne "" ? [$port getName] : [[$driver getInst] getName]}]
+    puts "Limits: $pin at $value against $limit, [$buffer getName] ($cell) after $source"
     incr count
   }
   return $count
