@@ -91,6 +91,8 @@ foreach port [$block getBTerms] {
   incr port_buffers
 }
 puts "Repair: $port_buffers output ports buffered"
+source $::env(FLOW_DIR)/common/port_names.tcl
+puts "Repair: [rename_port_named_nets] nets renamed off their former ports' names"
 
 # Give every register far from its clock driver a clock buffer of its own
 # Only register clock pins count, so that the trunk's buffers, which stand 400 um apart, keep their places.

@@ -29,14 +29,22 @@ if {$stage != "3_place"} {
 }
 
 # Extract the routed wires, or estimate them before routing
+# The timer takes no parasitics from the extractor itself, and views written so had no wire delay: the partition's
+# clock latency came out 1.2 ns short, and flat timing then found hold misses that the top's sign-off did not. The
+# extracted wires go through a SPEF file, scaled for the corner as sign-off scales them.
+set corner [lindex $::env(CORNERS) 0]
 if {$stage == "6_final"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
+  set spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
 
 # Write the timing view of this corner and the abstract
-set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(QUAD_ABSTRACT)
 write_timing_model -scene $corner -library_name roi_quad_$corner $::env(QUAD_ABSTRACT)/roi_quad_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(QUAD_ABSTRACT)/roi_quad.lef
