@@ -64,8 +64,10 @@ testbench run or sign-off run that covers it.
        reset path.
      - The scan shift simulation through every chain, with zeros held in
        every reset register (``tests/scan_shift.sh``). It passes on the
-       routed partition of run P8 and on the placed top of run T4, and
-       fails when the bypass is removed.
+       final top of run T6 with the partition of P8's third repair round,
+       and fails when the bypass is removed. With the fifth round's
+       partition it loses one register of each partition's chain 1, which
+       ``signoff/pending`` lists.
    * - DR-6
      - At 3 or 2 pixels per cycle a frame decodes in 342 or 512 cycles
        against one accepted frame every 258, so the accepted rate settles
@@ -99,10 +101,10 @@ testbench run or sign-off run that covers it.
      - A macro clock lead of about 1.2 ns at slow, or one buffer for each
        data bit where the tree cannot give it, never a delay cell.
      - Hold at the macro inputs at both corners in the sign-off run, and
-       the clock report's macro lead in runs/. In run P8 the lead is 0.89
-       to 1.02 ns at slow and 0.42 to 0.48 ns at fast, short of the planned
-       1.2 ns, and hold at every memory input still passes at both corners
-       without delay cells.
+       the clock report's macro lead in runs/. After P8's fifth repair
+       round the lead is 0.87 to 1.06 ns at slow and 0.405 to 0.475 ns at
+       fast, short of the planned 1.2 ns, and hold at every memory input
+       still passes at both corners without delay cells.
    * - DR-10
      - Without an enable flip-flop, each of the 4,160 FIFO storage bits
        needed a hold multiplexer, which put the top at 16,000 to 18,000

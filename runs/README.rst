@@ -188,6 +188,39 @@ that decided something.
      - 0
      - 998,649
      - Detailed routing and the first sign-off runs
+   * - P8, round 5
+     - 61759ed
+     - ``roi_quad`` with scan
+     - GDS after the fifth repair round, whole sign-off (SIGNOFF PASS)
+     - +0.247
+     - 0
+     - +0.112 / +0.030
+     - 0
+     - 0
+     - 704,345
+     - Detailed routing and the first sign-off runs
+   * - T5
+     - f516d81
+     - ``roi_top`` with scan
+     - GDS after one repair round, whole sign-off
+     - +0.343
+     - 0
+     - +0.031 / +0.018
+     - 0
+     - 0
+     - 958,079
+     - Detailed routing and the first sign-off runs
+   * - T6
+     - 9de5b9e
+     - ``roi_top`` with scan
+     - GDS after two repair rounds, whole sign-off
+     - -0.046
+     - -0.135
+     - T6_HOLD
+     - 0
+     - 0
+     - 961,080
+     - Detailed routing and the first sign-off runs
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

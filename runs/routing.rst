@@ -152,6 +152,53 @@ The project's own checks on this database:
        0.46 ns fast, under the plan's 1.2 and 0.55 ns: fail. Sign-off's hold
        at every memory input passes at both corners.
 
+Partition repair rounds 4 and 5 (P8)
+------------------------------------
+
+Of the three slews that round 3 left, two were a 460 um net from the feeder's
+``_1086_`` (a single-drive AOI gate) and the third was the pedestal memory's
+clock pin at 0.76 ns against its own limit of 0.60 ns, on the clock gate's
+output net beside two tree buffers. The load was a capture register's output
+at 325 fF. The round's resizer had found them on the extracted wires, but
+after ``global_route -start_incremental`` it estimates the nets that it
+changes from wire load models (EST-0027), so it judged them repaired. The
+round now reads the limit report on the extracted wires after the resizer and
+buffers every net at 95% of a slew or load limit beside its driver
+(``flow/common/eco_limits.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup WNS slow (ns)
+     - Hold WNS (ns)
+     - Electrical
+     - Sign-off
+   * - 3 (run P8 above)
+     - +0.363
+     - +0.090 / +0.026
+     - 3 slews, 1 load over
+     - FAIL
+   * - 4, six nets buffered
+     - -0.087
+     - +0.024
+     - passes
+     - FAIL (slack)
+   * - 5, setup margin 0.4 ns
+     - +0.247
+     - +0.030
+     - passes
+     - PASS
+
+Round 4 passed every electrical check, but its route from fresh guides moved
+the wires of a feeder path (``u_feeder/pointer[0]`` to
+``u_feeder/beat_sample[2]``) that the round's own view, read from round 3's
+wires, had at over 0.3 ns. Round 5 read round 4's wires and repaired with a
+0.4 ns setup margin. Its whole run (``signoff run signoff/roi_quad.toml
+--record``) says ``SIGNOFF PASS roi_quad: 28 passed``. Setup is 3 ps short of
+the 0.25 ns that the plan keeps for the late update's wire capacitance.
+``make quad-route`` now runs two rounds, the second on the first one's wires.
+
 Top with scan, from synthesis to GDS (T4)
 -----------------------------------------
 
@@ -214,3 +261,115 @@ has no line wider than 5 um (pass), the scan shift through all 20 chains of
 the final databases (pass), flat timing with setup +1.057 ns and hold
 -0.818 ns at slow (fail, the same late branch). The idle power check and the
 clock report were not run on the top.
+
+Top on the routed partition's views (T5, T6)
+--------------------------------------------
+
+Three changes answered run T4's misses. The clock trunk now gives a net's
+registers one tap for each group within 500 um (``CLOCK_TAP_REACH``), so no
+tap serves the configuration decoder and its status registers 1.5 mm away,
+and no clone appears. The top's TopMetal2 straps come in VSS and VDD pairs
+3 um apart, placed so that one pair lies in the north band, whose VDD rails
+had no strap of their own. The flat timing script reads each SPEF with its
+own divider, which left 210,000 drivers without parasitics before.
+
+Run T5 (commits 219c5eb to f516d81) built the top on the views of the
+partition's third round and was judged with the fourth round's partition.
+Hold, port skew and IR drop passed. LVS still found six top wires touching
+the partition at its west edge, because the fourth round's wires reached
+2.255 um from the edge, where the third round's abstract had obstructed from
+2.735 um. Five loads of up to 646 fF sat on buffers that the repair round's
+resizer had added and judged on wire load models.
+
+The partition's abstract now obstructs its whole outline on every routing
+layer (``flow/roi_quad/abstract_obs.py``; the partition has pins only on its
+north and south edges), so it no longer changes with the partition's
+routing, and the routing stage runs two repair rounds, the second on the
+first one's wires. Run T6 (commits e25f6e0 to d50d5fb) built the top on these
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS slow / fast (ns)
+     - Other
+   * - Global route
+     - +0.129
+     - -0.043 / -0.036
+     - no overflow; core_clk skew 0.482 ns slow; 24 register taps; 3,588
+       hold buffers (3.39%)
+   * - Detailed route
+     -
+     -
+     - no router marker after 23 minutes
+   * - First repair round
+     -
+     -
+     - 29 far clock sinks, 2 output ports and the ``test_mode`` port
+       buffered
+   * - Second repair round
+     -
+     -
+     - 9 buffers that the first round added, each at 0.57 to 0.63 pF
+       against 0.60 pF, buffered again
+   * - Whole sign-off
+     - -0.046
+     - met
+     - DRC 0, LVS, IR drop, electrical but 7 loads, crossings,
+       equivalence, RTL comparison, gate simulation, power (430 mW) and
+       levels pass; port skew passes
+
+The first sign-off run of T6 found a loop and two drivers on
+``scan_out[18]``, and wrong data in the second framer's FIFO in
+equivalence, RTL comparison and gate simulation. The first repair round had
+put a buffer before that port, and the net that the port left kept the name
+``scan_out[18]``, so the written netlist joined it to the port again. The
+round now renames such a net (``flow/common/port_names.tcl``), and the same
+step renamed the one net of T6's final database, which changes no shape.
+
+The whole run after it (``signoff run signoff/roi_top.toml --record``)
+fails on setup at -0.046 ns (6 endpoints from ``lane2_ready``) and on seven
+loads of up to 696.5 fF behind buffers that the second round's resizer
+added, again judged on wire load models. Both stand in ``signoff/pending``.
+
+Flat timing over both final netlists then showed what the top's sign-off
+did not: hold -0.747 ns at slow at the partitions' configuration inputs,
+because the partitions' registers are clocked 1.36 to 1.65 ns after the
+top's. The partition's views had been written without wire delay, since
+OpenROAD's timer takes no parasitics from its extractor unless they pass
+through a SPEF file, and the top's tree was balanced against a partition
+latency of 1.50 ns where the routed partition has 2.72 ns. The views are now
+written with the extracted wires (clock tree path 1.34 to 2.77 ns in place
+of 0.90 to 2.10 ns); the top has not been rebuilt on them. The clock
+balance also takes the middle of the view's earliest and latest paths, which
+is still short of the registers' mean.
+
+The project's own checks on T6 and the partition of round 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Utilization and aspect
+     - top 55.7% outside the partitions, aspect 3.554: pass; partition
+       55.8%, aspect 1.000: pass
+   * - Hold-buffer share
+     - top 3.39%, partition 1.03%: pass
+   * - TopMetal2 wide lines
+     - no line wider than 5 um: pass
+   * - Idle against full load
+     - partition 3.13 mW against 62.37 mW, 5.0%: pass; top 12.54 mW
+       against 60.69 mW, 20.7%: fail, of which 6.65 mW is clock power in the
+       ungated trunk, taps and balancing buffers
+   * - Clock report
+     - fail: partition memory lead 0.87 to 1.06 ns slow and 0.405 to
+       0.475 ns fast; top skew 0.823 ns slow
+   * - Flat timing
+     - fail: setup -0.046 ns, hold -0.747 ns slow and -0.315 ns fast
+   * - Scan shift
+     - fail: each partition's chain 1 loses one register behind the
+       round-4 buffer on the pedestal clock; with the round-3 partition
+       the same top passes

@@ -9,27 +9,29 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P8 in the run table): the five memories stand
-against the west edge with their pins facing the two channels, and the logic
-column runs east of them. The routed top (run T4) is in
-`runs/roi_top_routed.png`.
+The routed partition (run P8, fifth repair round, in the run table): the
+five memories stand against the west edge with their pins facing the two
+channels, and the logic column runs east of them. The routed top (run T6) is
+in `runs/roi_top_routed.png`.
 
 ## Status
 
-The design is not signed off. Both levels have scan, a clock tree, a routed
-database and a GDS, and a whole `signoff run` of each is on record (runs P8
-and T4). The partition passes every check but four electrical items. The
-top meets setup and misses hold on 15 scan inputs behind one late clock
-branch, its IR drop share, and LVS at six wires along a partition's edge.
-Every miss stands in `signoff/pending` with its figure. The RTL is frozen
-(see below). The kit's late update has not been taken yet.
+The partition is signed off: its whole `signoff run` says SIGNOFF PASS (run
+P8 after its fifth repair round). The top is not. Its whole run (T6, built
+on the routed partition's abstract) passes DRC, LVS, IR drop, hold, port
+skew, equivalence, gate simulation and the partition level, and misses
+setup by 0.046 ns on six input paths and the load limit on seven buffers.
+The project's flat timing finds hold misses of up to 0.747 ns at the
+partitions' inputs, because the top's clock tree was balanced against
+partition views written without wire delay; the views are now written with
+it, and the top has not yet been rebuilt on them. Every miss stands in
+`signoff/pending` with its figure. The RTL is frozen (see below). The kit's
+late update has not been taken yet.
 
-Runs P8 and T4 ran the stages of `make signoff` one at a time in build
-variants, with repair rounds added between them as the records in `runs/`
-describe. `make signoff` itself has not yet run from a clean checkout in one
-piece, and the top of run T4 was built on the partition's views from its
-global route, not on those of the routed partition as `make signoff` builds
-it.
+Runs P8 and T6 ran the stages of `make signoff` one at a time in build
+variants, with the repair rounds that `runs/` describes. `make signoff`
+itself, which now runs two repair rounds at each level, has not run from a
+clean checkout in one piece.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,25 +41,27 @@ it.
 | Slot release after a veto | at most 5 cycles | 2 cycles | P8 |
 | Testbench runs on the RTL and the partition netlist | all pass | 12 of 12 | P8, M3 |
 | Mutants caught, all / control, partition draws | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | M3 |
-| Line and branch coverage | 90% | passes | M3 |
-| Partition setup WNS, slow, sign-off | 0 | +0.363 ns (func, slow) | P8 |
-| Partition hold WNS, slow / fast, sign-off | 0 | +0.090 / +0.026 ns | P8 |
-| Partition DRC, LVS, antennas, routing | clean | DRC 0, LVS, antennas and routing pass | P8 |
+| Line and branch coverage | 90% | 99.3% / 98.0% | P8 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P8 |
+| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.247 ns | P8 |
+| Partition hold WNS, slow / fast | 0 | +0.112 / +0.030 ns | P8 |
 | Partition static IR drop | 2.0% of the supply | 0.08% (supplies ideal at the TopMetal1 pins) | P8 |
 | Partition utilization | 53% | 55.8% | P8 |
-| Partition hold buffers | under 10% of cell area | +0.090 / +0.026 nsBUF | P8 |
-| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.89 to 1.02 / 0.42 to 0.48 ns (after the tree) | P8 |
-| Idle against full-load standard-cell power | at most 15% | 4.4% (2.28 of 51.24 mW, placement estimate of the wires) | P8 |
-| Scan chains, partition / top | 4 / 20, shift passes | passes on the routed partition (4 chains of 1,148 or 1,149) and on the placed top with all 20 chains | P8, T4 |
-| Top setup WNS, slow, sign-off | 0 | +0.456 ns | T4 |
-| Top hold WNS, slow / fast, sign-off | 0 | -0.749 / -0.231 ns on 15 scan inputs behind a late clock branch | T4 |
-| Top static IR drop | 1.0% of the supply | 1.59% | T4 |
-| Top DRC / LVS | clean | DRC 0; LVS 6 top wires touch the partition at its edge | T4 |
-| Top hold buffers | under 10% of cell area | 6.27% | T4 |
-| Flat timing across the levels, slow | 0 | setup +1.057 ns, hold -0.818 ns | T4 |
-| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | no line wider than 5 um, passes | T4 |
+| Partition hold buffers | under 10% of cell area | 1.03% | P8 |
+| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.87 to 1.06 / 0.405 to 0.475 ns | P8 |
+| Idle against full-load standard-cell power, partition | at most 15% | 5.0% (3.13 of 62.37 mW) | P8 |
+| Idle against full-load standard-cell power, top | at most 15% | 20.7% (12.54 of 60.69 mW), clock power of the ungated trunk and balancing buffers | T6 |
+| Scan chains, partition / top | 4 / 20, shift passes | 4 chains of 1,148 or 1,149 and 20 top ports; shift fails on each partition's chain 1 behind a new pedestal clock buffer, passes with the third round's partition | P8, T6 |
+| Top setup WNS, slow, sign-off | 0 | -0.046 ns on 6 endpoints | T6 |
+| Top hold WNS, slow / fast, sign-off | 0 | met (+0.028 ns) | T6 |
+| Top static IR drop | 1.0% of the supply | passes | T6 |
+| Top DRC / LVS | clean | DRC 0, LVS passes | T6 |
+| Top electrical | within the library's limits | 7 loads over, up to 696.5 fF against 600 fF | T6 |
+| Top hold buffers | under 10% of cell area | 3.39% | T6 |
+| Flat timing across the levels, slow | 0 | setup -0.046 ns, hold -0.747 ns | T6 |
+| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | no line wider than 5 um, passes | T6 |
 | Partition outline | near square | 1,591 x 1,591 um | P8 |
-| Top outline | about 3.5:1 | 6,514 x 1,833 um (3.55:1) | T4 |
+| Top outline | about 3.5:1 | 6,514 x 1,833 um (3.55:1) | T6 |
 | Late kit update by ECO | the same targets | not started | |
 
 The run table and the record of each run are in `runs/`.
