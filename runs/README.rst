@@ -216,7 +216,7 @@ that decided something.
      - GDS after two repair rounds, whole sign-off
      - -0.046
      - -0.135
-     - T6_HOLD
+     - +0.028 / +0.029
      - 0
      - 0
      - 961,080

@@ -317,9 +317,9 @@ views.
    * - Whole sign-off
      - -0.046
      - met
-     - DRC 0, LVS, IR drop, electrical but 7 loads, crossings,
-       equivalence, RTL comparison, gate simulation, power (430 mW) and
-       levels pass; port skew passes
+     - SIGNOFF OPEN, 28 checks pass, among them DRC, LVS, IR drop
+       (0.095%), port skew (0.209 ns), equivalence, RTL comparison, gate
+       simulation, power (431 mW) and levels; hold +0.028 / +0.029 ns
 
 The first sign-off run of T6 found a loop and two drivers on
 ``scan_out[18]``, and wrong data in the second framer's FIFO in
@@ -330,7 +330,7 @@ round now renames such a net (``flow/common/port_names.tcl``), and the same
 step renamed the one net of T6's final database, which changes no shape.
 
 The whole run after it (``signoff run signoff/roi_top.toml --record``)
-fails on setup at -0.046 ns (6 endpoints from ``lane2_ready``) and on seven
+misses setup at -0.046 ns (6 endpoints from ``lane2_ready``) and on seven
 loads of up to 696.5 fF behind buffers that the second round's resizer
 added, again judged on wire load models. Both stand in ``signoff/pending``.
 

@@ -27,16 +27,16 @@ roi_top,bench_idle_end_ns,111200
 roi_top,bench_idle_start_ns,106200
 roi_top,bench_output_bits_pct,57.91
 roi_top,bench_slot_release_cycles,2
-roi_top,cell_area_um2,998649
+roi_top,cell_area_um2,961077
 roi_top,core_area_um2,1.18509e+07
 roi_top,die_area_um2,1.19395e+07
 roi_top,excepted_endpoints,1228
 roi_top,exceptions,15
-roi_top,hold_slack_ns,-0.748786
+roi_top,hold_slack_ns,0.028407
 roi_top,max_delays_ns,6.666
 roi_top,period_ns,8.333
-roi_top,power_mw,435.007
-roi_top,setup_slack_ns,0.456275
+roi_top,power_mw,431.094
+roi_top,setup_slack_ns,-0.046165
 roi_top,synth_cells,32858
-roi_top,timed_endpoints,31324
-roi_top,wire_length_um,3.44846e+06
+roi_top,timed_endpoints,31326
+roi_top,wire_length_um,3.3614e+06

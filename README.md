@@ -18,9 +18,10 @@ in `runs/roi_top_routed.png`.
 
 The partition is signed off: its whole `signoff run` says SIGNOFF PASS (run
 P8 after its fifth repair round). The top is not. Its whole run (T6, built
-on the routed partition's abstract) passes DRC, LVS, IR drop, hold, port
-skew, equivalence, gate simulation and the partition level, and misses
-setup by 0.046 ns on six input paths and the load limit on seven buffers.
+on the routed partition's abstract) says SIGNOFF OPEN with 28 checks
+passed, among them DRC, LVS, IR drop, hold, port skew, equivalence, gate
+simulation and the partition level. It misses setup by 0.046 ns on six
+input paths and the load limit on seven buffers.
 The project's flat timing finds hold misses of up to 0.747 ns at the
 partitions' inputs, because the top's clock tree was balanced against
 partition views written without wire delay; the views are now written with
@@ -53,8 +54,8 @@ clean checkout in one piece.
 | Idle against full-load standard-cell power, top | at most 15% | 20.7% (12.54 of 60.69 mW), clock power of the ungated trunk and balancing buffers | T6 |
 | Scan chains, partition / top | 4 / 20, shift passes | 4 chains of 1,148 or 1,149 and 20 top ports; shift fails on each partition's chain 1 behind a new pedestal clock buffer, passes with the third round's partition | P8, T6 |
 | Top setup WNS, slow, sign-off | 0 | -0.046 ns on 6 endpoints | T6 |
-| Top hold WNS, slow / fast, sign-off | 0 | met (+0.028 ns) | T6 |
-| Top static IR drop | 1.0% of the supply | passes | T6 |
+| Top hold WNS, slow / fast, sign-off | 0 | +0.028 / +0.029 ns | T6 |
+| Top static IR drop | 1.0% of the supply | 0.095% | T6 |
 | Top DRC / LVS | clean | DRC 0, LVS passes | T6 |
 | Top electrical | within the library's limits | 7 loads over, up to 696.5 fF against 600 fF | T6 |
 | Top hold buffers | under 10% of cell area | 3.39% | T6 |
