@@ -60,17 +60,28 @@ quad-cts: quad-place
 quad-grt: quad-cts
 	$(QUAD_FLOW) grt
 
-# Detailed route with antenna repair, then two rounds of repair on the extracted wires, which the final stages take
-# as the routed database. The second round reads the wires of the first one's route, so that it sees the nets that
-# the first round's resizer added and could only estimate from wire load models.
-eco_rounds = if [ ! $(2)/5_5_eco.odb -nt $(2)/5_3_fillcell.odb ]; then \
-	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_3_fillcell RUN_LOG_NAME_STEM=5_4_extract && \
-	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_3_fillcell ECO_TARGET=5_4_eco \
-	    RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=5_4_eco RUN_LOG_NAME_STEM=5_5_extract && \
-	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=5_4_eco ECO_TARGET=5_5_eco \
-	    RUN_LOG_NAME_STEM=5_5_eco && \
-	  cp $(2)/5_5_eco.odb $(2)/5_route.odb; \
+# Detailed route with antenna repair, then repair rounds on the extracted wires until the stop rule of eco_check.tcl
+# passes or ECO_ROUNDS rounds have run. Each round reads the wires of the one before, so that it sees the nets that
+# the earlier resizer added and could only estimate from wire load models. The last stage that was checked becomes
+# the routed database, passed or not, so that sign-off reports what is left.
+ECO_ROUNDS ?= 4
+eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)/5_route.rounds; else \
+	source=5_3_fillcell; \
+	for round in $$(seq 1 $(ECO_ROUNDS)) last; do \
+	  rm -f $(2)/$$source.check; \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=$$source RUN_LOG_NAME_STEM=$${source}_extract; \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_check.tcl ECO_SOURCE=$$source RUN_LOG_NAME_STEM=$${source}_check; \
+	  [ -f $(2)/$$source.check ] || { echo "Repair rounds: no check of $$source"; exit 1; }; \
+	  echo "Repair rounds: $$source $$(cat $(2)/$$source.check)" | tee -a $(2)/5_route.rounds.part; \
+	  if grep -q ^PASS $(2)/$$source.check || [ $$round = last ]; then break; fi; \
+	  target=5_$$((round + 3))_eco; \
+	  rm -f $(2)/$$target.odb; \
+	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=$$source ECO_TARGET=$$target \
+	    RUN_LOG_NAME_STEM=$$target; \
+	  [ -f $(2)/$$target.odb ] || { echo "Repair rounds: $$target.odb was not written"; exit 1; }; \
+	  source=$$target; \
+	done; \
+	cp $(2)/$$source.odb $(2)/5_route.odb && mv $(2)/5_route.rounds.part $(2)/5_route.rounds; \
 	fi
 
 quad-route: quad-grt

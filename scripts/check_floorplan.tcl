@@ -48,8 +48,10 @@ puts [format "Area: %d cells of %.0f um2, %d macros of %.0f um2" [llength $cells
 
 # Utilization
 if {$level eq "roi_quad"} {
-  check utilization [expr {abs($utilization - $::env(QUAD_UTILIZATION)) <= 5.0}] \
-    [format "%.1f%% of the core, target %s%% within 5 points" $utilization $::env(QUAD_UTILIZATION)]
+  # Leave room below the final target for the tree and the repairs, which added 32% to the placed cell area
+  set low [expr {$::env(QUAD_UTILIZATION) - 10.0}]
+  check utilization [expr {$utilization >= $low && $utilization <= $::env(QUAD_UTILIZATION)}] \
+    [format "%.1f%% of the core, %.0f%% to the final target of %s%%" $utilization $low $::env(QUAD_UTILIZATION)]
 } else {
   set free_utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
   check utilization [expr {$free_utilization < 60.0}] \

@@ -44,10 +44,13 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
-# Scan takes each flip-flop from 49 to 64 um2, and the tree and repair add 15 to 20%, so the outline allows for
-# 1.3 times the synthesized cell area at 53% utilization.
+# The outline is fixed at RTL freeze: a core of 3,384 sites by 430 rows (1,624.32 x 1,625.40 um) holds the routed
+# partition's 704,345 um2 of cells and 693,590 um2 of memories at 53%. The growth from synthesized to final cell area
+# only reports the utilization that a synthesis can expect.
+export QUAD_CORE_SITES = 3384
+export QUAD_CORE_ROWS = 430
 export QUAD_UTILIZATION = 53
-export QUAD_CELL_GROWTH = 1.30
+export QUAD_CELL_GROWTH = 1.45
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/roi_quad/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/roi_quad/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/common/tracks.tcl
@@ -109,3 +112,5 @@ export ECO_CAP_MARGIN = 10
 # estimate misses
 export ECO_LIMIT_FRACTION = 0.95
 export ECO_SETUP_MARGIN = 0.4
+# Stop the rounds once setup keeps the 0.25 ns that the late update needs, hold is met and no limit is broken
+export ECO_SETUP_TARGET = 0.25

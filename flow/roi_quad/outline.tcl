@@ -17,18 +17,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a square core for the target utilization
-# Scan, the clock tree and timing repair still come, so the synthesized cell area is grown by QUAD_CELL_GROWTH first.
-set final_cell_area [expr {$cell_area * $::env(QUAD_CELL_GROWTH)}]
-set core_side [expr {sqrt(($final_cell_area + $macro_area) / ($::env(QUAD_UTILIZATION) / 100.0))}]
-puts [format "Outline: cells %.0f um2 (%.0f um2 expected), macros %.0f um2, core side %.1f um" \
-  $cell_area $final_cell_area $macro_area $core_side]
-
-# Round the core to whole sites and rows
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+# Take the core fixed at RTL freeze, a whole number of sites and rows
+# The plan derives it from the final cell area of the routed partition. The synthesized area is printed so that a
+# synthesis that has grown beyond that estimate shows here first.
+set core_width [expr {$::env(QUAD_CORE_SITES) * 0.48}]
+set core_height [expr {$::env(QUAD_CORE_ROWS) * 3.78}]
+set expected [expr {($cell_area * $::env(QUAD_CELL_GROWTH) + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% expected with growth %.2f" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $expected}] $::env(QUAD_CELL_GROWTH)]
 
 # Leave ten sites and one row between the core and the pins
 set margin_x 4.80

@@ -120,3 +120,5 @@ export ECO_CAP_MARGIN = 10
 # estimate misses
 export ECO_LIMIT_FRACTION = 0.95
 export ECO_SETUP_MARGIN = 0.1
+# Stop the rounds once setup and hold are met and no limit is broken
+export ECO_SETUP_TARGET = 0.0

@@ -1,0 +1,34 @@
+# Stop rule of the repair rounds
+
+# Load a routed stage with its extracted wires at each corner
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(CLOCKED_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$::env(ECO_SOURCE)_$corner.spef
+}
+
+# Read the figures that sign-off judges
+# Slew and load are counted with test_mode free, as the repair sees it, since sign-off's shift mode sets it.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+unset_case_analysis [get_ports test_mode]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+# Count fanout misses from the report, since sta::max_fanout_violation_count crashes on this database
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanouts [regexp -all {VIOLATED} [sta::redirect_string_end]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Stop once setup keeps its target, hold is met and no limit is broken
+set pass [expr {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= 0.0 && $slews + $loads + $fanouts == 0}]
+set verdict [expr {$pass ? "PASS" : "FAIL"}]
+set line [format "%s setup %.3f ns (target %.3f), hold %.3f ns, slew %d, capacitance %d, fanout %d" \
+  $verdict $setup $::env(ECO_SETUP_TARGET) $hold $slews $loads $fanouts]
+puts "Repair check of $::env(ECO_SOURCE): $line"
+set out [open $::env(RESULTS_DIR)/$::env(ECO_SOURCE).check w]
+puts $out $line
+close $out
