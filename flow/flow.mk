@@ -86,7 +86,7 @@ eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)
 
 quad-route: quad-grt
 	$(QUAD_FLOW) route
-	$(call eco_rounds,$(QUAD_FLOW),$(QUAD_RESULTS))
+	@$(call eco_rounds,$(QUAD_FLOW),$(QUAD_RESULTS))
 
 # Fill, the final report and the GDS
 
@@ -106,11 +106,24 @@ ABSTRACT_STAGE ?= 3_place
 ABSTRACT_NEEDS = $(if $(filter 6_final,$(ABSTRACT_STAGE)),quad-final,quad-place)
 QUAD_ABSTRACT_RUN = $(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/roi_quad/abstract.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE)
 
+# The views are written again only when the database is newer or another stage is asked for, since the top's
+# synthesis depends on them.
+ABSTRACT_STAMP = $(QUAD_HOME)/abstract/stage
 quad-abstract: $(ABSTRACT_NEEDS)
-	$(QUAD_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_slow
-	$(QUAD_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_fast
-	$(QUAD_ABSTRACT_RUN) CORNERS=typ RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_typ
-	python3 $(ROI_FLOW_DIR)/roi_quad/abstract_obs.py $(QUAD_HOME)/abstract/roi_quad.lef
+	@if [ $(ABSTRACT_STAMP) -nt $(QUAD_RESULTS)/$(ABSTRACT_STAGE).odb ] && \
+	  [ "$$(cat $(ABSTRACT_STAMP))" = $(ABSTRACT_STAGE) ]; then \
+	  echo "Abstract: views of $(ABSTRACT_STAGE) are up to date"; \
+	else \
+	  rm -f $(ABSTRACT_STAMP) $(QUAD_HOME)/abstract/roi_quad* && \
+	  $(QUAD_ABSTRACT_RUN) CORNERS=slow RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_slow && \
+	  $(QUAD_ABSTRACT_RUN) CORNERS=fast RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_fast && \
+	  $(QUAD_ABSTRACT_RUN) CORNERS=typ RUN_LOG_NAME_STEM=$(ABSTRACT_STAGE)_abstract_typ && \
+	  python3 $(ROI_FLOW_DIR)/roi_quad/abstract_obs.py $(QUAD_HOME)/abstract/roi_quad.lef && \
+	  for view in roi_quad.lef roi_quad_{slow,fast,typ}.{lib,clock}; do \
+	    [ -f $(QUAD_HOME)/abstract/$$view ] || { echo "Abstract: $$view was not written"; exit 1; }; \
+	  done && \
+	  echo $(ABSTRACT_STAGE) > $(ABSTRACT_STAMP); \
+	fi
 
 # Top
 top-synth: $(SRAM_VIEWS) quad-abstract
@@ -138,7 +151,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_FLOW) route
-	$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS))
+	@$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS))
 
 top-final: top-route
 	$(TOP_FLOW) finish

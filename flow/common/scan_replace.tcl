@@ -97,3 +97,33 @@ dict for {name insts} $flops {
 set area_after [scan_cell_area $block]
 puts [format "Scan: %d flip-flops replaced, cell area %.0f um2 before and %.0f um2 after (+%.1f%%)" \
   $swapped $area_before $area_after [expr {100.0 * ($area_after / $area_before - 1.0)}]]
+
+# Hold the inferred clock gates open in test mode
+# Synthesis ties the scan enable of a gate that it infers from a register enable low, and shift needs the gate open.
+set test_mode_port [$block findBTerm test_mode]
+set opened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  set net [$enable getNet]
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+  }
+  if {$net ne "NULL" && $driver ne "sg13g2_tielo"} {
+    continue
+  }
+  if {$test_mode_port eq "NULL" || [$test_mode_port getNet] eq "NULL"} {
+    error "Scan: [$inst getName] has its scan enable tied low and the design has no test_mode net"
+  }
+  $enable disconnect
+  $enable connect [$test_mode_port getNet]
+  incr opened
+}
+puts "Scan: $opened inferred clock gates opened by test_mode"

@@ -44,6 +44,29 @@ if {$stage == "6_final"} {
   estimate_parasitics -placement
 }
 
+# Write the mean clock arrival at the partition's registers
+# A view gives only the earliest and latest clock tree paths, and the top balances its tree to the mean.
+# Before the tree is built the clocks are ideal, and every register takes the pin's arrival.
+source /opt/signoff/sdc.tcl
+set arrivals {}
+if {$stage == "3_place"} {
+  set arrivals [lrepeat [llength [all_registers -edge_triggered -clock_pins]] 0.0]
+} else {
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend arrivals [sta::time_sta_ui [dict get $corners $corner]]
+  }
+}
+if {![llength $arrivals]} {
+  error "Abstract: no register clock arrival on core_clk"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+file mkdir $::env(QUAD_ABSTRACT)
+set clock_file [open $::env(QUAD_ABSTRACT)/roi_quad_$corner.clock w]
+puts $clock_file [format "core_clk mean %.4f min %.4f max %.4f registers %d" $mean \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $clock_file
+puts [format "Abstract: core_clk arrives at %d registers %.3f ns after the pin on average" [llength $arrivals] $mean]
+
 # Write the timing view of this corner and the abstract
 file mkdir $::env(QUAD_ABSTRACT)
 write_timing_model -scene $corner -library_name roi_quad_$corner $::env(QUAD_ABSTRACT)/roi_quad_$corner.lib

@@ -11,8 +11,9 @@ set corner [lindex $::env(CORNERS) 0]
 
 # Read the partition's internal clock latency from its timing view
 # The view gives the earliest and latest arrival at the partition's registers as clock tree paths, and its arcs
-# count from those registers. A view written before the partition's tree was built has ideal clocks in its arcs and
-# the unbuffered clock net in its tree paths, so its latency is taken as zero.
+# count from those registers. The top is balanced to their mean arrival, which the abstract writes beside the view.
+# A view written before the partition's tree was built has ideal clocks in its arcs and the unbuffered clock net in
+# its tree paths, so its latency is taken as zero.
 proc view_latency {file period} {
   set channel [open $file]
   set text [read $channel]
@@ -32,8 +33,16 @@ proc view_latency {file period} {
       [file tail $file] $min $max]
     return 0.0
   }
-  puts [format "Clock balance: %s gives clock tree paths of %.3f to %.3f ns" [file tail $file] $min $max]
-  return [expr {($min + $max) / 2}]
+  set clock_file [file rootname $file].clock
+  set channel [open $clock_file]
+  set line [gets $channel]
+  close $channel
+  if {![regexp {^core_clk mean ([-0-9.]+) } $line -> mean]} {
+    error "Clock balance: no mean arrival in $clock_file"
+  }
+  puts [format "Clock balance: %s gives clock tree paths of %.3f to %.3f ns, and its registers a mean of %.3f ns" \
+    [file tail $file] $min $max $mean]
+  return $mean
 }
 set period [get_property [get_clocks core_clk] period]
 set latency [view_latency [lindex $::env(ADDITIONAL_SLOW_LIBS) 0] $period]
@@ -123,9 +132,38 @@ proc delay_iterm {iterm count} {
 }
 set ::clock_delay_count 0
 
+# Put buffers behind a clock gate's output, so that they stop with the gate
+proc delay_gate {inst count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  lassign [$inst getLocation] x y
+  set output [$inst findITerm GCLK]
+  set loads [$output getNet]
+  $output disconnect
+  set net [odb::dbNet_create $block "clock_delay_${::clock_delay_count}_in"]
+  $net setSigType CLOCK
+  $output connect $net
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master "clock_delay_$::clock_delay_count"]
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if {$i == $count - 1} {
+      set net $loads
+    } else {
+      set net [odb::dbNet_create $block "clock_delay_${::clock_delay_count}_out"]
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $net
+    incr ::clock_delay_count
+  }
+}
+
 # Delay the earlier branches under each net to the latest one, deepest first
 # Each branch is a clock gate or the register tap beside it, and the registers under a branch are averaged. A buffer
-# adds about CLOCK_BALANCE_STEP, and a second round takes up what the first one missed.
+# adds about CLOCK_BALANCE_STEP, and a second round takes up what the first one missed. A gated branch is delayed
+# behind its gate, where the buffers stop while it is idle: ahead of the gates, 669 of them took 1.8 mW of the
+# top's idle 8.4 mW in a trial. The gate's enable then has that much less time, which the repair after the tree sees.
 set step $::env(CLOCK_BALANCE_STEP)
 set added 0
 foreach round {1 2} {
@@ -145,14 +183,18 @@ foreach round {1 2} {
       foreach member $members {
         lassign $member name mean
         set count [expr {round(($latest - $mean) / $step)}]
-        if {$count > 0} {
-          delay_iterm [clock_input [[ord::get_db_block] findInst $name]] $count
+        set inst [[ord::get_db_block] findInst $name]
+        if {$count > 0 && [[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+          delay_gate $inst $count
+          incr added $count
+        } elseif {$count > 0} {
+          delay_iterm [clock_input $inst] $count
           incr added $count
         }
       }
     }
   }
-  puts "Clock balance: round $round, $added buffers ahead of gated branches and register taps"
+  puts "Clock balance: round $round, $added buffers on gated branches and register taps"
 }
 set branches [clock_branches $corner]
 foreach clock {core_clk link_clk} {
@@ -197,7 +239,7 @@ foreach round {1 2 3} {
     continue
   }
   dict for {index offset} $offsets {
-    delay_iterm [[[ord::get_db_block] findInst u_quad$index] findITerm core_clk] [expr {max(0, round($offset / $step))}]
+    delay_iterm [[[ord::get_db_block] findInst clock_pin_quad$index] findITerm A] [expr {max(0, round($offset / $step))}]
   }
 }
 detailed_placement

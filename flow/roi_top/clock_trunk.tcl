@@ -85,7 +85,14 @@ foreach side {west east} pair {{0 1} {2 3}} {
     lassign [lindex $quad_pins $index] - iterm pin_x pin_y
     set count [expr {max(1, round(abs($pin_x - $branch_x) / $segment))}]
     set leaf_net [trunk_segments $branch_net clock_trunk_quad$index $branch_x $trunk_y $pin_x $trunk_y $count]
-    $iterm connect $leaf_net
+
+    # Drive the partition's clock pin from a buffer of its own just below the pin
+    # The pin takes 234 fF, and its edge must stay sharp, since the partition's view was written for an ideal one.
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PIN_CELL)] clock_pin_quad$index]
+    $pin_buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu [expr {$pin_y - 12.0}]]
+    $pin_buffer setPlacementStatus PLACED
+    [$pin_buffer findITerm A] connect $leaf_net
+    $iterm connect [trunk_net $pin_buffer]
     set tap [trunk_buffer clock_tap_quad$index [expr {$pin_x + 10.0}] $trunk_y]
     [$tap findITerm A] connect $leaf_net
     dict set ::clock_taps $index [list $pin_x [trunk_net $tap]]

@@ -40,6 +40,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 600
 export SYNTH_OPT_HIER = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+# Gate the slot manager's registers by their enables, since idle power counts their clock pins
+export SYNTH_SCRIPT = $(FLOW_DIR)/roi_top/synth.tcl
+export SYNTH_GATED_UNITS = roi_slot_manager*
+export SYNTH_GATE_MIN_REGISTERS = 4
 
 # Floorplan
 export TOP_SPACING = 30.0
@@ -54,7 +58,8 @@ export TAPCELL_TCL = $(FLOW_DIR)/roi_top/keepouts.tcl
 # Replace the flip-flops by their scan twins ahead of the power grid, after which replacement has crashed
 export PRE_TAPCELL_TCL = $(FLOW_DIR)/common/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/roi_top/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
+# Feed the grid at the west and east edges only, then check the supplies
+export POST_PDN_TCL = $(FLOW_DIR)/roi_top/supply_pins.tcl
 
 # Placement
 # Repair slews to 1.0 ns, 40% of the library's 2.5 ns limit. The framers spread along the south strip, and single-drive
@@ -73,6 +78,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_placed.tcl
 # pin, with a buffer every 400 um, so that every path from the root has the same buffers and length. The tree builder
 # works only below the trunk, on the taps that take the top's own registers, behind the clock gates and on link_clk.
 export CLOCK_TRUNK_CELL = sg13g2_buf_8
+export CLOCK_PIN_CELL = sg13g2_buf_16
 export CLOCK_TRUNK_SEGMENT = 400
 export CLOCK_TRUNK_Y = 100
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
@@ -119,6 +125,6 @@ export ECO_CAP_MARGIN = 10
 # Buffer the nets that reach 95% of a slew or capacitance limit on the extracted wires, which the resizer's own
 # estimate misses
 export ECO_LIMIT_FRACTION = 0.95
-export ECO_SETUP_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.15
 # Stop the rounds once setup and hold are met and no limit is broken
 export ECO_SETUP_TARGET = 0.0

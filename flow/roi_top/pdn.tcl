@@ -6,11 +6,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: Metal1 rails, TopMetal1 straps, and TopMetal2 straps that run to the west and east edges as the feed
-# TopMetal2 straps stay 4.5 um wide, below the 5 um at which TM2.bR asks for 5 um of spacing. Each VSS strap has its
-# VDD strap 3 um above it, and the offset puts one pair in the 22.7 um north band above the partitions: with the
-# pair 30 um apart, the band held only a VSS strap and a 2.25 um sliver of VDD that no via reached (PDN-0110), so its
-# VDD rails were fed from the channels alone and dropped 19 mV at the middle of each partition's width.
+# Core grid: Metal1 rails, TopMetal1 straps, and TopMetal2 straps that run to the west and east edges, where the
+# chip's grid feeds them
+# The TopMetal2 straps carry the whole block's current over the die's width, so they are 9 um wide, a VSS strap with
+# its VDD strap 5.2 um above it in pairs 40 um apart. Lines over 5 um wide keep 5 um apart (TM2.bR). The offset
+# centres one pair in the north band above the partitions, so that its rails are fed from above as well.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -spacing 26.0 -offset 12.0
@@ -19,10 +19,15 @@ set quad_top [ord::dbu_to_microns [[[$block findInst u_quad0] getBBox] yMax]]
 set core_box [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core_box yMin]]
 set core_top [ord::dbu_to_microns [$core_box yMax]]
-set pair_offset [expr {fmod(($quad_top + $core_top) / 2 - 3.75 - $core_bottom, 60.0)}]
+set strap_width 9.0
+set strap_spacing 5.2
+set pair_pitch 40.0
+set pair_height [expr {2 * $strap_width + $strap_spacing}]
+set pair_offset [expr {fmod(($quad_top + $core_top - $pair_height) / 2 - $core_bottom, $pair_pitch)}]
 puts [format "Power grid: TopMetal2 pairs from %.2f um, one pair centred in the north band %.2f to %.2f um" \
   $pair_offset $quad_top $core_top]
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.5 -pitch 60.0 -spacing 3.0 -offset $pair_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $pair_pitch -spacing $strap_spacing \
+  -offset $pair_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
