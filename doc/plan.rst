@@ -212,17 +212,19 @@ than single registers. Every gate is a ``roi_clock_gate`` (sg13g2_slgcp_1).
    * - Top
      - Decoder registers, enabled by writes
 
-The macro clocks come from an early tap of the partition's tree, about
-1.2 ns ahead of the registers at the slow corner and about 0.55 ns at the
-fast corner. `Timing`_ shows why. Where the tree cannot give the lead, one
-buffer for each data bit is budgeted instead. A delay cell is never used,
-because the late kit update bans them.
+Each memory's clock pin is connected to the output of its branch gate,
+ahead of the buffers that the tree puts behind the gate, so the memories
+are clocked before the registers. `Timing`_ derives how far ahead they must
+be. Where the tree cannot give that lead, one buffer for each data bit is
+budgeted instead. A delay cell is never used, because the late kit update
+bans them.
 
 The core tree of the top is an H-tree. Its root pin is at the centre of the
 south edge, where the paths to the four partition clock pins have equal
 length, and every partition has its clock pin at the same place on its south
 edge. The top's tree allows for the latency that the partition's timing
-views give.
+views give, and it must give each partition clock pin a sharp edge, as
+`Timing`_ explains under clock slew.
 
 Scan chains
 ~~~~~~~~~~~
@@ -257,17 +259,19 @@ Partition
 ~~~~~~~~~
 
 The macros of one partition cover 4 x 784.48 x 191.34 + 784.48 x 118.78 =
-693,600 um2. The cells are estimated at 360,000 um2 after scan, clock tree
-and repair, which is 17,000 cells at about 21 um2 each. At 53% utilization
-the core needs (693,600 + 360,000) / 0.53 = 1,988,000 um2, which is a square
-of about 1,410 um.
+693,590 um2. The routed partition of run P8 holds 43,650 cells of
+704,345 um2 after scan, clock tree and repair. At 53% utilization the core
+needs (704,345 + 693,590) / 0.53 = 2,637,600 um2, a square of 1,624.1 um.
 
-The first synthesis in the flow gave 451,575 um2 of cells, well above the
-estimate (run P2 in runs/). Scan takes each flip-flop from 49 to 64 um2, and
-the tree and repair add 15 to 20%, so the flow allows 1.3 times the
-synthesized area: (693,600 + 587,000) / 0.53 = 2,416,000 um2, a square of
-about 1,555 um. The flow derives the side from each synthesis in this way,
-so the figures below use 1,555 um where the plan used 1,410 um.
+The outline is fixed as numbers, so that it does not move with each
+synthesis. The core is 3,384 sites of 0.48 um by 430 rows of 3.78 um, which
+is 1,624.32 x 1,625.40 um (2,640,170 um2, 52.9% with the figures of P8).
+Ten sites (4.80 um) and one row (3.78 um) are left on each side between the
+core and the pins, so the die is 1,633.92 x 1,632.96 um. Its area of
+2.668 mm2 lies inside the locked range of 2.62 to 2.72 mm2. The floorplan
+step prints the utilization that a new synthesis can expect, with the
+growth of 1.45 from synthesized to final cell area that P8 showed, so that a
+synthesis that has grown shows before placement.
 
 The macros stand in one column against the west edge, 784.5 um wide. Each
 pair of macros faces its pins into a channel between them, so the write
@@ -311,20 +315,23 @@ to south, are:
      - 118.8
      - Pedestal memory
    * - South band
-     - 186
+     - 393
      - Pedestal capture, decode entry
 
 The fixed bands add up to 60 + 4 x 191.3 + 2 x 110 + 2 x 30 + 118.8 =
-1,224 um, which leaves about 330 um of the 1,555 um for the south band. Each
+1,224 um. The floorplan script stacks the macros from the north edge of the
+core down and puts each one on a row, so each gap comes out up to one row
+wider. That leaves 393 um of the core's 1,625.40 um for the south band. Each
 channel is 784.5 x 110 um (86,300 um2). It holds the 256 data registers of
 its two macros and their address and control registers, about 16,000 um2
 of scan flip-flops by estimate, and the wiring from the macros' pins to the
 logic column. The halos separate edges without pins and carry no
 signals.
 
-East of the macros, 1,555 - 784.5 = 770 um remain, and a logic column runs
-the full height there. Ingest is in its north part, and the reader, decode,
-windows and packer in its south part, next to the south-edge pins.
+East of the macros, 1,624.32 - 784.48 = 840 um of the core remain, and a
+logic column runs the full height there. Ingest is in its north part, and
+the reader, decode, windows and packer in its south part, next to the
+south-edge pins.
 
 The macros' clock-to-output is 6.5 ns at the slow corner, so read data is
 captured by flip-flops beside the macro pins in the channels. No signal
@@ -348,41 +355,50 @@ Pins are placed as follows:
      - ``wr_*``, ``rd_*``, ``cfg_*``, ``out_*``, ``core_clk``, ``rst_n``,
        ``scan_*``, ``test_mode``
 
+``pix_sof`` reaches every partition's north edge beside ``pix_valid`` but is
+not read there. The partition learns each frame start from the top's write
+command, which also carries the slot. The pin stays where the floorplans of
+both levels place it, and the partition's sign-off configuration lists it as
+an allowed unread input with this reason. The RTL is frozen, so the pin is
+removed only with the next RTL change that a run's report calls for.
+
 Top
 ~~~
 
 The four partitions stand in a row at R0, 30 um apart and 30 um from the
 north, west and east edges. A strip about 210 um high along the south edge
-holds the top's logic. The outline follows:
+holds the top's logic. The outline script rounds the spacing to whole
+routing tracks (0.48 um across, 0.42 um up) and the strip to whole rows, so
+that the partitions' pins land on the top's tracks. With partitions of
+1,633.92 x 1,632.96 um the outline is:
 
-* width 4 x 1,410 + 3 x 30 + 2 x 30 = 5,790 um
-* height 30 + 1,410 + 210 = 1,650 um
-* aspect ratio 5,790 / 1,650 = 3.5
+* spacing across 63 tracks (30.24 um), north margin 71 tracks (29.82 um),
+  south strip 56 rows (211.68 um)
+* width 4 x 1,633.92 + 5 x 30.24 = 6,686.88 um
+* height 211.68 + 1,632.96 + 29.82 = 1,874.46 um
+* area 12.53 mm2, within the locked 12.9 mm2
+* aspect ratio 6,686.88 / 1,874.46 = 3.57
 
-With the recomputed partition of about 1,564 um including its edge margin,
-the flow places the partitions 30.24 um apart (30 um on the track grid), and
-the outline becomes about 6,408 x 1,806 um, an aspect ratio of 3.55 (run T1
-in runs/). Partition q has its lower left corner at about
-(30 + 1,594q, 212) um. The
-channels between partitions are plain and 30 um wide. The 30 um band along
-the north edge holds the input buffers of the pixel ports, each data bus
-above its partition, and the buffered ``pix_valid`` and ``pix_sof`` nets to
-the four partitions. Only ``pix_valid`` and ``pix_sof`` also run down the
-central channel (about x = 3,188 to 3,218 um), on upper metal, to the slot
-manager.
+Partition q has its lower left corner at (30.24 + 1,664.16q, 211.68) um. The
+channels between partitions are plain and 30.24 um wide. The band along the
+north edge, 29.82 um high, holds the input buffers of the pixel ports, each
+data bus above its partition, and the buffered ``pix_valid`` and
+``pix_sof`` nets to the four partitions. Only ``pix_valid`` and ``pix_sof``
+also run down the central channel (x = 3,328.32 to 3,358.56 um), on upper
+metal, to the slot manager.
 
 In the south strip, the decoder and the decision port registers are at the
 west end, the slot manager at the centre, and each framer below its
 partition's output pins, next to its lane pins. The strip covers
-1,216,000 um2. The top's 12,000 cells need about 254,000 um2 at the
-partition's average cell size (an estimate), about a fifth of the strip. The
-rest carries the buses that run along it, the 78 bits of ``cfg_*`` from the
-west end and the 11 bits of ``wr_*`` from the centre to all four
-partitions.
+6,686.88 x 211.68 = 1,415,500 um2. In run T6 the top's 49,640 cells took
+961,000 um2, 56% of the core outside the partitions. The strip also
+carries the buses that run along it, the 78 bits of ``cfg_*`` from the west
+end and the 11 bits of ``wr_*`` from the centre to all four partitions.
 
 The top routes up to TopMetal1, with power on TopMetal1 and TopMetal2.
-Horizontal TopMetal2 straps cross the partitions' TopMetal1 supply pins and
-are fed at the west and east edges, as a chip's core ring would feed them.
+Horizontal TopMetal2 straps cross the partitions' TopMetal1 supply pins.
+They are fed only at the west and east edges, where the chip's grid meets
+the block.
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for over 50 um (rule TM2.bR).
 
@@ -400,22 +416,133 @@ before scan, and the frozen design closes with at least 0.25 ns of setup
 slack at the slow corner, so that the 15% higher wire capacitance of the
 late kit update does not reopen it.
 
-SRAM read path
-   The read path is 6.5 ns x 1.05 = 6.83 ns of clock-to-output, plus the
-   capture register's setup (about 0.2 ns) and 0.25 ns of uncertainty. With
-   no clock lead that leaves about 1 ns for the wire to a capture register
-   beside the pin. The early macro clock adds its lead of about 1.2 ns, so
-   the wire gets about 2.2 ns.
-
 Macro clock lead
-   The macros' data input hold is 1.05 ns at the slow corner and 0.41 ns at
-   the fast one. A macro clocked 1.2 ns ahead of its launching register
-   (0.55 ns at fast) sees new data no earlier than 1.2 - 1.05 = 0.15 ns
-   after its hold window ends (0.14 ns at fast), before the launching
-   register's clock-to-output and wire are counted. So hold is met at both
-   corners without delay cells. Setup at the macro inputs keeps over 6 ns at
-   that lead. The clock report in runs/ records the lead that the tree
-   gives.
+   The lead of a memory is the mean clock arrival at the partition's
+   registers minus the arrival at the memory's clock pin. Four paths bound
+   it at each corner, with the derates and uncertainties above. In the
+   table, e is the earliest (e_min) or latest (e_max) data arrival at a
+   memory input after the mean. It is the launching register's offset from
+   the mean plus its clock-to-output and the path to the pin. r is the
+   delay from the memory's clock pin to a capture register, and c is that
+   register's offset from the mean.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Path
+        - Bound on the lead (ns)
+      * - Write data, hold at the memory pin
+        - at least hold + 0.05 - e_min
+      * - Read data, setup at the capture register
+        - at least r_max + setup + 0.25 - 8.333 - c
+      * - Write data, setup at the memory pin
+        - at most 8.333 - 0.25 - setup - e_max
+      * - Read data, hold at the capture register
+        - at most r_min - hold - 0.05 - c
+
+   The kit's Liberty gives these figures. The memories' hold and setup
+   depend on the edges at the clock and data pins, and a slower clock edge
+   raises the hold.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Figure (ns)
+        - Slow
+        - Fast
+      * - Memory data input (A_DIN) hold, sharp edges
+        - 1.05
+        - 0.41
+      * - A_DIN hold at a bank gate's clock edge (0.55 ns at slow, 0.23 ns
+          at fast) and a 50 ps data edge
+        - 1.16
+        - 0.42
+      * - Address (A_ADDR) hold at that clock edge
+        - 1.30
+        - 0.50
+      * - Largest setup at a memory input (A_MEN, A_WEN), sharp edges
+        - 0.46
+        - 0.21
+      * - sg13g2_sdfrbpq_1 clock-to-output, 0.1 ns clock edge, 1 fF, with
+          the early derate
+        - 0.30
+        - 0.12
+      * - 512x64 memory clock-to-output (A_DOUT)
+        - 6.31 to 6.73
+        - 2.32 to 2.48
+      * - 256x64 memory clock-to-output
+        - 5.04 to 5.46
+        - 1.85 to 2.01
+
+   The write hold sets the lower bound. A register at the mean that drives
+   a data pin over a short wire gives an e_min of about its clock-to-output.
+   The lead must then be at least 1.05 + 0.05 - 0.30 = 0.80 ns at slow with
+   sharp edges, and 1.16 + 0.05 - 0.30 = 0.91 ns at the edge that a bank
+   gate gives its two memories. At fast it must be at least 0.41 + 0.05 -
+   0.12 = 0.34 ns, and 0.50 + 0.05 - 0.12 = 0.43 ns at the address pins.
+   The hold time alone (1.05 and 0.41 ns) is not the bound, because the
+   launching register's clock-to-output comes off it. A launching register
+   clocked after the mean lowers the bound further.
+
+   The read setup needs no lead. At slow the 512x64 memory's clock-to-output
+   is at most 6.73 x 1.05 = 7.07 ns. With the capture register beside the
+   pin (setup about 0.33 ns) and 0.25 ns of uncertainty, the path fits the
+   8.333 ns cycle with about 0.7 ns to spare, and the lead adds to that.
+
+   The upper bounds are loose. The write enables fan out through buffers and
+   reach the memory pins up to 2.4 ns after the mean at slow, so write setup
+   allows a lead of 8.333 - 0.25 - 0.46 - 2.4 = 5.2 ns even at the largest
+   setup time. The read hold at the capture register allows the memory's
+   shortest clock-to-output with the early derate, less the register's hold
+   (about -0.24 ns at slow and -0.10 ns at fast) and 0.05 ns. That is about
+   6.0 ns at slow and 2.2 ns at fast for the 512x64 memories, and 4.9 and
+   1.8 ns for the pedestal memory.
+
+   The clock report (``make clock-report``) computes the four bounds for
+   each memory from the routed database, in each mode and at each corner,
+   and fails a lead outside them. It takes each clock pin's mid arrival and
+   leaves out the credit for the common clock path, so its margins are
+   smaller than sign-off's hold slack at the same pins (0.124 ns against
+   0.209 ns at bank 0 at slow). In ``func`` the tree of run P8 gives:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Memory
+        - Slow lead (ns)
+        - Slow bounds (ns)
+        - Fast lead (ns)
+        - Fast bounds (ns)
+      * - Bank 0
+        - 1.024
+        - 0.900 to 5.893
+        - 0.456
+        - 0.377 to 2.191
+      * - Bank 1
+        - 1.024
+        - 0.897 to 5.987
+        - 0.456
+        - 0.378 to 2.186
+      * - Bank 2
+        - 0.872
+        - 0.627 to 5.863
+        - 0.405
+        - 0.273 to 2.129
+      * - Bank 3
+        - 0.875
+        - 0.596 to 5.872
+        - 0.408
+        - 0.262 to 2.133
+      * - Pedestal
+        - 1.058
+        - 0.623 to 4.943
+        - 0.475
+        - 0.302 to 1.796
+
+   Banks 2 and 3 are clocked 0.15 ns later than banks 0 and 1, but the
+   registers that drive them are clocked later still, so their lower bound
+   falls by more than their lead. In ``shift`` the setup bounds grow with
+   the 40 ns period, and the others stay the same.
 
 Port budgets
    Every partition port is registered beside its pin. The partition's
@@ -463,6 +590,66 @@ Port budgets
    count from the mean clock arrival at each level's registers, so the
    H-tree must bring the partitions' registers to the same mean arrival as
    the top's.
+
+Register arrivals
+   A port register that is clocked away from its level's mean takes that
+   time from its level's budget, from setup on one side of the register and
+   from hold on the other. Each level times its port paths at the registers'
+   own arrivals, so its own slack shows this, and the two budgets of a path
+   across the boundary still add up to one cycle. The composition needs only
+   that the partitions' registers reach the same mean arrival in the flat
+   design as the top's, which the flat timing script measures. So the
+   project sets no window of its own on the registers. Sign-off holds every
+   port register within 0.5 ns of its level's mean in ``func`` (3% of the
+   period or 500 ps, since both levels hold memories or blocks), and the
+   clock report gives the spread of all registers as a figure. A window of
+   0.30 ns is sign-off's figure for a block without them (2% of the period
+   or 300 ps) and does not apply here. At slow the registers of run P8
+   spread over 0.572 ns and the top's core registers in run T6 over
+   0.823 ns, while their port registers lie within 0.20 and 0.17 ns of the
+   mean.
+
+Clock slew
+   The constraints set no clock path slew limit. Sign-off holds every pin
+   to the Liberty limits (0.595 ns at a memory's clock pin at slow) and the
+   registers' clock pins to 150 ps at the typical corner. A slower edge at a
+   memory's clock pin raises its hold time, and the lead's bounds above
+   read the hold at the slew that the tree gives.
+
+   One limit is the project's own, at each partition's clock pin in the top.
+   The partition's timing view gives its clock latency for a sharp edge at
+   ``core_clk``, and the top's tree is balanced to that latency. A slower
+   edge delays every register of the partition against the view, which
+   neither level's sign-off sees. The minimum budgets of both levels are
+   0 ns, so that delay comes off the hold of every path into the partition.
+   The plan lets it take at most the 50 ps of hold uncertainty. On the
+   routed partition of run P8 that is reached at a slew of 0.14 ns at slow
+   and 0.32 ns at fast:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Slew at ``core_clk`` (ns)
+        - Mean register arrival, slow (ns)
+        - Mean register arrival, fast (ns)
+      * - 0
+        - 2.395
+        - 1.107
+      * - 0.14
+        - 2.445
+        - 1.133
+      * - 0.32
+        - 2.492
+        - 1.157
+      * - 0.857
+        - 2.597
+        - 1.211
+
+   The clock report fails a partition clock pin whose slew is higher, and
+   gives the worst slew at register, memory and partition clock pins as
+   figures at each corner. In run T6 the partition pins see 0.60 to
+   0.86 ns at slow and 0.23 to 0.33 ns at fast, which delays the partitions
+   by up to 0.20 ns at slow.
 
 Decision path
    The decision path crosses the whole top, and every stage on it delays
@@ -538,9 +725,13 @@ window. Sign-off's power check reads the full-load window and the project's
 own script reads the idle one, and runs/ records both figures.
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add,
-so 2.0% is given to the partition, from its TopMetal1 pins to the cell rails
-and macro pins, and 1.0% to the top, from the feeds at the west and east
-edges to the partition pins and the strip's cells.
+so 1.0% is given to the partition, from its TopMetal1 pins to the cell rails
+and macro pins, and 2.0% to the top, from its feeds to the partition pins
+and the strip's cells. The top's TopMetal2 straps are fed only at the west
+and east edges, where the chip's grid meets the block. They carry the whole
+block's current from there, up to 3.3 mm to the middle of the die, which is
+why the top takes the larger share. The routed partition of run P8 dropped
+0.08%. Each level's analysis feeds its grid only where its parent does.
 
 Area and cells
 ~~~~~~~~~~~~~~
