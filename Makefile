@@ -12,6 +12,7 @@ PYTHON_EXE ?= python3
 all: ci
 
 include flow/flow.mk
+include scripts/handoff/handoff.mk
 
 # Function checks on the RTL, with coverage from the RTL freeze on
 bench:

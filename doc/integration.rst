@@ -1,52 +1,154 @@
 Abutilon-ROI integration notes
 ==============================
 
-Abutilon-ROI (``roi_top``) is a hard block of about 6,408 x 1,806 um on IHP
-SG13G2.
-It holds four copies of the hardened partition ``roi_quad`` and 20 SRAM
-macros. You place it as one macro, give it two clocks, two resets and one
-supply, and connect it to the pixel front end, the trigger, the
-configuration master and four lane serializers. The ports, formats and
-protocol are specified in *Abutilon-ROI interface*. How the block is built
-and budgeted is in *Abutilon-ROI design specification*.
+Abutilon-ROI (``roi_top``) is a hard block on IHP SG13G2. It holds four
+copies of the hardened partition ``roi_quad`` in a row and 20 SRAM macros.
+You place it as one macro, give it two clocks, two resets and one supply,
+and connect it to the pixel front end, the trigger, the configuration master
+and four lane serializers. The ports, formats and protocol are specified in
+*Abutilon-ROI interface*. How the block is built and budgeted is in
+*Abutilon-ROI design specification*.
+
+This guide describes the views that the block is handed over with and what
+the chip must provide around them. Every figure that a run of the flow
+measured is kept in the table under `Figures`_, marked with its run. The
+runs are recorded in *Runs*.
 
 Hand-off views
 --------------
 
-The hand-off target of the Makefile builds these views for both levels from
-each level's final database, once for the frozen design and once for the
-ECO of the late kit update, and writes them under the build folder. The ECO
-set is the one built for the updated kit, so use it in the chip.
+``make handoff`` writes the views of both levels, once for the frozen design
+and once for the ECO of the late kit update, under
+``build/handoff/LEVEL/STATE``, where ``STATE`` is ``frozen`` or ``eco``. Use
+the ECO set in the chip, since it is the one built and timed for the
+updated kit. ``make handoff-frozen`` builds the frozen set alone. A level
+whose ECO database is missing fails ``make handoff``. Set ``HANDOFF_OUT`` to
+write the views elsewhere, and ``QUAD_ECO_HOME`` and ``TOP_ECO_HOME`` to take
+the ECO databases from other flow folders.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - ``roi_top``
      - ``roi_quad``
-   * - GDS
-     - Complete layout, with the partitions and SRAMs merged in
+   * - ``LEVEL.gds``
+     - Complete layout, with the partitions and the SRAMs merged in
      - Layout with its five SRAMs
-   * - LEF
-     - Abstract with signal pins and the TopMetal2 supply straps
-     - Abstract with the TopMetal1 supply pins
-   * - Liberty
-     - Slow (1.08 V, 125 C), typical and fast
+   * - ``LEVEL.lef``
+     - Abstract written from the final database
+     - Abstract that the top was built with, with its TopMetal1 supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing views written from the final database on sign-off's
+       parasitics, with the partitions timed by their views
+     - Timing views that the top was built with
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Final netlist without and with supply pins, which instantiates
+       ``roi_quad`` four times
+     - Final netlist without and with supply pins
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Sign-off's parasitics of the top's own wires
+     - Sign-off's parasitics
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of each mode as signed off
      - As for the top
-   * - Netlist
-     - Final netlist, which instantiates ``roi_quad`` four times
-     - Final netlist with its SRAMs
-   * - SPEF
-     - Slow (maximum RC), typical and fast (minimum RC)
+   * - ``LEVEL.func.resolved.sdc``, ``LEVEL.shift.resolved.sdc``
+     - The same constraints with every reference pin written out
      - As for the top
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - ``LEVEL.flow.sdc``
+     - Constraints that the flow last timed the database with
+     - As for the top
+   * - ``power.csv``
+     - Idle and full-load power of the top's own cells
+     - Idle and full-load power of one partition
+   * - ``MANIFEST``
+     - Size and SHA-256 of every file in the folder
+     - As for the top
 
-Each Liberty view is written with only its own corner loaded, so that the
-fast view carries the fast clock-to-output. For timing across the levels,
-read both netlists and each level's SPEF, the partition's once for each
-instance path.
+The netlists leave out the filler cells, which have no signal pins. The
+views of each corner are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Parasitics
+   * - ``slow``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - Extracted capacitance x 1.12
+   * - ``typ``
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - Extracted capacitance
+   * - ``fast``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - Extracted capacitance x 0.88
+
+Each Liberty view is written in a session with only its own corner loaded,
+so that the fast view carries the fast clock-to-output. The views are
+written without the port driver of the constraints, because the parent
+counts its own driver.
+
+The signed-off constraints count each port budget from the mean clock
+arrival at the registers, through a Tcl file that the sign-off tool installs
+(``/opt/signoff/sdc.tcl``). If your timer does not have it, read the
+resolved constraints instead. They name the register that lies nearest the
+mean arrival at the slow corner. Sign-off chooses that register again at
+each corner, so port paths at the typical and fast corners time a little
+differently with the resolved constraints (see `Figures`_). The flow's
+constraints give ``scan_en`` an input delay of 0 ns in ``func`` instead of
+holding it at 0 as sign-off does, so that hold repair also covered the
+shift paths.
+
+Every view is read back when it is built. The GDS is opened in KLayout, the
+LEF and the three Liberty views are read in OpenROAD and their pins
+compared, the netlist is linked against the kit's LEF and the macros'
+abstracts, and the three SPEF files and the resolved constraints of both
+modes are read on it. The setup and hold slack that this gives at every
+mode and corner is compared with sign-off's. The logs are in
+``build/handoff/LEVEL/STATE.check``.
+
+For timing across the levels, read both netlists and each level's SPEF, the
+partition's once for each instance path (``u_quad0`` to ``u_quad3``). Use
+the layout rather than the partition's Liberty view for this, because the
+views of the frozen partition give a clock insertion delay that is shorter
+than its layout's (see `Clock insertion delay`_).
+
+Power grid
+----------
+
+The block has one supply, ``VDD``, with its ground ``VSS``. Its grid ends in
+pairs of VSS and VDD straps on TopMetal2 that run east to west across the
+whole die. TopMetal2 is the last metal, so the block is fed where these
+straps meet the west and east edges, as a core ring would feed them. The
+supply pins are the ends of the straps at those two edges. Connect your
+grid there and nowhere else. Below the straps, the top's TopMetal1 straps
+and the partitions' TopMetal1 supply pins carry the supply down to the
+cells and the SRAMs.
+
+The block routes signals up to TopMetal1 and obstructs every layer up to
+TopMetal2 over its whole area, so route no chip wiring across it. TopMetal2
+lines wider than 5 um must keep 5 um apart where they run side by side for
+over 50 um (rule TM2.bR). This holds for your ring at the block's edge too.
+
+Static IR drop is limited to 3% per rail. The drops of the levels add, so
+1.0% is given to each partition, from its TopMetal1 pins to its cells and
+SRAM pins, and 2.0% to the top, from the feeds at the west and east edges to
+the partition pins and the top's cells. Any drop in your own grid up to
+those edges comes on top of the 3% and must be budgeted by the chip.
+
+The idle standard-cell power (clocks running, no frames, no drain) is at
+most 15% of full load at each level. Both windows come from the sustained
+workload of the testbench. The full-load figure is sign-off's power check,
+and the idle figure is the project's own idle power check, on the same
+database. Each level's ``power.csv`` gives both, with the idle check's own
+full-load figure beside them. At the top, the partitions count as macros
+with the power of their own run, so the block's total at full load is the
+top's total in that file.
 
 Clocks and resets
 -----------------
@@ -61,99 +163,143 @@ Clocks and resets
      - South, at the centre
      - 120 MHz (8.333 ns) in ``func``, 25 MHz (40 ns) in ``shift``
    * - ``link_clk``
-     - South
+     - South, at the centre
      - 150 MHz (6.666 ns) in ``func``, asynchronous to ``core_clk``,
        25 MHz in ``shift``
    * - ``core_rst_n``
      - West
-     - Asynchronous, active low
+     - Asynchronous assertion, active low
    * - ``link_rst_n``
-     - South
-     - Asynchronous, active low
+     - South, at the centre
+     - Asynchronous assertion, active low
 
-The block was signed off with a setup uncertainty of 250 ps on ``core_clk``
-and 200 ps on ``link_clk``, and 50 ps for hold. The jitter of the chip's
-clock sources must stay inside these figures.
+The block was signed off with a setup uncertainty of 250 ps on
+``core_clk`` and 200 ps on ``link_clk``, and 50 ps for hold. The jitter of
+your clock sources must stay inside these figures.
 
-Both resets may be asserted and released at any time, because each has its
-own synchronizer inside. Hold each one low for at least 4 cycles of
-``core_clk`` and 4 cycles of ``link_clk`` with both clocks running (40 ns in
-``func``). Assert both together once after power-up, since the SRAM
-wrappers and the status counters have no defined state before it. The
-logic leaves reset after the third rising edge at which the reset is
-sampled high, and the first input accepted is the one sampled at the fourth
-edge. A reset of one domain alone is allowed, and its effect on the lanes is
-given in the interface under "Clocks and resets".
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
 
-Power
+The core clock runs on a trunk of buffers from ``core_clk`` to a leaf under
+each partition's clock pin, with paths of equal length, and the top's own
+registers take taps below the trunk. Inside each partition its own tree
+follows, with an early tap for the SRAMs. The link clock reaches only the
+top's framers. The table under
+`Figures`_ gives the insertion delay from each clock pin to the registers,
+to the partition pins and inside the partition, as the clock report
+measured them on the final layouts with sign-off's parasitics.
+
+Balance your tree against the mean arrival at the top's registers, which is
+the point that every port budget counts from. The partitions' registers are
+clocked later than the top's, which is an open item (see `Open items`_).
+
+The Liberty views also carry a clock tree path for each clock pin. In the
+top's views it matches the arrival at the partitions' clock pins rather than
+at the top's registers. The frozen partition's views were written without
+the wire delay of its tree, so their figures are shorter than the layout's.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, followed by one register stage at every
+partition boundary and at the top. Both clocks must run while a reset is
+low. Hold each reset low for at least 4 cycles of ``core_clk`` and 4 cycles
+of ``link_clk``, which is 33.3 ns in functional use and 160 ns at the scan
+shift clocks. Assert both resets together once after power-up, since the
+SRAM wrappers and the status counters have no defined state before it.
+
+Count the rising edges of the domain's clock at which its reset pin is
+sampled high, starting at 1. The logic is out of reset after edge 3, and
+the first pixel word, decision or downlink word that is accepted is the one
+sampled at edge 4 of ``core_clk``. ``lane<q>_valid`` stays low up to edge 4
+of ``link_clk``. A reset of one domain alone is allowed. What it does to the
+lanes is given in *Abutilon-ROI interface*, section "Clocks and resets".
+
+Inside the block, the paths from each reset pin to its synchronizers are
+bounded by 6.666 ns and have no hold check, so the reset needs no timing
+relation to either clock.
+
+Ports
 -----
-
-The block has one supply, ``VDD``, with its ground ``VSS``. Its supply pins are
-horizontal TopMetal2 straps that reach the west and east edges. Connect them
-there, as a core ring would feed them. Below them, the straps join the
-partitions' vertical TopMetal1 supply pins. The block routes signals up to
-TopMetal1 and uses TopMetal2 for power, so route no chip signals over it.
-TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
-side for over 50 um (rule TM2.bR), and this holds for the ring at the
-block's edge too.
-
-Static IR drop inside the block is limited to 3% per rail, 2.0% in the
-partitions and 1.0% at the top, measured from the feeds at the west and east
-edges. Any drop in the chip's own grid up to those edges comes on top and
-must be budgeted by the chip.
-
-The idle standard-cell power (clocks running, no frames, no drain) is at
-most 15% of full load by requirement. Both figures are measured on the
-final layout from the windows that the sustained workload prints, and runs/
-records them for each level.
-
-Pins
-----
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Ports
+     - Layer
    * - North
      - ``pix_valid`` and ``pix_sof`` at the centre, ``pix_q<q>_data``
        above partition q
+     - Metal4
    * - West
-     - ``dec_valid``, ``dec_data``, ``dl_valid``, ``dl_data``,
-       ``core_rst_n``
+     - ``core_rst_n``, ``dec_valid``, ``dec_data``, ``dl_valid``,
+       ``dl_data``
+     - Metal3
    * - South
-     - ``core_clk``, ``link_clk``, ``link_rst_n``, ``lane<q>_*`` below
-       partition q, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk``, ``link_clk``, ``link_rst_n``, ``scan_en`` and
+       ``test_mode`` at the centre, ``lane<q>_*`` below partition q,
+       ``scan_in`` and ``scan_out`` spread along the edge
+     - Metal4
 
-Partition q occupies x = 30 + 1,440q to 1,440 + 1,440q um. The exact pin
-positions are in the top's LEF. The port budgets that the block was timed
-with are:
+The exact pin positions are in the top's LEF. The block was timed with
+these budgets outside it:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Mode
+     - Clock
      - Budget outside the block
    * - ``pix_*``
+     - ``func``
+     - ``core_clk``
      - 3.3 ns input delay
    * - ``dec_*``, ``dl_*``
+     - ``func``
+     - ``core_clk``
      - 4.2 ns input delay
    * - ``lane<q>_valid``, ``lane<q>_data``, ``lane<q>_last``
+     - ``func``
+     - ``link_clk``
      - 3.0 ns output delay
    * - ``lane<q>_ready``
+     - ``func``
+     - ``link_clk``
      - 3.0 ns input delay
-   * - Every port in ``shift``
+   * - ``scan_in[0..18]``, ``scan_out[0..18]``
+     - ``func``
+     - ``core_clk``
+     - 4.2 ns each way
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``func``
+     - ``link_clk``
+     - 3.0 ns each way
+   * - ``scan_en``, ``test_mode``
+     - ``func``
+     - 
+     - Held at 0
+   * - Every timed port
+     - ``shift``
+     - As in ``func``
      - 10 ns each way
 
-Minimum delays are 0 ns. Inputs were driven by sg13g2_buf_4 and outputs
-loaded with 20 fF.
+The scan ports carry no function in ``func``. They are timed there so that
+no port stays without a bound, and sign-off asks for at least 3.0 ns on
+them. Minimum delays are 0 ns. Every budget counts from the mean clock
+arrival at the top's registers. Inputs were driven by sg13g2_buf_4 and
+outputs loaded with 20 fF.
 
 Scan
 ----
 
 Set ``test_mode`` = 1 and ``scan_en`` = 1 to shift, with both clocks at
-40 ns. Hold both reset pins high during shift, since ``test_mode`` passes
-them straight to every reset register. Each chain runs in one clock domain.
+40 ns. ``test_mode`` holds every clock gate open and takes every internal
+reset straight from the reset pins, so hold both reset pins high during
+shift, or the chains are cleared. Each chain runs in one clock domain and
+needs no lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -171,54 +317,174 @@ them straight to every reset register. Each chain runs in one clock domain.
      - Link registers of the top
      - ``link_clk``
 
-The length of every chain is recorded in runs/ from the scan insertion run.
-Only ``func`` and ``shift`` are timed modes, so capture with
-``test_mode`` = 1 and ``scan_en`` = 0 is not signed off.
+The chain lengths are in the table under `Figures`_. Only ``func`` and
+``shift`` are timed modes, so capture with ``test_mode`` = 1 and
+``scan_en`` = 0 is not signed off.
 
 Neighbouring blocks
 -------------------
 
 Pixel front end
    Present ``pix_valid``, ``pix_sof`` and the four data buses as stated in
-   the interface under "Pixel input". Frames at least 129 cycles apart keep
-   the throughput figures valid.
+   *Abutilon-ROI interface*, section "Pixel input". Frames at least 129
+   cycles apart keep the throughput figures valid.
 
 Trigger
    Count tags exactly as the block does. A tag is the number of frame
    starts (``pix_sof`` with ``pix_valid``) since the core reset, modulo
    32,768, and every frame start counts, including frames that are broken
-   or dropped. Send one decision
-   per tag on ``dec_valid`` and ``dec_data`` (bit 15 accept, bits 14:0 the
-   tag), in any cycle. A decision sampled in cycle t is applied in cycle
-   t+3. To act before the allocation of a frame whose ``pix_sof`` is
-   sampled in cycle s, it must reach the pins in cycle s-2 or earlier, and
-   later ones are applied after that allocation. A decision may arrive
-   while its frame is still being written. When no slot is free, the oldest
-   undecided frame is overwritten at the next frame start, and its decision
-   is then ignored and counted. The throughput figure is measured with
-   decisions about two frame periods after each frame ends.
+   or dropped. Send one decision per tag on ``dec_valid`` and ``dec_data``
+   (bit 15 accept, bits 14:0 the tag), in any cycle. A decision sampled in
+   cycle t is applied in cycle t+3. To act before the allocation of a frame
+   whose ``pix_sof`` is sampled in cycle s, it must reach the pins in cycle
+   s-2 or earlier. A decision may arrive while its frame is still being
+   written. When no slot is free, the oldest undecided frame is overwritten
+   at the next frame start, and its decision is then ignored and counted.
 
 Serializers
    Each lane is a valid/ready stream of 32-bit words on ``link_clk``. Once
    ``lane<q>_valid`` is high, the word stays unchanged until it is taken,
    except at a link reset, where ``lane<q>_valid`` falls at once. Accept the
-   frames of the interface section "Lane frames", including the closing
-   word with the cut flag and no CRC that follows a core reset alone. At
-   full load a 60% frame fills about 312 lane words, and accepted frames
-   come every 322 link cycles, so ``lane<q>_ready`` must be high in about
-   97% of the cycles. A lane that is held not ready stops its
+   frames of *Abutilon-ROI interface*, section "Lane frames", including the
+   closing word with the cut flag and no CRC that follows a core reset
+   alone. At full load a 60% frame fills about 312 lane words and accepted
+   frames come every 322 link cycles, so ``lane<q>_ready`` must be high in
+   about 97% of the cycles. A lane that is held not ready stops its
    partition's reading, and later frames are then overwritten or dropped.
 
 Configuration master
-   Send packets on ``dl_valid`` and ``dl_data`` as given in the interface
-   under "Configuration packets", with the CRC-16 check word last. Words
-   may have gaps. A good register packet is applied at the next slot start,
-   and the settings version at the end of each frame's payload shows which
-   settings that frame used. After power-up the pedestal memory holds no
-   defined values, so write all 256 rows of every quadrant before frames
-   are accepted. A core reset keeps the pedestals but returns the registers
-   and the version to their reset values, so send the registers again
-   after it. Load pedestals between bursts. Each row written while a frame
-   is decoded pauses the decode by a pair of cycles, which is the whole
-   throughput margin of an accepted frame. The count of bad packets is in
-   every lane header.
+   Send packets on ``dl_valid`` and ``dl_data`` as given in *Abutilon-ROI
+   interface*, section "Configuration packets", with the CRC-16 check word
+   last. After power-up the pedestal memory holds no defined values, so
+   write all 256 rows of every quadrant before frames are accepted. A core
+   reset keeps the pedestals but returns the registers and the settings
+   version to their reset values, so send the registers again after it.
+   Load pedestals between bursts, because each row written while a frame is
+   decoded takes the whole throughput margin of that frame.
+
+Open items
+----------
+
+The frozen top is not signed off, and these views carry its open items. The
+table under `Figures`_ gives each one's figure.
+
+* The top misses setup at the slow corner on paths from ``lane2_ready``,
+  and seven buffer outputs are over the 600 fF load limit.
+* The top's idle power is over 15% of its full load. Most of the idle
+  figure is clock power in the ungated trunk, its taps and its balancing
+  buffers.
+* The partitions' registers are clocked later than the top's, because the
+  top's tree was balanced against the partition views without wire delay.
+  Flat timing across the levels then misses hold at the partitions' inputs.
+* The scan shift simulation of the final databases loses one register in
+  chain 1 of every partition.
+* The frozen top's LEF and its IR drop analysis still take each whole
+  TopMetal2 strap as a supply pin, so the top's IR figure is fed along the
+  straps and not from the edges alone. Connect at the edges as stated under
+  `Power grid`_.
+
+Figures
+-------
+
+P8 is the signed-off partition and T6 the top built on it. The release run
+renews every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Outline of ``roi_top``
+     - 6,514.08 x 1,832.88 um
+     - T6
+   * - Outline of ``roi_quad``
+     - 1,590.72 x 1,591.38 um
+     - P8
+   * - Lower left corner of partition q (R0)
+     - (30.24 + 1,620.96 q, 211.68) um
+     - T6
+   * - TopMetal2 supply straps
+     - 31 pairs, 4.5 um wide at a 60 um pitch, VSS from y = 8.4 um and
+       VDD 7.5 um above each VSS strap
+     - T6
+   * - Supply pin shapes
+     - 2 um of each strap at the west and east edges, and the whole strap
+     - T6
+   * - Static IR drop, partition
+     - 0.082% on VDD (0.99 mV), 0.051% on VSS
+     - P8
+   * - Static IR drop, top, fed along the whole straps
+     - 0.095% on VDD (1.14 mV), 0.069% on VSS
+     - T6
+   * - ``core_clk`` to the top's registers, min / mean / max
+     - 4.201 / 4.406 / 5.024 ns slow, 1.750 / 1.829 / 2.020 ns fast
+     - T6
+   * - ``link_clk`` to the top's registers, min / mean / max
+     - 2.232 / 2.430 / 2.778 ns slow, 1.003 / 1.059 / 1.184 ns fast
+     - T6
+   * - ``core_clk`` to the partitions' clock pins
+     - 2.933 to 3.194 ns slow, 1.179 to 1.273 ns fast
+     - T6
+   * - Partition clock pin to its registers, min / mean / max
+     - 2.525 / 2.724 / 3.097 ns slow, 1.077 / 1.202 / 1.337 ns fast
+     - P8
+   * - Partition clock pin to its SRAM clock pins
+     - 1.666 to 1.852 ns slow, 0.727 to 0.797 ns fast
+     - P8
+   * - Mean arrival that the port budgets count from, ``core_clk``
+     - 4.625 ns slow, 2.898 ns typical, 1.933 ns fast
+     - T6
+   * - Mean arrival that the port budgets count from, ``link_clk``
+     - 2.526 ns slow, 1.613 ns typical, 1.105 ns fast
+     - T6
+   * - Clock tree path in the top's Liberty views, ``core_clk``
+     - 2.856 to 3.117 ns slow, 1.765 to 1.920 ns typical, 1.151 to 1.245 ns
+       fast
+     - T6
+   * - Clock tree path in the top's Liberty views, ``link_clk``
+     - 2.180 to 2.694 ns slow, 1.425 to 1.719 ns typical, 0.999 to 1.184 ns
+       fast
+     - T6
+   * - Clock tree path in the partition's Liberty views
+     - 0.897 to 2.105 ns slow, 0.574 to 1.341 ns typical, 0.395 to 0.927 ns
+       fast
+     - P8
+   * - Worst setup and hold slack, partition
+     - Setup +0.247 ns slow, hold +0.030 ns fast
+     - P8
+   * - Worst setup and hold slack, top (estimate, partitions timed by their
+       views)
+     - Setup -0.046 ns slow from ``lane2_ready``, hold +0.028 ns slow and
+       +0.029 ns fast
+     - T6
+   * - Loads over the 600 fF limit, top
+     - 7 pins at slow, worst 696.5 fF
+     - T6
+   * - Flat hold at the partitions' inputs
+     - -0.747 ns slow, -0.315 ns fast
+     - T6 on P8
+   * - Setup slack with the resolved constraints against sign-off
+     - Up to 0.016 ns less at typical and fast, and equal at slow
+     - P8
+   * - Setup slack with the resolved constraints against sign-off
+     - Up to 0.027 ns less at typical and fast, and equal at slow
+     - T6
+   * - Standard-cell power of one partition at the typical corner, full load
+       / idle
+     - 63.32 / 3.13 mW, idle 4.9% of full load
+     - P8
+   * - Standard-cell power of the top's own cells at the typical corner, full
+       load / idle
+     - 60.71 / 12.54 mW, idle 20.7% of full load
+     - T6
+   * - Power of the whole block at full load, SRAMs included
+     - 431.1 mW at the typical corner
+     - T6 on P8
+   * - Scan chain lengths
+     - 1,148, 1,148, 1,148 and 1,149 registers in each partition, 2,038,
+       2,039 and 2,039 on chains 16 to 18, and 629 on chain 19
+     - P8, T6
+   * - Sign-off verdict
+     - PASS for the partition, OPEN for the top
+     - P8, T6
