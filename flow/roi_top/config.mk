@@ -90,7 +90,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/roi_top/clock_trunk.tcl
 # 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The tree stops at drive 8: with sg13g2_buf_16 in the list, the clock took 4.1 of the top's 7.1 mW idle in a trial
+# at the tree stage, and 2.7 of 5.7 mW without it, for 0.25 ns of skew instead of 0.33 ns.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # Balance the gated branches against each other, and each partition against the top's mean register arrival, with
 # buffers of about 0.12 ns each at the slow corner
 export CLOCK_DELAY_CELL = sg13g2_buf_2
