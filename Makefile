@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 CORES ?= 8
 SIGNOFF_OUT := build/signoff
+# Each whole run records its figures in runs/signoff.csv, against which the next one is held
+SIGNOFF_ARGS ?= --record
 PYTHON_EXE ?= python3
 
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths

@@ -61,13 +61,15 @@ quad-grt: quad-cts
 	$(QUAD_FLOW) grt
 
 # Detailed route with antenna repair, then repair rounds on the extracted wires until the stop rule of eco_check.tcl
-# passes or ECO_ROUNDS rounds have run. Each round reads the wires of the one before, so that it sees the nets that
-# the earlier resizer added and could only estimate from wire load models. The last stage that was checked becomes
+# passes or the level's number of rounds have run, four at the partition and three at the top, whose route takes
+# twice as long. Each round reads the wires of the one before, so that it sees the nets that the earlier resizer
+# added and could only estimate from wire load models. The last stage that was checked becomes
 # the routed database, passed or not, so that sign-off reports what is left.
-ECO_ROUNDS ?= 4
+QUAD_ECO_ROUNDS ?= 4
+TOP_ECO_ROUNDS ?= 3
 eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)/5_route.rounds; else \
 	source=5_3_fillcell; \
-	for round in $$(seq 1 $(ECO_ROUNDS)) last; do \
+	for round in $$(seq 1 $(or $(3),$(QUAD_ECO_ROUNDS))) last; do \
 	  rm -f $(2)/$$source.check; \
 	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=$$source RUN_LOG_NAME_STEM=$${source}_extract; \
 	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_check.tcl ECO_SOURCE=$$source RUN_LOG_NAME_STEM=$${source}_check; \
@@ -86,7 +88,8 @@ eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)
 
 quad-route: quad-grt
 	$(QUAD_FLOW) route
-	@$(call eco_rounds,$(QUAD_FLOW),$(QUAD_RESULTS))
+	@$(call eco_rounds,$(QUAD_FLOW),$(QUAD_RESULTS),$(QUAD_ECO_ROUNDS))
+	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/unique_names.tcl RUN_LOG_NAME_STEM=5_9_names
 
 # Fill, the final report and the GDS
 
@@ -151,7 +154,8 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_FLOW) route
-	@$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS))
+	@$(call eco_rounds,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_ROUNDS))
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/unique_names.tcl RUN_LOG_NAME_STEM=5_9_names
 
 top-final: top-route
 	$(TOP_FLOW) finish

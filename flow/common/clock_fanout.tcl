@@ -29,7 +29,7 @@ foreach net [$block getNets] {
   for {set group 0} {$group < $group_count} {incr group} {
     set members [lrange $sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
     set name "[$net getName]_split_$group"
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
     set branch [odb::dbNet_create $block $name]
     $branch setSigType CLOCK
 
