@@ -14,7 +14,8 @@ QUAD_RESULTS = $(QUAD_HOME)/results
 TOP_RESULTS = $(TOP_HOME)/results
 stage_dirs = RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs its stages one at a time, since its stages race on shared files under a parallel make
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(ROI_FLOW_DIR) PROJECT_ROOT=$(ROI_PROJECT_DIR) WORK_HOME=$(FLOW_WORK) FLOW_VIEWS=$(FLOW_WORK)/views \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) QUAD_ABSTRACT=$(QUAD_HOME)/abstract
 QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stage_dirs,$(QUAD_HOME))
