@@ -4,9 +4,12 @@ Abutilon-ROI design review
 The architecture was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Rows DR-1 to DR-10 are the faults
 found then. Rows DR-11 to DR-14 come from a second review of *Abutilon-ROI
-design specification* after the architecture changed. Each row gives the
-failing case, its severity, the fix or the reason for none, and the
-testbench run or sign-off run that covers it.
+design specification* after the architecture changed. Rows R-1 to R-8 come
+from a review of the routed runs P8 and T6, read from their scripts, reports
+and records. Each row gives the failing case, its severity, the fix or the
+reason for none, and the testbench run or sign-off run that covers it. The
+runs named here are in the run table, and their record is *Closure of both
+levels from one scripted flow*.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +149,64 @@ testbench run or sign-off run that covers it.
        end.
      - ``+test=config`` with saturated results (width 16),
        ``+test=workload``
+   * - R-1
+     - The top's supply pins covered whole TopMetal2 straps, so the drop
+       analysis fed every strap along its length (0.095% in T6), while the
+       chip feeds them at the west and east edges. About 0.36 A over some 30
+       VDD straps of 4.5 um x 6.5 mm, fed at both ends, drops about 2.5%.
+     - Serious
+     - The supply pins cover only the first and last 10 um of each strap.
+       The straps are 10 um wide in pairs about 40 um apart, with five whole
+       pairs over the south strip. The IR drop is shared as 1.0% inside each
+       partition and 2.0% at the top.
+     - The top's sign-off (ir) in run T7
+   * - R-2
+     - The top's tree was balanced against partition views without wire
+       delay, to the middle of their earliest and latest clock paths: flat
+       hold -0.747 ns at the partitions' inputs.
+     - Serious
+     - The views are written on extracted wires, and the abstract writes the
+       mean clock arrival at the partition's registers, to which the top is
+       balanced.
+     - Flat timing in both modes at slow and fast, run T7
+   * - R-3
+     - Top idle power 20.7% of full load against 15%, mostly clock power of
+       an ungated trunk and about 700 balancing buffers.
+     - Serious
+     - The slot manager's enabled registers get inferred gates, gated
+       branches are delayed behind their gates, each partition clock pin has
+       its own buffer, and the top's tree uses buffers of drive 8 at most.
+     - The idle power check, trials T7a to T7f and run T7
+   * - R-4
+     - Seven loads over 600 fF behind buffers that the last repair round's
+       resizer judged on wire load models.
+     - Serious
+     - The repair rounds repeat until a check on the extracted wires finds
+       no slew, load or fanout miss, with setup and hold met.
+     - The electrical check of runs P9 and T7
+   * - R-5
+     - Setup -0.046 ns from ``lane2_ready``, which moved with each route.
+     - Serious
+     - The top's repair rounds aim at 0.15 ns of setup margin and stop only
+       when setup is met on the extracted wires.
+     - The top's timing in run T7
+   * - R-6
+     - The scan shift failed in a zero-delay simulation at a register behind
+       one extra clock buffer, and the cause was not shown.
+     - Serious
+     - The shift runs with the routed database's delays from SDF at the slow
+       and fast corners.
+     - The scan shift check, run T7
+   * - R-7
+     - Partition at 55.8% utilization against 53%, with its outline derived
+       from each synthesis.
+     - Minor
+     - Both outlines are fixed as numbers: a partition die of 1,633.92 x
+       1,632.96 um (2.668 mm2) and a top of 6,686.88 x 1,874.46 um.
+     - Runs P9 and T7
+   * - R-8
+     - ``pix_sof`` reaches every partition pin and is not read there.
+     - Minor
+     - It stays until an RTL change that a report calls for, for the reason
+       given in the design specification under Floorplan.
+     - The partition's sign-off (structure), with its allowed unread input
