@@ -70,6 +70,7 @@ QUAD_ECO_ROUNDS ?= 4
 TOP_ECO_ROUNDS ?= 3
 eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)/5_route.rounds; else \
 	source=5_3_fillcell; \
+	rm -f $(2)/5_route.rounds.part; \
 	for round in $$(seq 1 $(or $(3),$(QUAD_ECO_ROUNDS))) last; do \
 	  rm -f $(2)/$$source.check; \
 	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/extract.tcl EXTRACT_STAGE=$$source RUN_LOG_NAME_STEM=$${source}_extract; \
