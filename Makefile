@@ -42,8 +42,9 @@ ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
 signoff: ABSTRACT_STAGE = 6_final
 signoff: signoff-quad signoff-top own-checks
 
-# A level's sign-off runs again only when its database or configuration is newer than its last report
-signoff_run = if [ $(SIGNOFF_OUT)/$(1)/report.json -nt $(2) ] && [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/$(1).toml ]; then \
+# A level's sign-off runs again only when its GDS, its configuration or the pending list is newer than its report
+signoff_run = if [ $(SIGNOFF_OUT)/$(1)/report.json -nt $(2)/6_final.gds ] && [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/$(1).toml ] && \
+	  [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/pending ]; then \
 	  echo "Sign-off of $(1) is newer than its database: $$(tail -1 $(SIGNOFF_OUT)/$(1)/signoff.log)"; \
 	else \
 	  mkdir -p $(SIGNOFF_OUT) && set -o pipefail && signoff run signoff/$(1).toml -j $(CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) \
@@ -51,10 +52,10 @@ signoff_run = if [ $(SIGNOFF_OUT)/$(1)/report.json -nt $(2) ] && [ $(SIGNOFF_OUT
 	fi
 
 signoff-quad: quad-final
-	@$(call signoff_run,roi_quad,$(QUAD_RESULTS)/6_final.odb)
+	@$(call signoff_run,roi_quad,$(QUAD_RESULTS))
 
 signoff-top: top-final signoff-quad
-	@$(call signoff_run,roi_top,$(TOP_RESULTS)/6_final.odb)
+	@$(call signoff_run,roi_top,$(TOP_RESULTS))
 
 # The project's own checks of what sign-off does not measure
 own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report

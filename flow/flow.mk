@@ -95,8 +95,13 @@ quad-route: quad-grt
 
 # Fill, the final report and the GDS
 
+# The final stages run again only for a newer routed database, since the flow merges the GDS on every call, and a
+# new GDS outdates the level's sign-off.
+final_stages = if [ $(2)/6_final.gds -nt $(2)/5_route.odb ]; then echo "Final: $(2)/6_final.gds is up to date"; \
+	else $(1) finish; fi
+
 quad-final: quad-route
-	$(QUAD_FLOW) finish
+	@$(call final_stages,$(QUAD_FLOW),$(QUAD_RESULTS))
 
 quad-report: quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
@@ -160,7 +165,7 @@ top-route: top-grt
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/unique_names.tcl RUN_LOG_NAME_STEM=5_9_names
 
 top-final: top-route
-	$(TOP_FLOW) finish
+	@$(call final_stages,$(TOP_FLOW),$(TOP_RESULTS))
 
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
