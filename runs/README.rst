@@ -221,6 +221,61 @@ that decided something.
      - 0
      - 961,080
      - Detailed routing and the first sign-off runs
+   * - T7a
+     - 4c2a4ed
+     - ``roi_top`` trial on views of P8 with wire delay
+     - global route
+     - +0.330
+     - 0
+     - +0.015 (global route)
+     - 0
+     -
+     - 934,436
+     - Closure of both levels from one scripted flow
+   * - T7d
+     - 4c2a4ed
+     - ``roi_top`` trial, gated branches delayed behind their gates
+     - global route
+     - +0.008
+     - 0
+     - -0.050 / -0.017 (global route)
+     - 0
+     -
+     - 930,871
+     - Closure of both levels from one scripted flow
+   * - T7f
+     - c57ac90
+     - ``roi_top`` trial, tree buffers of drive 8 at most
+     - tree, idle power 14.6%
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closure of both levels from one scripted flow
+   * - P9
+     - 98754f7
+     - ``roi_quad``, fixed outline, release run
+     - GDS after three repair rounds by the stop rule, whole sign-off (SIGNOFF PASS)
+     - +0.311
+     - 0
+     - +0.168 / +0.024
+     - 0
+     - 0
+     - 698,181
+     - Closure of both levels from one scripted flow
+   * - T7
+     - 19f21ea
+     - ``roi_top`` on the views of P9, release run
+     - GDS after three repair rounds by the stop rule, whole sign-off
+     - met
+     - 0
+     - +0.097 / +0.024 (flat timing)
+     - 0
+     - 0
+     - 864,748 (global route)
+     - Closure of both levels from one scripted flow
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

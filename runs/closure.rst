@@ -1,0 +1,299 @@
+Closure of both levels from one scripted flow
+=============================================
+
+This record follows the closure of the partition and the top after runs P8
+and T6, miss by miss, in the classes that sign-off and the project's own
+checks report. Figures are at the slow corner unless stated. The release
+runs P9 and T7 ran ``make signoff`` stages in a fresh clone with the locked
+limits of the RTL freeze, at 8 threads. Trials T7a to T7f ran single stages
+of the top on views of the partition of P8 written with wire delay, to judge
+each fix at the tree stage before the release run of the top started.
+
+Outline and repair rounds (P9)
+------------------------------
+
+The locked limits now hold the partition's die between 2.62 and 2.72 mm2.
+P8's die of 1,591 um (2.53 mm2) came from each synthesis and put the final
+cells at 55.8%. The outline is now fixed as 3,384 sites by 430 rows, a die
+of 1,633.92 x 1,632.96 um (2.668 mm2), derived in the design specification
+under Floorplan.
+
+The repair rounds after detailed routing are a loop in ``flow/flow.mk``. Each
+round extracts the routed stage, and ``flow/common/eco_check.tcl`` reads it at
+both corners. The loop stops when setup keeps its target (0.25 ns at the
+partition, 0 at the top), hold is met and no slew, load or fanout limit is
+broken. Otherwise the next repair round runs, at most four at the partition
+and three at the top. Run P9 went through three rounds without a hand step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / load / fanout misses
+     - Stop rule
+   * - route
+     - -1.855
+     - -0.045
+     - 25 / 21 / 7
+     - fail
+   * - round 1
+     - +0.314
+     - +0.039
+     - 0 / 3 / 0
+     - fail
+   * - round 2
+     - +0.301
+     - +0.040
+     - 2 / 0 / 0
+     - fail
+   * - round 3
+     - +0.311
+     - +0.032
+     - 0 / 0 / 0
+     - pass
+
+The first whole sign-off of P9 failed on its netlist, before any judgement of
+the design::
+
+    ERROR rtl  ... final.v:47363: ERROR: Cannot add cell `\clknet_1_0_0_pixel_clk_split_0'
+    because a signal with the same name was already created
+
+The clock fanout split had named each of its buffers after the net that the
+buffer drives. P8's tree had needed no split, so the fault had not shown.
+The split now names its buffers with a suffix, and a step after the repair
+rounds (``flow/common/unique_names.tcl``) renames any cell that has a net's
+name; it renamed the four buffers of P9 on the routed database. After the
+final stages ran again, sign-off passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P8 (round 5)
+     - P9
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - Die
+     - 1,590.72 x 1,591.38 um
+     - 1,633.92 x 1,632.96 um
+   * - Utilization (sign-off)
+     - 55.8%
+     - 52.7%
+   * - Setup WNS slow
+     - +0.247 ns
+     - +0.311 ns
+   * - Hold WNS slow / fast
+     - +0.112 / +0.030 ns
+     - +0.168 / +0.024 ns
+   * - Power, full-load window
+     - 92.6 mW
+     - 91.5 mW
+   * - Static IR drop
+     - 0.08%
+     - 0.054% (limit 1.0%)
+   * - Port skew
+     - 
+     - 0.284 ns
+   * - Repair rounds
+     - five, by hand
+     - three, by the stop rule
+
+Top trials on views with wire delay (T7a to T7f)
+------------------------------------------------
+
+The partition views of P8 were written again with ``flow/roi_quad/abstract.tcl``
+as it now stands, which reads the extracted wires through a SPEF file and
+writes the mean clock arrival at the partition's 4,593 registers beside each
+view: 2.398 ns at slow and 1.109 ns at fast after the clock pin, against the
+1.50 ns at slow that T6 had balanced to (the middle of 0.90 and 2.10 ns in
+views without wire delay). The trials took the top of the commit under test
+through the tree stage, some through global route, and read the idle power
+at the tree stage with the project's script on estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Core clock mean / skew, slow (ns)
+     - Setup / hold at global route (ns)
+     - Idle / full load (mW)
+   * - T6 (final)
+     - views without wire delay
+     - 
+     - -0.046 / +0.028 (sign-off)
+     - 12.54 / 60.69, 20.7%
+   * - T7a
+     - wire-delay views, mean arrival, inferred gates in the slot manager,
+       edge-fed grid
+     - 5.495 / 0.437
+     - +0.330 / +0.015
+     - 8.44 / 47.77, 17.7%
+   * - T7b
+     - one tap for each of the slot manager and the decoder
+     - 8.119 / 1.451
+     - detailed placement failed (DPL-0036)
+     - 
+   * - T7c
+     - a buffer of drive 16 at each partition clock pin
+     - 4.235 / 0.353
+     - +0.334 / -0.017
+     - 
+   * - T7d
+     - gated branches delayed behind their gates
+     - 4.230 / 0.325
+     - +0.008 / -0.050
+     - 7.13 / 46.54, 15.3%
+   * - T7f
+     - tree buffers of drive 8 at most
+     - 4.276 / 0.250
+     - not run
+     - 5.71 / 39.08, 14.6%
+
+The causes behind each step were read from the trials' instance power in the
+idle window and from the balance step's log:
+
+* In T6, the hold repair had strung 3,496 buffers at the top, most of them
+  on the 512 pixel data bits between the ports and the partitions' pins,
+  because the partitions' registers were clocked 1.2 ns later than the views
+  said. The chains took 2.46 mW of the idle 12.54 mW, since the bench keeps
+  the pixel bus toggling between frames. With the views and the mean arrival,
+  T7a needed 607 hold buffers (0.59% of the area).
+* The slot manager's registers are not gated in the RTL. Their clock pins
+  took 2.35 mW idle. Synthesis now infers a gate for each set of at least
+  four registers that share an enable (20 gates over 276 registers, in
+  ``flow/roi_top/synth.tcl``), and scan holds them open through
+  ``test_mode``. Sign-off proves such gates as enables.
+* Balancing put a chain of delay buffers ahead of each gate, 312 of them
+  ahead of the 20 new gates alone, and they ran while the gates were closed.
+  A shared tap for each unit (T7b) made that unit's branch the deepest one
+  and delayed every other branch to it. Delaying each gated branch behind
+  its gate (T7d) lets the chain stop with the gate. It takes the same delay
+  from the time that the gate's enable has: the tree repair saw -0.862 ns at
+  the slot manager's gate enables and mended them to +0.147 ns.
+* The balance loop delayed the partitions' clock pins with delay buffers of
+  drive 2, which drove the pins' 234 fF so slowly that three of them moved
+  the partitions by 1.45 ns instead of 0.36 ns, and the loop never settled.
+  Each pin now has a buffer of drive 16 beside it (0.112 ns of slew at slow),
+  and the balance delays that buffer's input.
+* With drive-16 buffers in the tree list, clock power was 4.1 of the idle
+  7.1 mW in T7d; with drive 8 at most it was 2.7 of 5.7 mW (T7f).
+
+The grid was judged with OpenROAD's drop analysis on T7c, with the
+partitions as 92.6 mW each and the top's cells at a default activity that
+overstates their power by about three times. It read 4.43% on VDD against
+2.04% on VSS, worst at the framers in the middle of the south strip: with
+9 um straps 40 um apart, the lowest VDD strap lay over the partitions' south
+edge, so the strip had one VDD strap fewer than VSS straps. The straps are
+now 10 um wide, 5.2 um apart in each pair, and the pitch (40.49 um in T7)
+centres one pair in the north band and puts five whole pairs in the strip.
+The release run's sign-off measures the drop with the workload's power.
+
+Top release run (T7)
+--------------------
+
+Run T7 took the top of commit 19f21ea from synthesis to GDS on the views of
+P9. The tree stage balanced the top to a mean of 4.389 ns at slow, with the
+partitions' registers within 0.04 ns of it, and 20 inferred gates in the
+slot manager. The stop rule passed after the third round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / load / fanout misses
+     - Stop rule
+   * - route
+     - -0.264
+     - +0.008
+     - 138 / 1 / 3
+     - fail
+   * - round 1
+     - -0.119
+     - -0.005
+     - 0 / 0 / 0
+     - fail
+   * - round 2
+     - +0.067
+     - +0.028
+     - 0 / 0 / 1
+     - fail
+   * - round 3
+     - +0.096
+     - +0.028
+     - 0 / 0 / 0
+     - pass
+
+The 138 slews after the route were the ``test_mode`` net, which fans out to
+131 clock gate test pins and which the resizer leaves alone while the
+functional constraints hold it constant; the repair round frees it. The
+first attempt at the rounds stopped on one tree buffer that drove 16 leaves,
+a fanout that repair_design never mends on a clock net, so each repair round
+now splits such nets as the partition's tree stage does. After the rounds,
+the worst setup paths were the slot manager's gate enables, which the delay
+behind each gate takes time from (-0.119 ns after round 1, mended in round
+2). ``lane2_ready``'s paths kept +0.55 ns.
+
+Sign-off of T7 passed 27 checks in substance, among them slack, electrical,
+IR drop, clocks, power, equivalence, gate simulation, mutants and routing.
+Its verdict failed on two things that are not faults of the layout. The
+pending list still held the rows of T6 for the top's loads and setup, which
+sign-off reports as rows under which nothing fails, and LVS found no clean
+report for the partition, whose GDS the flow had merged again after the
+partition's sign-off. Both are mended in the flow (the pending rows are
+gone, and the final stages run only for a newer routed database), but the
+top's sign-off was not run again in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T6
+     - T7
+   * - Setup WNS slow (sign-off)
+     - -0.046 ns, 6 endpoints
+     - met
+   * - Hold WNS slow / fast (sign-off)
+     - +0.028 / +0.029 ns
+     - met
+   * - Loads over the limit (sign-off)
+     - 7, up to 696.5 fF
+     - 0
+   * - Static IR drop
+     - 0.095%, fed along every strap
+     - passed at 2.0%, fed at the west and east ends
+   * - Flat timing, func slow (setup / hold)
+     - -0.046 / -0.747 ns
+     - +0.096 / +0.097 ns
+   * - Flat timing, func fast (setup / hold)
+     - hold -0.315 ns
+     - +2.299 / +0.024 ns
+   * - Flat timing, shift slow / fast (hold)
+     - 
+     - +0.097 / +0.024 ns
+   * - Clock report
+     - fail (lead, skew)
+     - pass at both levels, partition pins' slew 0.107 ns at slow (limit 0.14 ns)
+   * - Hold buffers
+     - 3.39% of cell area
+     - 0.41%
+   * - TopMetal2 wide-line spacing
+     - pass
+     - pass
+   * - Idle against full load
+     - 20.7% (12.54 of 60.69 mW)
+     - 15.1% (7.435 of 49.273 mW), limit 15%
+
+The idle figure of T7 on extracted wires is 0.5 points above the trial's
+estimate at the tree stage and 0.1 points above the limit. Of the idle
+7.4 mW, the input buffers of the pixel bus take about 1.3 mW, since the
+bench keeps the bus toggling between frames, and the slot manager's
+registers that have no enable, with the trees of their taps, about 2 mW.
+The next steps are a gate for those registers in the RTL, which the idle
+report is reason enough for, and balancing delay of drive 2 in place of the
+tree's drive-8 buffers ahead of the ungated taps.

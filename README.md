@@ -9,61 +9,65 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P8, fifth repair round, in the run table): the
-five memories stand against the west edge with their pins facing the two
-channels, and the logic column runs east of them. The routed top (run T6) is
-in `runs/roi_top_routed.png`.
+The routed partition (run P9, in the run table): the five memories stand
+against the west edge with their pins facing the two channels, and the logic
+column runs east of them. The routed top (run T7) is in
+`runs/roi_top_routed.png`.
 
 ## Status
 
-The partition is signed off: its whole `signoff run` says SIGNOFF PASS (run
-P8 after its fifth repair round). The top is not. Its whole run (T6, built
-on the routed partition's abstract) says SIGNOFF OPEN with 28 checks
-passed, among them DRC, LVS, IR drop, hold, port skew, equivalence, gate
-simulation and the partition level. It misses setup by 0.046 ns on six
-input paths and the load limit on seven buffers.
-The project's flat timing finds hold misses of up to 0.747 ns at the
-partitions' inputs, because the top's clock tree was balanced against
-partition views written without wire delay; the views are now written with
-it, and the top has not yet been rebuilt on them. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen (see below). The kit's
-late update has not been taken yet.
+The figures below come from the release runs P9 and T7, which ran the stages
+of `make signoff` at commits 98754f7 (partition) and 19f21ea (top) in a fresh
+clone, and from the project's own checks on their final databases.
 
-Runs P8 and T6 ran the stages of `make signoff` one at a time in build
-variants, with the repair rounds that `runs/` describes. `make signoff`
-itself, which now runs two repair rounds at each level, has not run from a
-clean checkout in one piece.
+The partition is signed off: its whole `signoff run` says SIGNOFF PASS, on
+the fixed outline, after three repair rounds that the flow's stop rule ran
+without a hand step. The top is not signed off yet. Its whole run met every
+timing, load, clock, IR-drop, power, equivalence and simulation check, but
+its verdict failed on two rows of the pending list that nothing fails under
+any more, and on LVS finding no clean report for the partition, whose GDS
+the flow had merged again after the partition's sign-off. Both causes are
+mended in the flow, and the top's sign-off has not run again since.
+Of the own checks, flat timing, the clock report, utilization, hold buffers
+and TopMetal2 spacing pass at both levels. The top's idle power misses its
+limit by 0.1 points, and the scan shift with the routed delays has run only
+on the earlier databases P8 and T6, where it passes. `signoff/pending`
+lists every miss.
+
+`make signoff` did not run in one piece: the partition's stages ran at
+98754f7, and the top's at 19f21ea, which changed only the top's scripts and
+the repair rounds' clock fanout split. The kit's late update has scripts for
+the updated kit and the ECO of each level, tried on the databases of P8 and
+T6, and has not run on P9 and T7. Release 1.0 is not made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P8 |
-| Accepted frames lost | 0 | 0 | P8 |
-| Output bits of the workload | 55% to 60% | 57.91% | P8 |
-| Slot release after a veto | at most 5 cycles | 2 cycles | P8 |
-| Testbench runs on the RTL and the partition netlist | all pass | 12 of 12 | P8, M3 |
-| Mutants caught, all / control, partition draws | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | M3 |
-| Line and branch coverage | 90% | 99.3% / 98.0% | P8 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P8 |
-| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.247 ns | P8 |
-| Partition hold WNS, slow / fast | 0 | +0.112 / +0.030 ns | P8 |
-| Partition static IR drop | 2.0% of the supply | 0.08% (supplies ideal at the TopMetal1 pins) | P8 |
-| Partition utilization | 53% | 55.8% | P8 |
-| Partition hold buffers | under 10% of cell area | 1.03% | P8 |
-| Partition memory clock lead, slow / fast | about 1.2 / 0.55 ns | 0.87 to 1.06 / 0.405 to 0.475 ns | P8 |
-| Idle against full-load standard-cell power, partition | at most 15% | 5.0% (3.13 of 62.37 mW) | P8 |
-| Idle against full-load standard-cell power, top | at most 15% | 20.7% (12.54 of 60.69 mW), clock power of the ungated trunk and balancing buffers | T6 |
-| Scan chains, partition / top | 4 / 20, shift passes | 4 chains of 1,148 or 1,149 and 20 top ports; shift fails on each partition's chain 1 behind a new pedestal clock buffer, passes with the third round's partition | P8, T6 |
-| Top setup WNS, slow, sign-off | 0 | -0.046 ns on 6 endpoints | T6 |
-| Top hold WNS, slow / fast, sign-off | 0 | +0.028 / +0.029 ns | T6 |
-| Top static IR drop | 1.0% of the supply | 0.095% | T6 |
-| Top DRC / LVS | clean | DRC 0, LVS passes | T6 |
-| Top electrical | within the library's limits | 7 loads over, up to 696.5 fF against 600 fF | T6 |
-| Top hold buffers | under 10% of cell area | 3.39% | T6 |
-| Flat timing across the levels, slow | 0 | setup -0.046 ns, hold -0.747 ns | T6 |
-| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | no line wider than 5 um, passes | T6 |
-| Partition outline | near square | 1,591 x 1,591 um | P8 |
-| Top outline | about 3.5:1 | 6,514 x 1,833 um (3.55:1) | T6 |
-| Late kit update by ECO | the same targets | not started | |
+| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P9 |
+| Accepted frames lost | 0 | 0 | P9 |
+| Output bits of the workload | 55% to 60% | 57.91% | P9 |
+| Slot release after a veto | at most 5 cycles | 2 cycles | P9 |
+| Line and branch coverage | 90% | passes | P9 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P9 |
+| Partition die | 2.62 to 2.72 mm2 | 1,633.92 x 1,632.96 um, 2.668 mm2 | P9 |
+| Partition utilization | 53% | 52.7% | P9 |
+| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.311 ns | P9 |
+| Partition hold WNS, slow / fast | 0 | +0.168 / +0.024 ns | P9 |
+| Partition static IR drop | 1.0% of the supply | 0.054% | P9 |
+| Partition hold buffers | under 10% of cell area | 0.80% | P9 |
+| Partition memory clock lead | within the bounds that the design specification derives | passes at both corners | P9 |
+| Idle against full-load standard-cell power, partition | at most 15% | 4.6% (2.857 of 61.549 mW) | P9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on two stale pending rows and the partition's report, every design check met | T7 |
+| Top die | at most 12.9 mm2 | 6,686.88 x 1,874.46 um, 12.53 mm2 (3.57:1) | T7 |
+| Top setup / hold, slow and fast, sign-off | 0 | met | T7 |
+| Top static IR drop, fed at the west and east edges | 2.0% of the supply | passes | T7 |
+| Top loads and slews | within the library's limits | met | T7 |
+| Top hold buffers | under 10% of cell area | 0.41% | T7 |
+| Flat timing, func and shift at slow and fast | 0 | setup +0.096 ns, hold +0.097 / +0.024 ns | T7 |
+| Partition clock pins' slew at the top, slow | 0.14 ns | 0.107 ns | T7 |
+| Idle against full-load standard-cell power, top | at most 15% | 15.1% (7.435 of 49.273 mW) | T7 |
+| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T7 |
+| Scan shift, routed delays at slow and fast | every chain | passes on P8 and T6, not run on P9 and T7 | |
+| Late kit update by ECO | the same targets | scripts tried on P8 and T6, not run on P9 and T7 | |
 
 The run table and the record of each run are in `runs/`.
 
