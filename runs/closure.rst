@@ -239,15 +239,23 @@ the worst setup paths were the slot manager's gate enables, which the delay
 behind each gate takes time from (-0.119 ns after round 1, mended in round
 2). ``lane2_ready``'s paths kept +0.55 ns.
 
-Sign-off of T7 passed 27 checks in substance, among them slack, electrical,
-IR drop, clocks, power, equivalence, gate simulation, mutants and routing.
-Its verdict failed on two things that are not faults of the layout. The
-pending list still held the rows of T6 for the top's loads and setup, which
-sign-off reports as rows under which nothing fails, and LVS found no clean
-report for the partition, whose GDS the flow had merged again after the
-partition's sign-off. Both are mended in the flow (the pending rows are
-gone, and the final stages run only for a newer routed database), but the
-top's sign-off was not run again in this session.
+The first whole sign-off of T7 passed 25 checks, among them slack and
+electrical in substance, IR drop, clocks, power, equivalence, gate
+simulation, mutants and routing. Its verdict failed for three reasons that
+are not faults found in the layout::
+
+    fail pending/capacitance/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    error inside/roi_quad: nothing shows that this macro is clean
+    error run: klayout exited with -9: ... Executing rule GFil.d
+
+The pending list still held the rows of T6 for the top's loads and setup.
+LVS and the levels check found no run that had judged the partition's GDS,
+since the flow had merged that GDS again after the partition's sign-off. The
+main DRC deck was stopped by the kernel at 17 GB, while the other deck, the
+partition's trials and helper runs shared the machine's 48 GB. The rows are
+gone, the final stages now run only for a newer routed database, and the
+partition's sign-off ran again on its GDS (SIGNOFF PASS, 29 checks). The
+top's sign-off then ran again; its result is in the table of runs.
 
 .. list-table::
    :header-rows: 1

@@ -22,12 +22,13 @@ clone, and from the project's own checks on their final databases.
 
 The partition is signed off: its whole `signoff run` says SIGNOFF PASS, on
 the fixed outline, after three repair rounds that the flow's stop rule ran
-without a hand step. The top is not signed off yet. Its whole run met every
-timing, load, clock, IR-drop, power, equivalence and simulation check, but
-its verdict failed on two rows of the pending list that nothing fails under
-any more, and on LVS finding no clean report for the partition, whose GDS
-the flow had merged again after the partition's sign-off. Both causes are
-mended in the flow, and the top's sign-off has not run again since.
+without a hand step. The top is not signed off yet. Its first whole run met
+every timing, load, clock, IR-drop, power, equivalence and simulation check,
+but its verdict failed on two rows of the pending list that nothing fails
+under any more, on LVS finding no clean report for the partition, whose GDS
+the flow had merged again after the partition's sign-off, and on a DRC deck
+that the kernel stopped for memory. The causes are mended in the flow, and
+the top's sign-off is run again (see the run table).
 Of the own checks, flat timing, the clock report, utilization, hold buffers
 and TopMetal2 spacing pass at both levels. The top's idle power misses its
 limit by 0.1 points, and the scan shift with the routed delays has run only
