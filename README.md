@@ -106,7 +106,7 @@ each has been seen to fail on a bad input:
 | Check | Script | Bad input |
 |---|---|---|
 | Four-state reset simulation (Icarus) | `scripts/check_reset_x.sh` | a lane reset removed (`--self-test`) |
-| Scan shift through every chain | `tests/scan_shift.sh` | a broken link and a removed reset bypass (`--self-test`) |
+| Scan shift through every chain, with the routed delays at slow and fast | `tests/scan_shift.sh` | a skipped register, a removed reset bypass and a 2 ns wire into one register's clock pin (`--self-test`) |
 | Flat timing across the hierarchy | `scripts/flat_timing.sh` | a missing or cut partition SPEF (`tests/flat_timing.sh`) |
 | Utilization and aspect of each level | `scripts/check_utilization.tcl` | memories removed (`tests/check_cases.sh`) |
 | Hold-buffer share of cell area | `scripts/check_hold_buffers.tcl` | added hold buffers (`tests/check_cases.sh`) |
