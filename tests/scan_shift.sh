@@ -220,9 +220,10 @@ write_views() {
   local strays others
   strays=$(grep -c 'WARNING STA-16[0-9][0-9]' "$log" || true)
   [ "$strays" -eq 0 ] || fail "$strays lines of the $corner SPEF of $level match no object, see $log"
+  # A tie cell whose output has no wire drives nothing, as the flow's inferred clock gates left 20 of them in T7
   others=$(sed -n '/unannotated drivers/,/partially unannotated/p' "$log" | sed '1d;$d' |
-    grep -v -c -E '^ *(clkload[0-9]+/[XY]|[^/]+)$' || true)
-  [ "$others" -eq 0 ] || fail "$others drivers besides the tree's dummy loads and unread ports lack wires, see $log"
+    grep -v -c -E '^ *(clkload[0-9]+/[XY]|[^/]+|.*/L_(LO|HI))$' || true)
+  [ "$others" -eq 0 ] || fail "$others drivers besides the tree's dummy loads, unused ties and unread ports lack wires, see $log"
   grep -q "partially unannotated drivers" "$log" || fail "no parasitic report in $log"
   grep -q "^Found 0 partially unannotated drivers" "$log" || fail "partly extracted nets, see $log"
 

@@ -125,5 +125,12 @@ foreach inst [$block getInsts] {
   $enable disconnect
   $enable connect [$test_mode_port getNet]
   incr opened
+
+  # Remove the tie cell that drives nothing now
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
 }
 puts "Scan: $opened inferred clock gates opened by test_mode"
