@@ -268,13 +268,13 @@ that decided something.
    * - T7
      - 19f21ea
      - ``roi_top`` on the views of P9, release run
-     - GDS after three repair rounds by the stop rule, whole sign-off
-     - met
+     - GDS after three repair rounds by the stop rule, whole sign-off (SIGNOFF PASS on its second run)
+     - +0.096
      - 0
-     - +0.097 / +0.024 (flat timing)
+     - +0.097 / +0.028
      - 0
      - 0
-     - 864,748 (global route)
+     - 868,477
      - Closure of both levels from one scripted flow
    * - M3
      - a7689b6

@@ -255,7 +255,9 @@ main DRC deck was stopped by the kernel at 17 GB, while the other deck, the
 partition's trials and helper runs shared the machine's 48 GB. The rows are
 gone, the final stages now run only for a newer routed database, and the
 partition's sign-off ran again on its GDS (SIGNOFF PASS, 29 checks). The
-top's sign-off then ran again; its result is in the table of runs.
+top's sign-off then ran again and said SIGNOFF PASS with 30 checks (setup
++0.096 ns, hold +0.097 / +0.028 ns, IR drop 0.833% or 10.0 mV against 2.0%,
+415 mW over the full-load window, DRC and LVS clean).
 
 .. list-table::
    :header-rows: 1
@@ -265,16 +267,16 @@ top's sign-off then ran again; its result is in the table of runs.
      - T7
    * - Setup WNS slow (sign-off)
      - -0.046 ns, 6 endpoints
-     - met
+     - +0.096 ns
    * - Hold WNS slow / fast (sign-off)
      - +0.028 / +0.029 ns
-     - met
+     - +0.097 / +0.028 ns
    * - Loads over the limit (sign-off)
      - 7, up to 696.5 fF
      - 0
    * - Static IR drop
      - 0.095%, fed along every strap
-     - passed at 2.0%, fed at the west and east ends
+     - 0.833%, fed at the west and east ends (limit 2.0%)
    * - Flat timing, func slow (setup / hold)
      - -0.046 / -0.747 ns
      - +0.096 / +0.097 ns
