@@ -15,6 +15,7 @@ all: ci
 
 include flow/flow.mk
 include scripts/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # Function checks on the RTL, with coverage from the RTL freeze on
 bench:
@@ -38,9 +39,10 @@ model:
 ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
 
 # Sign-off of every level from a clean checkout, then the project's own checks
-# The top is built on views written from the routed partition, and its sign-off reads the partition's run.
+# The top is built on views written from the routed partition, and its sign-off reads the partition's run. The ECO of
+# the kit's late update then runs on both frozen levels, the partition first.
 signoff: ABSTRACT_STAGE = 6_final
-signoff: signoff-quad signoff-top own-checks
+signoff: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks
 
 # A level's sign-off runs again only when its GDS, its configuration or the pending list is newer than its report
 signoff_run = if [ $(SIGNOFF_OUT)/$(1)/report.json -nt $(2)/6_final.gds ] && [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/$(1).toml ] && \
@@ -58,7 +60,7 @@ signoff-top: top-final signoff-quad
 	@$(call signoff_run,roi_top,$(TOP_RESULTS))
 
 # The project's own checks of what sign-off does not measure
-own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report
+own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report banned-cells
 
 reset-x:
 	bash scripts/check_reset_x.sh

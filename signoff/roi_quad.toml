@@ -1,10 +1,12 @@
-include = "signoff/roi_quad.limits.toml"
+include = ["signoff/roi_quad.limits.toml", "signoff/roi_quad.$variant.toml"]
 design = "designs/roi_quad.json"
-name = "roi_quad"
+name = "roi_quad$variant_suffix"
 
-# Flow folder, so that a trial variant can be judged with -D flow=build/flow/roi_quad-NAME
+# Flow folder, so that a trial variant can be judged with -D flow=build/flow/roi_quad-NAME, and the configuration's
+# variant: base for the frozen partition, eco for its ECO on the late kit update
 [vars]
 flow = "build/flow/roi_quad"
+variant = "base"
 
 [files]
 synth = "$flow/results/1_2_yosys.v"

@@ -1,9 +1,11 @@
-include = "signoff/roi_top.limits.toml"
+include = ["signoff/roi_top.limits.toml", "signoff/roi_top.$variant.toml"]
 design = "designs/roi_top.json"
-name = "roi_top"
+name = "roi_top$variant_suffix"
 
-# Flow folders of both levels, so that a trial can be judged with -D flow=... -D quad=...
+# Flow folders of both levels, so that a trial can be judged with -D flow=... -D quad=..., and the configuration's
+# variant: base for the frozen top, eco for its ECO on the late kit update
 [vars]
+variant = "base"
 flow = "build/flow/roi_top"
 quad = "build/flow/roi_quad"
 quad_signoff = "build/signoff/roi_quad"

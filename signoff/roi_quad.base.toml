@@ -1,0 +1,5 @@
+# Frozen partition on the kit as installed
+
+# The frozen partition keeps the configuration's own name, under which runs/signoff.csv records it
+[vars]
+variant_suffix = ""
