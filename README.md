@@ -35,8 +35,9 @@ the earlier databases P8 and T6 so far. `signoff/pending` lists both.
 `make signoff` did not run in one piece: the partition's stages ran at
 98754f7, and the top's at 19f21ea, which changed only the top's scripts and
 the repair rounds' clock fanout split. The kit's late update has scripts for
-the updated kit and the ECO of each level, tried on the databases of P8 and
-T6, and has not run on P9 and T7. Release 1.0 is not made.
+the updated kit and the ECO of each level (`make kit`, `make quad-eco`,
+`make top-eco` and their sign-off targets), tried on the partition of P8, and
+has not run on P9 and T7. Release 1.0 is not made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,7 +68,8 @@ T6, and has not run on P9 and T7. Release 1.0 is not made.
 | Idle against full-load standard-cell power, top | at most 15% | 15.1% (7.435 of 49.273 mW) | T7 |
 | Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T7 |
 | Scan shift, routed delays at slow and fast | every chain | passes on P8 and T6, not run on P9 and T7 | |
-| Late kit update by ECO | the same targets | scripts tried on P8 and T6, not run on P9 and T7 | |
+| Banned cells at each level | none | none in P9 and T7 | P9, T7 |
+| Late kit update by ECO | the same targets | on P8: setup +0.247 ns, hold +0.057 ns on the updated kit, 29 sign-off checks pass, P8's old outline and the missing record row fail; not run on P9 and T7 | P8 ECO |
 
 The run table and the record of each run are in `runs/`.
 
@@ -113,6 +115,7 @@ each has been seen to fail on a bad input:
 | Idle against full-load power | `scripts/check_idle_power.sh` | the full window read as idle (`--self-test`) |
 | TopMetal2 wide-line spacing | `scripts/tm2_spacing.py` | two lines 4 um apart (`tests/tm2_spacing.sh`) |
 | Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree (`tests/clock_report.sh`) |
+| No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
 
 ## Documents
 
