@@ -308,46 +308,5 @@ The next steps are a gate for those registers in the RTL, which the idle
 report is reason enough for, and balancing delay of drive 2 in place of the
 tree's drive-8 buffers ahead of the ungated taps.
 
-Late kit update on the partition of P8 (P8 ECO)
------------------------------------------------
-
-The ECO stage (``flow/eco/eco.mk``) was tried on the partition of P8 while
-the release runs went on. ``scripts/update_kit.sh`` built the updated
-platform under ``build/kit``, the ECO took P8's final database as its routed
-stage, found no banned cell to swap, and ran the repair rounds and the final
-stages on the updated kit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Setup (ns)
-     - Hold (ns)
-     - Slew / load / fanout misses
-   * - frozen database, updated kit
-     - -0.399
-     - +0.024
-     - 1 / 4 / 0
-   * - round 1
-     - +0.078
-     - +0.028
-     - 1 / 0 / 0
-   * - round 2
-     - +0.233
-     - +0.053
-     - 0 / 1 / 2
-   * - round 3
-     - +0.094
-     - +0.058
-     - 0 / 0 / 1
-   * - round 4
-     - +0.247
-     - +0.057
-     - 0 / 0 / 0
-
-Its sign-off with ``-D variant=eco`` passed 29 checks and failed two:
-``die_area_um2/min: 2.5314e+06 (at least 2.62e+06)``, since P8 predates the
-fixed outline, and ``runs/signoff.csv has no row for roi_quad-eco``, since no
-ECO run was recorded. The P8 database lost 0.40 ns of setup to the 15% wire
-capacitance, more than the 0.25 ns that the plan keeps, so the four rounds
-were needed. The ECO has not run on P9 and T7, and the top's ECO has not run.
+The late kit update's trial on the partition of P8, and why the top's ECO of
+T6 stopped, are recorded in *Late kit update by ECO (runs P8-E and T6-E)*.

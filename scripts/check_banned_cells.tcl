@@ -7,7 +7,7 @@ if {![info exists ::env(BANNED_CELLS)] || [llength $::env(BANNED_CELLS)] == 0} {
 }
 set banned $::env(BANNED_CELLS)
 if {![info exists ::env(CHECK_DB)] || ![file readable $::env(CHECK_DB)]} {
-  puts "FAIL  banned cells: no readable database in CHECK_DB"
+  puts "FAIL  banned cells: no readable database in CHECK_DB ([expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : {unset}}])"
   exit 1
 }
 puts "Banned cell check: reading $::env(CHECK_DB)"

@@ -36,7 +36,8 @@ $(TOP_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory -C $(ROI_PROJECT_DIR) top-final
 
 # Flow on the updated platform
-# The partition's rounds stop once setup is met, since the frozen partition kept its 0.25 ns for this update.
+# Every stage reads the global routing resources of eco/routing.tcl. The partition's rounds stop once setup is met,
+# since the frozen partition kept its 0.25 ns for this update.
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(ROI_FLOW_DIR) PROJECT_ROOT=$(ROI_PROJECT_DIR) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VIEWS=$(FLOW_WORK)/views \
   FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) QUAD_ABSTRACT=$(ECO_QUAD_HOME)/abstract PLATFORM_DIR=$(KIT_PLATFORM) \
@@ -140,9 +141,12 @@ signoff-top-eco: top-eco signoff-quad-eco
 	  -D frozen=$(call project_path,$(FROZEN_TOP)) -D quad=$(call project_path,$(ECO_QUAD_HOME)) \
 	  -D quad_signoff=$(SIGNOFF_OUT)/roi_quad_eco -D quad_lef=$(call project_path,$(ECO_QUAD_HOME))/abstract/roi_quad.lef)
 
-# No banned instance in the frozen or the ECO databases
+# No banned instance in the frozen or the ECO databases, each checked even when one before it fails
 banned-cells:
-	CHECK_DB=$(FROZEN_QUAD)/results/6_final.odb $(BANNED_CHECK)
-	CHECK_DB=$(FROZEN_TOP)/results/6_final.odb $(BANNED_CHECK)
-	CHECK_DB=$(ECO_QUAD_RESULTS)/6_final.odb $(BANNED_CHECK)
-	CHECK_DB=$(ECO_TOP_RESULTS)/6_final.odb $(BANNED_CHECK)
+	@status=0; \
+	for database in $(FROZEN_QUAD)/results/6_final.odb $(FROZEN_TOP)/results/6_final.odb \
+	  $(ECO_QUAD_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb; do \
+	  CHECK_DB=$$database $(BANNED_CHECK) 2>&1 | grep -E "^(Banned|PASS|FAIL|  sg13g2)"; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,158 @@
+Late kit update by ECO (runs P8-E and T6-E)
+===========================================
+
+The kit's late update bans seven cells and raises the wire capacitance of
+Metal1 to Metal5 by 15%. ``make kit`` writes the updated platform and
+sign-off's extraction rules under ``build/kit``, and the ECO then runs on the
+frozen partition P8 and the frozen top T6 without new synthesis or placement.
+Both runs used 4 threads, with the frozen databases named by ``FROZEN_QUAD``
+and ``FROZEN_TOP`` and the variants under ``build/eco``.
+
+Kit update
+----------
+
+The update script shows one changed line of each file and stops when a
+pattern is missing:
+
+.. code-block:: text
+
+   Kit update: config.mk, minimum buffer
+     before: export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X
+     after:  export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_2 A X
+   Kit update: setRC.tcl, Metal2 of 7 capacitances
+     before: set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+     after:  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 0.000194489
+   Kit update: IHP_rcx_patterns.rules, rows 1001 ratio 1.1500
+     before: Metal 2 OVER table row: 0.21 0.000117597 1.62371e-05 0.00022
+     after:  Metal 2 OVER table row: 0.21 0.000135237 1.86727e-05 0.00022
+
+The seven cells also join the platform's don't-use list. Sign-off extracts
+with the PDK's own copy of the rules, which the script updates in the same
+way. The partition's extracted wire capacitance rose from 512.0 to 589.4 pF
+at the slow corner (1.151 times), so the update reached every corner.
+
+Neither frozen database holds a banned cell, so the ECO swapped none. The
+failing case of the check is a copy of P8 with one ``sg13g2_buf_2`` swapped
+for ``sg13g2_buf_1``:
+
+.. code-block:: text
+
+   Banned cell check: 332376 instances of roi_quad against 7 banned cells
+     sg13g2_buf_1  input4915
+   FAIL  banned cells of roi_quad: 1 left
+
+Partition
+---------
+
+On the updated kit, P8 missed setup by 0.447 ns on its extracted wires. The
+worst path ran through ``u_feeder/_1113_`` (``sg13g2_a22oi_1``), which drove
+159 fF with a 2.09 ns slew. Eight loads were over their limit, among them the
+pedestal memory's ``A_DOUT[12]``. The repair rounds buffer only nets that a
+cell drives, so the ECO first puts a buffer beside each memory output within
+5% of its limit (five outputs), marks it do not touch, and routes the block.
+
+The first round on the partition stopped in ``repair_antennas`` with
+``[ERROR GRT-0232] Routing congestion too high``. The ECO therefore reads the
+partition's own global route adjustments and lets the antenna repair route
+through local congestion. Four repair rounds then met the stop rule:
+
+.. code-block:: text
+
+   Repair rounds: 5_3_fillcell FAIL setup -0.399 ns (target 0.000), hold 0.024 ns, slew 1, capacitance 4, fanout 0
+   Repair rounds: 5_4_eco FAIL setup 0.078 ns (target 0.000), hold 0.028 ns, slew 1, capacitance 0, fanout 0
+   Repair rounds: 5_5_eco FAIL setup 0.233 ns (target 0.000), hold 0.053 ns, slew 0, capacitance 1, fanout 2
+   Repair rounds: 5_6_eco FAIL setup 0.094 ns (target 0.000), hold 0.058 ns, slew 0, capacitance 0, fanout 1
+   Repair rounds: 5_7_eco PASS setup 0.247 ns (target 0.000), hold 0.057 ns, slew 0, capacitance 0, fanout 0
+
+``make quad-eco`` took 2 h 34 min (buffers and route 25 min, rounds of 29,
+28, 32 and 33 min, fill and GDS 4 min, peak memory 4.1 GB). The views took
+93 s and the sign-off run 815 s. Sign-off passed 29 checks, among them
+timing, electrical, frozen (ports, logic, pins, pin order, outline), routing,
+antennas, DRC and LVS. It failed on two. The die area goal fails because P8
+predates the outline that the limits now hold, and the record fails because
+the trial ran without ``--record``:
+
+.. code-block:: text
+
+   fail die_area_um2/min: 2.5314e+06 (at least 2.62e+06)
+   error run: runs/signoff.csv has no row for roi_quad-eco: run once with --record, and commit it
+   SIGNOFF FAIL roi_quad-eco (not signed off): 29 passed; failed: goals, record
+
+.. list-table:: Partition before and after the update
+   :header-rows: 1
+
+   * - Figure
+     - P8, kit as installed (sign-off)
+     - P8 on the updated kit (flow check)
+     - P8-E, ECO (sign-off)
+   * - Setup WNS, slow (ns)
+     - +0.247
+     - -0.447
+     - +0.247
+   * - Hold WNS, slow / fast (ns)
+     - +0.112 / +0.030
+     - +0.029 (worst corner)
+     - +0.220 / +0.058
+   * - Slew / load / fanout misses
+     - 0 / 0 / 0
+     - 1 / 8 / 0
+     - 0 / 0 / 0
+   * - Wire capacitance, slow (pF)
+     - 512.0
+     -
+     - 589.4
+   * - Cell area (um2)
+     - 704,345
+     -
+     - 705,437
+   * - Cells added / resized / removed
+     -
+     -
+     - 51 / 30 / 0
+   * - Hold buffers, share of cell area
+     - 1.03%
+     -
+     - 1.04%
+   * - Power, full load (mW)
+     - 92.60
+     -
+     - 94.40
+   * - Banned instances
+     - 0
+     - 0
+     - 0
+
+The memories, die and core are unchanged. Sign-off counts 62 frozen cells as
+moved, by at most 24 um. Seventeen of them were resized, and the others keep
+their cell, so ``placement`` is left out of the frozen items.
+
+Top
+---
+
+The top's ECO reads the ECO partition's views, which are written with wire
+delay. T6 was balanced against views without it, so its hold at the
+partitions' pixel inputs fails before any repair. The slow view's hold
+requirement at ``pix_data[0]`` is 1.306 ns in the views that T6 was built on,
+1.747 ns in P8's views with wire delay and 1.810 ns in the ECO's. The first
+round inserted 4,466 hold buffers on 730 endpoints and stopped in detailed
+placement:
+
+.. code-block:: text
+
+   Repair check of 5_3_fillcell: FAIL setup -0.367 ns (target 0.000), hold -0.833 ns, slew 25, capacitance 22, fanout 1
+   [INFO RSZ-0032] Inserted 4466 hold buffers.
+   [ERROR DPL-0036] Detailed placement failed.
+
+With the views that T6 was built on, the same check reads setup -0.367 ns,
+hold -0.022 ns, 6 slews, 15 loads and 1 fanout over. That is the update's own
+effect on the top, against -0.046 ns of setup and +0.028 ns of hold at T6's
+sign-off. The top's ECO needs a frozen top that was balanced against views
+with wire delay, and has not been run on one.
+
+Not checked
+-----------
+
+No ECO top exists, so its sign-off, the banned cell check of the ECO top and
+flat timing were not run. Idle power, the clock report and the scan shift
+simulation were not run on the ECO partition. Its hold buffer share (1.04%)
+and utilization (55.9%) checks pass.

@@ -69,7 +69,7 @@ has not run on P9 and T7. Release 1.0 is not made.
 | Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T7 |
 | Scan shift, routed delays at slow and fast | every chain | passes on P8 and T6, not run on P9 and T7 | |
 | Banned cells at each level | none | none in P9 and T7 | P9, T7 |
-| Late kit update by ECO | the same targets | on P8: setup +0.247 ns, hold +0.057 ns on the updated kit, 29 sign-off checks pass, P8's old outline and the missing record row fail; not run on P9 and T7 | P8 ECO |
+| Late kit update by ECO | the same targets | partition of P8: setup +0.247 ns, hold +0.220 / +0.058 ns on the updated kit, 29 sign-off checks pass, P8's old outline and the missing record row fail; the top's ECO of T6 stopped in its first round; not run on P9 and T7 | P8-E, T6-E |
 
 The run table and the record of each run are in `runs/`.
 
