@@ -298,6 +298,9 @@ top's sign-off then ran again and said SIGNOFF PASS with 30 checks (setup
    * - Idle against full load
      - 20.7% (12.54 of 60.69 mW)
      - 15.1% (7.435 of 49.273 mW), limit 15%
+   * - Scan shift through every chain
+     - zero-delay run lost one register of each partition's chain 1
+     - 20 chains pass with the routed delays at slow and fast (about 90 minutes)
 
 The idle figure of T7 on extracted wires is 0.5 points above the trial's
 estimate at the tree stage and 0.1 points above the limit. Of the idle

@@ -28,9 +28,9 @@ two stale rows of the pending list, on a partition GDS merged again after the
 partition's sign-off, and on a DRC deck that the kernel stopped for memory;
 the flow now guards against the second, and the run was repeated. Of the own
 checks, flat timing, the clock report, utilization, hold buffers and
-TopMetal2 spacing pass at both levels. The top's idle power misses its limit
-by 0.1 points, and the scan shift with the routed delays has passed only on
-the earlier databases P8 and T6 so far. `signoff/pending` lists both.
+TopMetal2 spacing pass at both levels, and the scan shift passes through
+every chain with the routed delays at slow and fast. The top's idle power
+misses its limit by 0.1 points, which `signoff/pending` lists.
 
 `make signoff` did not run in one piece: the partition's stages ran at
 98754f7, and the top's at 19f21ea, which changed only the top's scripts and
@@ -67,7 +67,7 @@ has not run on P9 and T7. Release 1.0 is not made.
 | Partition clock pins' slew at the top, slow | 0.14 ns | 0.107 ns | T7 |
 | Idle against full-load standard-cell power, top | at most 15% | 15.1% (7.435 of 49.273 mW) | T7 |
 | Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T7 |
-| Scan shift, routed delays at slow and fast | every chain | passes on P8 and T6, not run on P9 and T7 | |
+| Scan shift, routed delays at slow and fast | every chain | 20 chains pass at both corners (zero-delay run passes too) | P9, T7 |
 | Banned cells at each level | none | none in P9 and T7 | P9, T7 |
 | Late kit update by ECO | the same targets | partition of P8: setup +0.247 ns, hold +0.220 / +0.058 ns on the updated kit, 29 sign-off checks pass, P8's old outline and the missing record row fail; the top's ECO of T6 stopped in its first round; not run on P9 and T7 | P8-E, T6-E |
 
