@@ -209,3 +209,63 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
   puts "Placement: $name released"
 }
+
+# Put each pixel register and its port buffer under its pin
+# The global placer gathered these registers toward the ingest logic, up to 580 um from their pins in run P9. Such a
+# wire toggles with the pixel bus while the register's gate is closed, and the top's input buffers then drove each
+# pin as 156 fF in every idle cycle. Under its pin, only the register's output crosses the band, and it holds while
+# ingest is idle. The registers are wider than the pin pitch, so each third pin's register shares a row.
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [expr {round(3.78 * $unit)}]
+set site [expr {round(0.48 * $unit)}]
+set top_row [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / $row_height - 1) * $row_height}]
+proc snap_x {x width} {
+  upvar core core site site
+  set x [expr {[$core xMin] + (($x - $width / 2 - [$core xMin]) / $site) * $site}]
+  return [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+}
+set pixel_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match {pix_data\[*\]} [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pixel_pins [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set sequential [dict create]
+foreach cell [all_registers -cells] {
+  dict set sequential [sta::sta_to_db_inst $cell] 1
+}
+set registers 0
+set buffers 0
+set index 0
+foreach entry [lsort -integer -index 1 $pixel_pins] {
+  lassign $entry bterm x
+  set row [expr {$top_row - (1 + $index % 3) * $row_height}]
+  incr index
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [$inst isFixed]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[dict exists $sequential $inst]} {
+        $inst setLocation [snap_x $x [$master getWidth]] $row
+        $inst setPlacementStatus PLACED
+        incr registers
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        $inst setLocation [snap_x $x [$master getWidth]] $top_row
+        $inst setPlacementStatus PLACED
+        incr buffers
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+}
+if {$registers != [llength $pixel_pins]} {
+  error "Placement: [llength $pixel_pins] pixel pins reach $registers registers"
+}
+puts "Placement: $registers pixel registers and $buffers port buffers put under their pins"
