@@ -40,55 +40,65 @@ ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
 
 # Sign-off of every level from a clean checkout, then the project's own checks
 # The top is built on views written from the routed partition, and its sign-off reads the partition's run. The ECO of
-# the kit's late update then runs on both frozen levels, the partition first.
+# the kit's late update runs on both frozen levels, the partition first, beside the frozen levels' sign-off and
+# checks. The partition's flow runs alone on 14 threads, and then the jobs side by side stay within 15 threads.
 signoff: ABSTRACT_STAGE = 6_final
+signoff: QUAD_CORES = 14
+signoff: TOP_CORES = 8
+signoff: ECO_CORES = 4
+signoff: QUAD_SIGNOFF_CORES = 3
+signoff: TOP_SIGNOFF_CORES = 6
 signoff: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks
+
+QUAD_SIGNOFF_CORES ?= $(CORES)
+TOP_SIGNOFF_CORES ?= $(CORES)
 
 # A level's sign-off runs again only when its GDS, its configuration or the pending list is newer than its report
 signoff_run = if [ $(SIGNOFF_OUT)/$(1)/report.json -nt $(2)/6_final.gds ] && [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/$(1).toml ] && \
 	  [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/pending ]; then \
 	  echo "Sign-off of $(1) is newer than its database: $$(tail -1 $(SIGNOFF_OUT)/$(1)/signoff.log)"; \
 	else \
-	  mkdir -p $(SIGNOFF_OUT) && set -o pipefail && signoff run signoff/$(1).toml -j $(CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) \
+	  mkdir -p $(SIGNOFF_OUT) && set -o pipefail && signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) \
 	    2>&1 | tee $(SIGNOFF_OUT)/$(1).log && cp $(SIGNOFF_OUT)/$(1).log $(SIGNOFF_OUT)/$(1)/signoff.log; \
 	fi
 
 signoff-quad: quad-final
-	@$(call signoff_run,roi_quad,$(QUAD_RESULTS))
+	@$(call signoff_run,roi_quad,$(QUAD_RESULTS),$(QUAD_SIGNOFF_CORES))
 
 signoff-top: top-final signoff-quad
-	@$(call signoff_run,roi_top,$(TOP_RESULTS))
+	@$(call signoff_run,roi_top,$(TOP_RESULTS),$(TOP_SIGNOFF_CORES))
 
 # The project's own checks of what sign-off does not measure
+# Each waits for the databases or for sign-off's parasitics that it reads, so that they can run beside the flow.
 own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report banned-cells
 
 reset-x:
 	bash scripts/check_reset_x.sh
 
-scan-shift:
+scan-shift: signoff-quad signoff-top
 	bash tests/scan_shift.sh $(QUAD_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
-flat-timing: $(SRAM_VIEWS)
+flat-timing: $(SRAM_VIEWS) signoff-quad signoff-top
 	bash scripts/flat_timing.sh
 
-utilization:
+utilization: quad-final top-final
 	CHECK_DB=$(QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
 	CHECK_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
 
-hold-buffers:
+hold-buffers: quad-final top-final
 	CHECK_DB=$(QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
 	CHECK_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
 
-idle-power:
+idle-power: signoff-quad signoff-top
 	POWER_LEVEL=roi_quad POWER_DB=$(QUAD_RESULTS)/6_final.odb \
 	  POWER_SPEF=$(SIGNOFF_OUT)/roi_quad/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
 	POWER_LEVEL=roi_top POWER_DB=$(TOP_RESULTS)/6_final.odb POWER_QUAD_LIB=$(QUAD_HOME)/abstract/roi_quad_typ.lib \
 	  POWER_SPEF=$(SIGNOFF_OUT)/roi_top/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
 
-tm2-spacing:
+tm2-spacing: top-final
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(TOP_RESULTS)/6_final.gds
 
-clock-report: $(SRAM_VIEWS)
+clock-report: $(SRAM_VIEWS) signoff-quad signoff-top
 	SPEF_SLOW=$(SIGNOFF_OUT)/roi_quad/parasitics/slow_1p08V_125C.spef \
 	  SPEF_FAST=$(SIGNOFF_OUT)/roi_quad/parasitics/fast_1p32V_m40C.spef WORK=build/clock_report/roi_quad \
 	  bash scripts/clock_report.sh $(QUAD_RESULTS)/6_final.odb constraints/roi_quad.func.sdc constraints/roi_quad.shift.sdc

@@ -6,6 +6,11 @@ FLOW_WORK ?= $(ROI_PROJECT_DIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
 
+# Threads of each level's flow, pinned, since a run repeats exactly only at a fixed count. The partition runs alone
+# in a whole sign-off run, the top beside the partition's sign-off and ECO.
+QUAD_CORES ?= $(FLOW_CORES)
+TOP_CORES ?= $(FLOW_CORES)
+
 # Each level keeps its stages under build/flow/LEVEL, and a variant other than base under build/flow/LEVEL-VARIANT
 VARIANT_SUFFIX = $(if $(filter base,$(FLOW_VARIANT)),,-$(FLOW_VARIANT))
 QUAD_HOME = $(FLOW_WORK)/roi_quad$(VARIANT_SUFFIX)
@@ -18,8 +23,8 @@ stage_dirs = RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(ROI_FLOW_DIR) PROJECT_ROOT=$(ROI_PROJECT_DIR) WORK_HOME=$(FLOW_WORK) FLOW_VIEWS=$(FLOW_WORK)/views \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) QUAD_ABSTRACT=$(QUAD_HOME)/abstract
-QUAD_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stage_dirs,$(QUAD_HOME))
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(TOP_HOME))
+QUAD_FLOW = $(ORFS) NUM_CORES=$(QUAD_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stage_dirs,$(QUAD_HOME))
+TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(TOP_HOME))
 
 .PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
 .PHONY: quad-cts quad-grt quad-route quad-final

@@ -29,18 +29,22 @@ ECO_TOP_HOME = $(abspath $(ECO_WORK))/roi_top-eco
 ECO_QUAD_RESULTS = $(ECO_QUAD_HOME)/results
 ECO_TOP_RESULTS = $(ECO_TOP_HOME)/results
 
-$(QUAD_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory -C $(ROI_PROJECT_DIR) quad-final
-
-$(TOP_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory -C $(ROI_PROJECT_DIR) top-final
+# The frozen levels built here come from their own targets, so that under make -j no second flow runs in the same
+# folder. Frozen levels named elsewhere must exist.
+ifeq ($(abspath $(FROZEN_QUAD)),$(abspath $(QUAD_HOME)))
+$(QUAD_RESULTS)/6_final.odb: | quad-final
+endif
+ifeq ($(abspath $(FROZEN_TOP)),$(abspath $(TOP_HOME)))
+$(TOP_RESULTS)/6_final.odb: | top-final
+endif
 
 # Flow on the updated platform
+ECO_CORES ?= $(FLOW_CORES)
 # Every stage reads the global routing resources of eco/routing.tcl. The partition's rounds stop once setup is met,
 # since the frozen partition kept its 0.25 ns for this update.
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(ROI_FLOW_DIR) PROJECT_ROOT=$(ROI_PROJECT_DIR) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VIEWS=$(FLOW_WORK)/views \
-  FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES) QUAD_ABSTRACT=$(ECO_QUAD_HOME)/abstract PLATFORM_DIR=$(KIT_PLATFORM) \
+  FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) QUAD_ABSTRACT=$(ECO_QUAD_HOME)/abstract PLATFORM_DIR=$(KIT_PLATFORM) \
   ECO_BANNED_CELLS="$(KIT_BANNED_CELLS)" FASTROUTE_TCL=$(ROI_FLOW_DIR)/eco/routing.tcl
 ECO_QUAD_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stage_dirs,$(ECO_QUAD_HOME)) \
   ECO_SETUP_TARGET=0.0
@@ -127,22 +131,22 @@ eco_signoff = if [ $(SIGNOFF_OUT)/$(1)_eco/report.json -nt $(2)/6_final.gds ] &&
 	  echo "Sign-off of the $(1) ECO is newer than its database: $$(tail -1 $(SIGNOFF_OUT)/$(1)_eco/signoff.log)"; \
 	else \
 	  mkdir -p $(SIGNOFF_OUT) && set -o pipefail && \
-	  signoff run signoff/$(1).toml -D variant=eco -D kit=$(call project_path,$(KIT_HOME)) $(3) -j $(CORES) \
+	  signoff run signoff/$(1).toml -D variant=eco -D kit=$(call project_path,$(KIT_HOME)) $(4) -j $(3) \
 	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1)_eco 2>&1 | tee $(SIGNOFF_OUT)/$(1)_eco.log && \
 	  cp $(SIGNOFF_OUT)/$(1)_eco.log $(SIGNOFF_OUT)/$(1)_eco/signoff.log; \
 	fi
 
 signoff-quad-eco: quad-eco
-	@$(call eco_signoff,roi_quad,$(ECO_QUAD_RESULTS),-D flow=$(call project_path,$(ECO_QUAD_HOME)) \
+	@$(call eco_signoff,roi_quad,$(ECO_QUAD_RESULTS),$(QUAD_SIGNOFF_CORES),-D flow=$(call project_path,$(ECO_QUAD_HOME)) \
 	  -D frozen=$(call project_path,$(FROZEN_QUAD)))
 
 signoff-top-eco: top-eco signoff-quad-eco
-	@$(call eco_signoff,roi_top,$(ECO_TOP_RESULTS),-D flow=$(call project_path,$(ECO_TOP_HOME)) \
+	@$(call eco_signoff,roi_top,$(ECO_TOP_RESULTS),$(TOP_SIGNOFF_CORES),-D flow=$(call project_path,$(ECO_TOP_HOME)) \
 	  -D frozen=$(call project_path,$(FROZEN_TOP)) -D quad=$(call project_path,$(ECO_QUAD_HOME)) \
 	  -D quad_signoff=$(SIGNOFF_OUT)/roi_quad_eco -D quad_lef=$(call project_path,$(ECO_QUAD_HOME))/abstract/roi_quad.lef)
 
 # No banned instance in the frozen or the ECO databases, each checked even when one before it fails
-banned-cells:
+banned-cells: quad-final top-final quad-eco top-eco
 	@status=0; \
 	for database in $(FROZEN_QUAD)/results/6_final.odb $(FROZEN_TOP)/results/6_final.odb \
 	  $(ECO_QUAD_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb; do \
