@@ -720,8 +720,11 @@ Power and IR drop
 Idle standard-cell power (clocks running, no frames, no drain) must stay at
 or below 15% of full load. When idle, the branch gates in the partitions
 and framers are closed, so only the trunks of the trees and the ungated
-registers toggle. The workload run prints a full-load window and an idle
-window. Sign-off's power check reads the full-load window and the project's
+registers toggle. The pixel bus can still toggle between frames, because
+``pix_valid`` alone marks a word. Each pixel input register is therefore
+placed under its pin, so that only the short wire from the pin to the
+register toggles while the register's gate is closed. The workload run
+prints a full-load window and an idle window. Sign-off's power check reads the full-load window and the project's
 own script reads the idle one, and runs/ records both figures.
 
 Static IR drop is limited to 3% per rail. The drops of the two levels add,
