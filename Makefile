@@ -8,7 +8,7 @@ SIGNOFF_ARGS ?= --record
 PYTHON_EXE ?= python3
 
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
-.PHONY: signoff signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
+.PHONY: signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
 .PHONY: utilization hold-buffers idle-power tm2-spacing clock-report
 
 all: ci
@@ -42,13 +42,12 @@ ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
 # The top is built on views written from the routed partition, and its sign-off reads the partition's run. The ECO of
 # the kit's late update runs on both frozen levels, the partition first, beside the frozen levels' sign-off and
 # checks. The partition's flow runs alone on 14 threads, and then the jobs side by side stay within 15 threads.
-signoff: ABSTRACT_STAGE = 6_final
-signoff: QUAD_CORES = 14
-signoff: TOP_CORES = 8
-signoff: ECO_CORES = 4
-signoff: QUAD_SIGNOFF_CORES = 3
-signoff: TOP_SIGNOFF_CORES = 6
-signoff: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks
+# The settings go to a make of their own, since the partition views' prerequisites are fixed as the Makefile is read.
+signoff:
+	$(MAKE) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 ECO_CORES=4 \
+	  QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
+
+signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks
 
 QUAD_SIGNOFF_CORES ?= $(CORES)
 TOP_SIGNOFF_CORES ?= $(CORES)
