@@ -52,8 +52,9 @@ the ECO databases from other flow folders.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints of each mode as signed off
      - As for the top
-   * - ``LEVEL.func.resolved.sdc``, ``LEVEL.shift.resolved.sdc``
-     - The same constraints with every reference pin written out
+   * - ``LEVEL.MODE.CORNER.resolved.sdc``
+     - The same constraints with every reference pin written out, one file
+       for each mode and corner (``roi_top.func.typ.resolved.sdc``)
      - As for the top
    * - ``LEVEL.flow.sdc``
      - Constraints that the flow last timed the database with
@@ -96,20 +97,24 @@ counts its own driver.
 The signed-off constraints count each port budget from the mean clock
 arrival at the registers, through a Tcl file that the sign-off tool installs
 (``/opt/signoff/sdc.tcl``). If your timer does not have it, read the
-resolved constraints instead. They name the register that lies nearest the
-mean arrival at the slow corner. Sign-off chooses that register again at
-each corner, so port paths at the typical and fast corners time a little
-differently with the resolved constraints (see `Figures`_). The flow's
+resolved constraints instead. Sign-off times each corner in a session of its
+own and chooses the register nearest the mean arrival at that corner, which
+is a different register at each corner. Each resolved file was therefore
+written in a session with only its own corner's Liberty views and SPEF
+loaded, and names the register that sign-off chose there. Read the file of
+a corner only where you time that corner. Another corner's file moves the
+port budgets and gives different port slack (see `Figures`_). The flow's
 constraints give ``scan_en`` an input delay of 0 ns in ``func`` instead of
 holding it at 0 as sign-off does, so that hold repair also covered the
 shift paths.
 
 Every view is read back when it is built. The GDS is opened in KLayout, the
 LEF and the three Liberty views are read in OpenROAD and their pins
-compared, the netlist is linked against the kit's LEF and the macros'
-abstracts, and the three SPEF files and the resolved constraints of both
-modes are read on it. The setup and hold slack that this gives at every
-mode and corner is compared with sign-off's. The logs are in
+compared, and the netlist is linked against the kit's LEF and the macros'
+abstracts. Each mode is then timed at each corner in a session of its own,
+with that corner's Liberty views, SPEF and resolved constraints. Its setup
+and hold slack must agree with sign-off's to within 0.005 ns, and a missing
+file or figure fails the check. The logs are in
 ``build/handoff/LEVEL/STATE.check``.
 
 For timing across the levels, read both netlists and each level's SPEF, the
@@ -386,7 +391,8 @@ table under `Figures`_ gives each one's figure.
 Figures
 -------
 
-P8 is the signed-off partition and T6 the top built on it. The release run
+P8 is the signed-off partition and T6 the top built on it. The rows on the
+resolved constraints come from the release runs P9 and T7. The release run
 renews every row.
 
 .. list-table::
@@ -464,12 +470,20 @@ renews every row.
    * - Flat hold at the partitions' inputs
      - -0.747 ns slow, -0.315 ns fast
      - T6 on P8
-   * - Setup slack with the resolved constraints against sign-off
-     - Up to 0.016 ns less at typical and fast, and equal at slow
-     - P8
-   * - Setup slack with the resolved constraints against sign-off
-     - Up to 0.027 ns less at typical and fast, and equal at slow
-     - T6
+   * - Setup and hold slack with each corner's resolved constraints
+       against sign-off, partition
+     - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
+       and fast
+     - P9
+   * - Setup and hold slack with each corner's resolved constraints
+       against sign-off, top
+     - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
+       and fast
+     - T7
+   * - Setup slack at typical with the slow corner's resolved constraints,
+       top
+     - 1.575 ns against sign-off's 1.636 ns in ``func``
+     - T7
    * - Standard-cell power of one partition at the typical corner, full load
        / idle
      - 63.32 / 3.13 mW, idle 4.9% of full load

@@ -18,7 +18,6 @@ memories=${HANDOFF_VIEWS:-build/flow/views}
 threads=${HANDOFF_THREADS:-1}
 seconds=${HANDOFF_SECONDS:-3600}
 tolerance=${HANDOFF_TOLERANCE:-0.005}
-corner_tolerance=${HANDOFF_CORNER_TOLERANCE:-0.05}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2
 work=$views.check
 
@@ -60,6 +59,14 @@ echo "Hand-off check: $level $state in $views"
 [ "$(wc -l < "$views/MANIFEST")" -eq "$(ls "$views" | grep -vc '^MANIFEST$')" ] \
   || fail "the manifest does not list every file"
 echo "Hand-off check: every file matches the manifest"
+
+# Check that each mode has resolved constraints at every corner
+for mode in func shift; do
+  for corner in slow typ fast; do
+    [ -s "$views/$level.$mode.$corner.resolved.sdc" ] || fail "missing $views/$level.$mode.$corner.resolved.sdc"
+  done
+done
+echo "Hand-off check: resolved constraints of func and shift found at slow, typ and fast"
 
 # Read the layout
 run "$work/gds.log" klayout -b -r scripts/handoff/check_gds.py -rd gds="$views/$level.gds" -rd top="$level"
@@ -103,14 +110,16 @@ print(" ".join(f"{key} {value}" for key, value in figures.items() if "_slack_" i
 EOF
 ) || fail "no slack figures in $signoff/report.json"
 
-# Time each mode on the netlist, the parasitics and the constraints with their reference pins
+# Time each mode and corner on the netlist, that corner's parasitics and its resolved constraints
 for mode in func shift; do
-  run "$work/timing_$mode.log" env HANDOFF_LEVEL="$level" HANDOFF_OUT="$views" HANDOFF_MODE=$mode \
-    HANDOFF_LEFS="$lefs" HANDOFF_LIBS_SLOW="${libs[slow]}" HANDOFF_LIBS_TYP="${libs[typ]}" \
-    HANDOFF_LIBS_FAST="${libs[fast]}" HANDOFF_CORNER_SLOW=${cell_corner[slow]} HANDOFF_CORNER_TYP=${cell_corner[typ]} \
-    HANDOFF_CORNER_FAST=${cell_corner[fast]} HANDOFF_PINS="$work/pins.txt" HANDOFF_SIGNED="$signed" \
-    HANDOFF_TOLERANCE="$tolerance" HANDOFF_CORNER_TOLERANCE="$corner_tolerance" openroad -no_init -exit -threads "$threads" scripts/handoff/check_timing.tcl
-  grep -q '^\[WARNING STA-' "$work/timing_$mode.log" \
-    && { grep '^\[WARNING STA-' "$work/timing_$mode.log" | sort | uniq -c | head -n 5; fail "the timer warned, see $work/timing_$mode.log"; }
+  for corner in slow typ fast; do
+    log=$work/timing_${mode}_$corner.log
+    run "$log" env HANDOFF_LEVEL="$level" HANDOFF_OUT="$views" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+      HANDOFF_LEFS="$lefs" HANDOFF_LIBS="${libs[$corner]}" HANDOFF_SIGNOFF_CORNER=${cell_corner[$corner]} \
+      HANDOFF_PINS="$work/pins.txt" HANDOFF_SIGNED="$signed" HANDOFF_TOLERANCE="$tolerance" \
+      openroad -no_init -exit -threads "$threads" scripts/handoff/check_timing.tcl
+    grep -q '^\[WARNING STA-' "$log" \
+      && { grep '^\[WARNING STA-' "$log" | sort | uniq -c | head -n 5; fail "the timer warned, see $log"; }
+  done
 done
 echo "Hand-off check: $level $state PASS"

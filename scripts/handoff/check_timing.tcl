@@ -6,17 +6,17 @@ proc fail {message} {
 }
 
 # Read the netlist against the kit's and the macros' abstracts
+# Load this session's corner only, as sign-off times each corner in a session of its own.
 set level $::env(HANDOFF_LEVEL)
 set views $::env(HANDOFF_OUT)
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
-define_corners slow typ fast
-foreach corner {slow typ fast} {
-  foreach lib $::env(HANDOFF_LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $lib
-  }
+define_corners $corner
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty -corner $corner $lib
 }
 read_verilog $views/$level.v
 link_design $level
@@ -34,10 +34,8 @@ if {$ports ne $signal_pins} {
 }
 puts "Hand-off check: the [llength $ports] ports match the abstract's signal pins"
 
-# Read each corner's parasitics
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $views/${level}_$corner.spef
-}
+# Read the corner's parasitics
+read_spef -corner $corner $views/${level}_$corner.spef
 
 # Fail on a driver without parasitics whose net has a load
 # Dummy clock loads and unread inputs drive nets without loads, which the extraction leaves out.
@@ -68,28 +66,33 @@ foreach line [split $report \n] {
 if {[llength $loaded]} {
   fail "[llength $loaded] drivers of loaded nets have no parasitics, such as [lrange $loaded 0 2]"
 }
-puts "Hand-off check: parasitics read at slow, typ and fast, $unannotated drivers without them drive no load"
+puts "Hand-off check: parasitics read at $corner, $unannotated drivers without them drive no load"
 
 # Time the mode against sign-off's figures
-# The constraints name the registers nearest the mean clock arrival at the slow corner, where sign-off chooses them
-# again at each corner. Port paths at the typical and fast corners may therefore differ a little.
-read_sdc $views/$level.$mode.resolved.sdc
+# Each corner's constraints name the registers nearest the mean clock arrival at that corner, as sign-off chooses
+# them in its session of the corner.
+set constraints $views/$level.$mode.$corner.resolved.sdc
+if {![file exists $constraints]} {
+  fail "missing $constraints"
+}
+read_sdc $constraints
+set tolerance $::env(HANDOFF_TOLERANCE)
 set far {}
-foreach corner {slow typ fast} {
-  set tolerance [expr {$corner eq "slow" ? $::env(HANDOFF_TOLERANCE) : $::env(HANDOFF_CORNER_TOLERANCE)}]
-  foreach {check side} {setup max hold min} {
-    set slack [worst_slack -$side -corner $corner]
-    set key ${check}_slack_${mode}_$::env(HANDOFF_CORNER_[string toupper $corner])_ns
-    set signed [dict get $::env(HANDOFF_SIGNED) $key]
-    set difference [expr {$slack - $signed}]
-    puts [format "Hand-off check: %s %s %s slack %.3f ns, sign-off %.3f ns, difference %+.3f ns, allowed %.3f ns" \
-      $mode $corner $check $slack $signed $difference $tolerance]
-    if {abs($difference) > $tolerance} {
-      lappend far "$corner $check"
-    }
+foreach {check side} {setup max hold min} {
+  set slack [worst_slack -$side -corner $corner]
+  set key ${check}_slack_${mode}_$::env(HANDOFF_SIGNOFF_CORNER)_ns
+  if {![dict exists $::env(HANDOFF_SIGNED) $key]} {
+    fail "sign-off reports no $key"
+  }
+  set signed [dict get $::env(HANDOFF_SIGNED) $key]
+  set difference [expr {$slack - $signed}]
+  puts [format "Hand-off check: %s %s %s slack %.3f ns, sign-off %.3f ns, difference %+.3f ns, allowed %.3f ns" \
+    $mode $corner $check $slack $signed $difference $tolerance]
+  if {abs($difference) > $tolerance} {
+    lappend far $check
   }
 }
 if {[llength $far]} {
-  fail "the views time the $mode mode apart from sign-off at [join $far {, }]"
+  fail "the views time the $mode mode at the $corner corner apart from sign-off in [join $far { and }]"
 }
-puts "Hand-off check: $level $mode timing PASS"
+puts "Hand-off check: $level $mode $corner timing PASS"

@@ -119,12 +119,16 @@ lef=
 echo "Hand-off: writing the netlists${lef:+ and the abstract}"
 HANDOFF_DB=$database HANDOFF_OUT=$out HANDOFF_ABSTRACT_LEF=$lef session "$work/netlist.log" scripts/handoff/netlist.tcl
 
-# Write each mode's constraints with the reference pins that they choose at the slow corner
+# Write each mode's constraints with their reference pins, one corner a session
+# Sign-off chooses the reference register again at each corner, so each corner gets its own file.
 for mode in func shift; do
-  echo "Hand-off: writing the $mode constraints with their reference pins"
-  SIGNOFF_MODE=$mode HANDOFF_LIBS="$(libraries slow)" HANDOFF_DB=$database HANDOFF_SPEF=$out/${level}_slow.spef \
-    HANDOFF_SDC=constraints/$level.$mode.sdc HANDOFF_OUTPUT=$out/$level.$mode.resolved.sdc \
-    session "$work/constraints_$mode.log" scripts/handoff/constraints.tcl
+  for corner in slow typ fast; do
+    echo "Hand-off: writing the $mode constraints with their reference pins at the $corner corner"
+    SIGNOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIBS="$(libraries $corner)" HANDOFF_DB=$database \
+      HANDOFF_SPEF=$out/${level}_$corner.spef HANDOFF_SDC=constraints/$level.$mode.sdc \
+      HANDOFF_OUTPUT=$out/$level.$mode.$corner.resolved.sdc \
+      session "$work/constraints_${mode}_$corner.log" scripts/handoff/constraints.tcl
+  done
 done
 
 # Write the top's timing views, one corner a session
@@ -143,9 +147,10 @@ python3 scripts/handoff/power_table.py --level "$level" --state "$state" --datab
 
 # Check that every view was written
 expected=("$level.v" "$level.pg.v" "$level.gds" "$level.lef" "$level.func.sdc" "$level.shift.sdc" "$level.flow.sdc"
-  "$level.func.resolved.sdc" "$level.shift.resolved.sdc" power.csv)
+  power.csv)
 for corner in slow typ fast; do
-  expected+=("${level}_$corner.lib" "${level}_$corner.spef")
+  expected+=("${level}_$corner.lib" "${level}_$corner.spef" "$level.func.$corner.resolved.sdc"
+    "$level.shift.$corner.resolved.sdc")
 done
 for file in "${expected[@]}"; do
   [ -s "$out/$file" ] || fail "$out/$file was not written"
