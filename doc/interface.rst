@@ -99,6 +99,12 @@ Modes
    (``test_mode`` = 1, ``scan_en`` = 0) serves scan tests only and is not a
    mode that timing signs off.
 
+Scan shift
+   Shift runs both clocks at 40 ns (25 MHz). Present ``scan_in`` at most
+   10 ns after a rising edge of the chain's clock. ``scan_out`` is valid at
+   least 10 ns before the next rising edge. Each chain moves one bit at each
+   rising edge of its clock.
+
 Top-level ports
 ---------------
 
