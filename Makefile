@@ -10,6 +10,8 @@ PYTHON_EXE ?= python3
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
 .PHONY: signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
 .PHONY: utilization hold-buffers idle-power tm2-spacing clock-report
+.PHONY: own-checks-eco scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco
+.PHONY: clock-report-eco
 
 all: ci
 
@@ -47,7 +49,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 ECO_CORES=4 \
 	  QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
 
-signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks
+signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks own-checks-eco
 
 QUAD_SIGNOFF_CORES ?= $(CORES)
 TOP_SIGNOFF_CORES ?= $(CORES)
@@ -105,6 +107,51 @@ clock-report: $(SRAM_VIEWS) signoff-quad signoff-top
 	  SPEF_FAST=$(SIGNOFF_OUT)/roi_top/parasitics/fast_1p32V_m40C.spef WORK=build/clock_report/roi_top \
 	  BLOCK_LIBERTY_SLOW=$(QUAD_HOME)/abstract/roi_quad_slow.lib BLOCK_LIBERTY_FAST=$(QUAD_HOME)/abstract/roi_quad_fast.lib \
 	  bash scripts/clock_report.sh $(TOP_RESULTS)/6_final.odb constraints/roi_top.func.sdc constraints/roi_top.shift.sdc
+
+# The same checks on the ECO levels
+# They read the ECO sign-off's parasitics, which carry the updated extraction rules, with the kit's Liberty, since the
+# update changes only wire capacitance and the don't-use list. The reset check reads only the RTL, which the ECO keeps.
+own-checks-eco: scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco \
+  clock-report-eco banned-cells
+
+# Read the chain lists of the frozen levels, since the ECO keeps every chain and copies no list
+scan-shift-eco: signoff-quad-eco signoff-top-eco
+	bash tests/scan_shift.sh --work build/scan_shift-eco \
+	  --quad-parasitics $(SIGNOFF_OUT)/roi_quad_eco/parasitics --top-parasitics $(SIGNOFF_OUT)/roi_top_eco/parasitics \
+	  --quad-chains $(FROZEN_QUAD)/results/scan_chains.txt --top-chains $(FROZEN_TOP)/results/scan_chains.txt \
+	  $(ECO_QUAD_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb
+
+flat-timing-eco: $(SRAM_VIEWS) signoff-quad-eco signoff-top-eco
+	QUAD_OUT=$(SIGNOFF_OUT)/roi_quad_eco TOP_OUT=$(SIGNOFF_OUT)/roi_top_eco WORK=build/flat_timing-eco \
+	  bash scripts/flat_timing.sh
+
+utilization-eco: quad-eco top-eco
+	CHECK_DB=$(ECO_QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
+	CHECK_DB=$(ECO_TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_utilization.tcl
+
+hold-buffers-eco: quad-eco top-eco
+	CHECK_DB=$(ECO_QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
+	CHECK_DB=$(ECO_TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
+
+idle-power-eco: signoff-quad-eco signoff-top-eco
+	POWER_LEVEL=roi_quad POWER_DB=$(ECO_QUAD_RESULTS)/6_final.odb POWER_OUT=build/idle_power/roi_quad-eco \
+	  POWER_SPEF=$(SIGNOFF_OUT)/roi_quad_eco/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
+	POWER_LEVEL=roi_top POWER_DB=$(ECO_TOP_RESULTS)/6_final.odb POWER_OUT=build/idle_power/roi_top-eco \
+	  POWER_QUAD_LIB=$(ECO_QUAD_HOME)/abstract/roi_quad_typ.lib \
+	  POWER_SPEF=$(SIGNOFF_OUT)/roi_top_eco/parasitics/typ_1p20V_25C.spef bash scripts/check_idle_power.sh
+
+tm2-spacing-eco: top-eco
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(ECO_TOP_RESULTS)/6_final.gds
+
+clock-report-eco: $(SRAM_VIEWS) signoff-quad-eco signoff-top-eco
+	SPEF_SLOW=$(SIGNOFF_OUT)/roi_quad_eco/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/roi_quad_eco/parasitics/fast_1p32V_m40C.spef WORK=build/clock_report/roi_quad-eco \
+	  bash scripts/clock_report.sh $(ECO_QUAD_RESULTS)/6_final.odb constraints/roi_quad.func.sdc constraints/roi_quad.shift.sdc
+	SPEF_SLOW=$(SIGNOFF_OUT)/roi_top_eco/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(SIGNOFF_OUT)/roi_top_eco/parasitics/fast_1p32V_m40C.spef WORK=build/clock_report/roi_top-eco \
+	  BLOCK_LIBERTY_SLOW=$(ECO_QUAD_HOME)/abstract/roi_quad_slow.lib \
+	  BLOCK_LIBERTY_FAST=$(ECO_QUAD_HOME)/abstract/roi_quad_fast.lib \
+	  bash scripts/clock_report.sh $(ECO_TOP_RESULTS)/6_final.odb constraints/roi_top.func.sdc constraints/roi_top.shift.sdc
 
 # Bad inputs that the own checks must reject; the layout cases need a final partition
 own-checks-test:

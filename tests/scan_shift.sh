@@ -5,11 +5,13 @@ set -euo pipefail
 
 usage() {
   echo "usage: tests/scan_shift.sh [--self-test] [--no-zero-delay] [--work DIR] [--jobs N] [--time-limit SECONDS]" >&2
-  echo "         [--views DIR] [--quad-parasitics DIR] [--top-parasitics DIR] QUAD [TOP]" >&2
+  echo "         [--views DIR] [--quad-parasitics DIR] [--top-parasitics DIR] [--quad-chains FILE] [--top-chains FILE]" >&2
+  echo "         QUAD [TOP]" >&2
   echo "  QUAD, TOP: a final database (.odb) with the stitch step's scan_chains.txt in the same folder" >&2
   echo "  --jobs: processes at once, each on one thread (3)" >&2
   echo "  --views: the memories' run-time Liberty copies (build/flow/views)" >&2
   echo "  --quad-parasitics, --top-parasitics: sign-off's extraction (build/signoff/LEVEL/parasitics)" >&2
+  echo "  --quad-chains, --top-chains: the stitch step's chain list, for a database without one (DATABASE folder)" >&2
   exit 2
 }
 
@@ -24,6 +26,8 @@ work=$project/build/scan_shift
 views=$project/build/flow/views
 quad_parasitics=$project/build/signoff/roi_quad/parasitics
 top_parasitics=$project/build/signoff/roi_top/parasitics
+quad_chain_list=
+top_chain_list=
 jobs=3
 time_limit=10800
 self_test=0
@@ -39,6 +43,8 @@ while [ $# -gt 0 ]; do
     --views) views=$2; shift ;;
     --quad-parasitics) quad_parasitics=$2; shift ;;
     --top-parasitics) top_parasitics=$2; shift ;;
+    --quad-chains) quad_chain_list=$(realpath -m "$2"); shift ;;
+    --top-chains) top_chain_list=$(realpath -m "$2"); shift ;;
     -h|--help) usage ;;
     -*) usage ;;
     *) databases+=("$(realpath "$1")") ;;
@@ -49,6 +55,8 @@ done
 [ "$jobs" -ge 1 ] || usage
 quad=${databases[0]}
 top=${databases[1]:-}
+quad_chain_list=${quad_chain_list:-$(dirname "$quad")/scan_chains.txt}
+top_chain_list=${top_chain_list:-$(dirname "$top")/scan_chains.txt}
 mkdir -p "$work"
 work=$(realpath "$work")
 start=$(date +%s)
@@ -97,11 +105,11 @@ liberty() {
 levels=(roi_quad)
 declare -A database=([roi_quad]=$quad [roi_top]=$top)
 declare -A parasitics=([roi_quad]=$quad_parasitics [roi_top]=$top_parasitics)
+declare -A chain_list=([roi_quad]=$quad_chain_list [roi_top]=$top_chain_list)
 [ -z "$top" ] || levels+=(roi_top)
 for level in "${levels[@]}"; do
   [ -f "${database[$level]}" ] || fail "missing ${database[$level]}"
-  chain_list=$(dirname "${database[$level]}")/scan_chains.txt
-  [ -f "$chain_list" ] || fail "missing $chain_list"
+  [ -f "${chain_list[$level]}" ] || fail "missing ${chain_list[$level]}"
   report=${parasitics[$level]}/../report.json
   [ -f "$report" ] || fail "missing $report"
   checksum=$(sha256sum "${database[$level]}" | cut -d ' ' -f 1)
@@ -238,14 +246,11 @@ write_views() {
 # Turn the chain lists into plusargs
 # The partition's chain k is chain 4q+k of the top.
 chain_args() {
-  local quad_chains top_chains
-  quad_chains=$(dirname "$quad")/scan_chains.txt
   if [ -z "$top" ]; then
-    awk '{printf "+length%d=%d ", $1, $3}' "$quad_chains"
+    awk '{printf "+length%d=%d ", $1, $3}' "$quad_chain_list"
   else
-    top_chains=$(dirname "$top")/scan_chains.txt
-    awk '{for (q = 0; q < 4; q++) printf "+length%d=%d ", 4 * q + $1, $3}' "$quad_chains"
-    awk '{printf "+length%d=%d ", $1, $3}' "$top_chains"
+    awk '{for (q = 0; q < 4; q++) printf "+length%d=%d ", 4 * q + $1, $3}' "$quad_chain_list"
+    awk '{printf "+length%d=%d ", $1, $3}' "$top_chain_list"
   fi
 }
 

@@ -93,6 +93,7 @@ protocol models.
 | `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It takes hours. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
+| `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
 | `make bench`, `make mutants` | The function checks of `signoff` on the RTL |
 | `make model` | The Murphi models of the slot protocol (outside CI) |
 | `make pictures` | The layout pictures in `runs/` |
