@@ -201,7 +201,10 @@ puts "Repair: wires of $destroyed nets removed"
 
 # Repair antennas on the global routes first
 # A repair after detailed routing sends the router through the whole block again, which took over 20 minutes here.
-repair_antennas -iterations 3
+# The incremental global route after a diode can stop on congestion that the global route before it did not show
+# (GRT-0232 after one diode in the partition's third round of run P10), so the repair keeps its guides regardless and
+# the detailed route below settles the wires.
+repair_antennas -iterations 3 -allow_congestion
 
 # Route, check antennas and fill as the routing stage does
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
