@@ -176,7 +176,10 @@ levels from one scripted flow*.
      - The slot manager's enabled registers get inferred gates, gated
        branches are delayed behind their gates, each partition clock pin has
        its own buffer, and the top's tree uses buffers of drive 8 at most.
-     - The idle power check, trials T7a to T7f and run T7
+       Each pixel register sits under its pin, so that the pixel bus's
+       idle toggling drives no long partition wire.
+     - The idle power check, trials T7a to T7f, run T7 (15.1%) and run T8
+       (13.3%)
    * - R-4
      - Seven loads over 600 fF behind buffers that the last repair round's
        resizer judged on wire load models.

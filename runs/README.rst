@@ -276,6 +276,39 @@ that decided something.
      - 0
      - 868,477
      - Closure of both levels from one scripted flow
+   * - P10
+     - 6514a6b
+     - ``roi_quad``, one ``make signoff`` in a fresh clone
+     - GDS after three repair rounds by the stop rule, whole sign-off (SIGNOFF PASS)
+     - +0.273
+     - 0
+     - +0.066 / +0.025
+     - 0
+     - 0
+     - 702,964
+     - Closure of both levels from one scripted flow
+   * - T8
+     - 6514a6b
+     - ``roi_top`` on the views of P10, same run
+     - GDS after three repair rounds, whole sign-off (SIGNOFF PASS)
+     - +0.157
+     - 0
+     - +0.099 / +0.031
+     - 0
+     - 0
+     - 863,065
+     - Closure of both levels from one scripted flow
+   * - P10-E
+     - 6514a6b
+     - ``roi_quad`` ECO of the late kit update on P10, same run
+     - GDS after two repair rounds, whole sign-off on the updated kit (SIGNOFF PASS)
+     - +0.130
+     - 0
+     - +0.073 / +0.027
+     - 0
+     - 0
+     - 703,704
+     - Late kit update by ECO
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

@@ -313,3 +313,122 @@ tree's drive-8 buffers ahead of the ungated taps.
 
 The late kit update's trial on the partition of P8, and why the top's ECO of
 T6 stopped, are recorded in *Late kit update by ECO (runs P8-E and T6-E)*.
+
+One whole run of make signoff (P10 and T8)
+------------------------------------------
+
+The idle window of T7 was read instance by instance before this run. The
+566 input buffers of the pixel bus took 1.674 mW of the idle 7.435 mW, each
+driving a partition pin of 156 fF (the typical view of P9). The global
+placer had put the pixel registers up to 580 um from their pins, and the
+wire from a pin to its register toggles with the bus even while the
+register's gate is closed, since the bench keeps the bus toggling between
+frames. The partition's placement now puts each pixel register and its port
+buffer under its pin (``flow/roi_quad/placed.tcl``), as the north band of
+the design specification intends. In a placement trial the path from pin to
+register spanned 27 um on average and 44 um at most, against 366 um and
+827 um in P9. The routed partition of P10 gives the pin 25 fF.
+
+``make signoff`` now runs as one graph under ``make -j6``. The partition's
+flow runs alone on 14 threads. Its sign-off (3 threads), the top's flow (8)
+and the partition's ECO (4) then run side by side, and the top's sign-off
+and the own checks run beside the top's ECO. Each own check waits for the
+database and the sign-off parasitics that it reads.
+
+The run started in a fresh clone at 290dfc8. The partition's third repair
+round stopped in the antenna repair on the global routes::
+
+    [INFO GRT-0015] Inserted 1 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The global route just before it had finished without overflow. The ECO's
+routing settings already passed ``-allow_congestion`` to this repair for the
+same fault on the updated kit, so the repair rounds now pass it too
+(6514a6b), and the same make ran again in the same clone. The stages up to
+the routed database were kept, since the fix changes only the rounds, which
+ran again from the routed stage and repeated the first two rounds' figures
+exactly at the same thread count. P10 and T8 are therefore one
+``make signoff`` from a clean checkout, resumed once at the partition's
+repair rounds after that fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P10 setup / hold (ns)
+     - P10 slew / load / fanout
+     - T8 setup / hold (ns)
+     - T8 slew / load / fanout
+   * - route
+     - -1.552 / -0.016
+     - 22 / 18 / 4
+     - -0.115 / -0.184
+     - 129 / 1 / 3
+   * - round 1
+     - +0.362 / +0.033
+     - 2 / 1 / 3
+     - -0.075 / +0.003
+     - 2 / 1 / 2
+   * - round 2
+     - +0.291 / +0.026
+     - 0 / 0 / 1
+     - -0.070 / +0.031
+     - 0 / 0 / 0
+   * - round 3
+     - +0.273 / +0.034 (pass)
+     - 0 / 0 / 0
+     - -0.061 / +0.034 (fail, last round)
+     - 0 / 0 / 0
+
+The top's stop rule failed in every round on the paths from ``scan_en`` to
+the partitions' ``scan_en`` pins. The flow's constraints give ``scan_en`` an
+input delay in ``func`` so that hold repair covers the shift paths, while
+sign-off holds it at 0 in ``func`` and times it at 40 ns in ``shift``. The
+next worst paths, the slot manager's gate enables, kept +0.16 ns after
+round 2, and sign-off read +0.157 ns. The stop rule should read sign-off's
+modes, which would have saved the top's third round. That change is not
+made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P9 / T7
+     - P10 / T8
+   * - Partition sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks (the clone had no locked limits beside it, so
+       ``lock`` was not applicable, and ``signoff lock`` passes)
+   * - Partition setup, hold slow / fast
+     - +0.311, +0.168 / +0.024 ns
+     - +0.273, +0.066 / +0.025 ns
+   * - Partition IR drop, utilization, power
+     - 0.054%, 52.7%, 91.5 mW
+     - 0.071%, 52.9%, 92.1 mW
+   * - Top sign-off
+     - SIGNOFF PASS, 30 checks (second run)
+     - SIGNOFF PASS, 30 checks
+   * - Top setup, hold slow / fast
+     - +0.096, +0.097 / +0.028 ns
+     - +0.157, +0.099 / +0.031 ns
+   * - Top IR drop, power over the full-load window
+     - 0.833%, 415 mW
+     - 0.829% (9.95 mV), 416 mW
+   * - Flat timing, func setup, hold slow / fast
+     - +0.096, +0.097 / +0.024 ns
+     - +0.157, +0.099 / +0.018 ns
+   * - Clock report, partition pins' slew at slow
+     - pass, 0.107 ns
+     - pass, 0.116 ns (limit 0.14 ns)
+   * - Hold buffers, partition / top
+     - 0.80% / 0.41%
+     - 1.37% / 0.29%
+   * - Idle against full load, partition
+     - 4.6% (2.857 of 61.549 mW)
+     - 4.7% (2.932 of 62.194 mW)
+   * - Idle against full load, top
+     - 15.1% (7.435 of 49.273 mW)
+     - 13.3% (6.332 of 47.649 mW)
+
+The top's idle combinational power fell from 1.869 to 1.053 mW. Utilization,
+TopMetal2 spacing and the clock report pass at both levels.

@@ -1,5 +1,5 @@
-Late kit update by ECO (runs P8-E and T6-E)
-===========================================
+Late kit update by ECO (runs P8-E, T6-E, P10-E and T8-E)
+========================================================
 
 The kit's late update bans seven cells and raises the wire capacitance of
 Metal1 to Metal5 by 15%. ``make kit`` writes the updated platform and
@@ -156,3 +156,47 @@ No ECO top exists, so its sign-off, the banned cell check of the ECO top and
 flat timing were not run. Idle power, the clock report and the scan shift
 simulation were not run on the ECO partition. Its hold buffer share (1.04%)
 and utilization (55.9%) checks pass.
+
+On the own checks' ECO targets (``make own-checks-eco``), the ECO partition
+of P8-E also passes the scan shift through its four chains at slow, fast and
+zero delay, the clock report in both modes at both corners, and idle power
+(5.1%, 3.280 of 64.148 mW).
+
+ECO of the frozen levels of one whole run (P10-E and T8-E)
+-----------------------------------------------------------
+
+``make signoff`` runs the ECO of each level on the frozen databases that it
+has just built, beside the frozen levels' sign-off, at 4 threads. The
+frozen partition P10 holds no banned cell, so the preparation swapped none
+and buffered six pedestal memory outputs that sat at their 64 fF limit on
+the updated rules. The wire capacitance that sign-off extracts at slow rose
+from 526.6 to 605.4 pF (15.0%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P10-E
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / load / fanout misses
+     - Stop rule (setup target 0)
+   * - prepared
+     - -0.151
+     - +0.029
+     - 2 / 2 / 0
+     - fail
+   * - round 1
+     - -0.153
+     - +0.024
+     - 0 / 0 / 0
+     - fail
+   * - round 2
+     - +0.130
+     - +0.027
+     - 0 / 0 / 0
+     - pass
+
+The ECO partition's sign-off on the updated kit said SIGNOFF PASS with 30
+checks, among them ``frozen`` (outline, pins and pin order against P10) and
+``lock``. Setup +0.130 ns, hold +0.073 / +0.027 ns at slow and fast, IR drop
+0.074%, utilization 52.9%, 93.9 mW over the full-load window.
