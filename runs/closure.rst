@@ -432,3 +432,12 @@ made.
 
 The top's idle combinational power fell from 1.869 to 1.053 mW. Utilization,
 TopMetal2 spacing and the clock report pass at both levels.
+
+A weakness of the clock report was found while the integration figures were
+renewed from this run. It reads sign-off's SPEF with over 1,000 warnings of
+nets not found, on clock nets whose names hold escaped characters (such as
+the clones of ``u_config_decoder/u_parse_gate``), and it gives the top's
+registers a mean ``core_clk`` arrival of 4.014 ns at slow where sign-off and
+flat timing give 4.306 ns. Its insertion figures may therefore be low. The
+check should fail on a clock net without parasitics. That change is not
+made, and the report's verdict on T8 rests on partly annotated clock nets.

@@ -200,3 +200,56 @@ The ECO partition's sign-off on the updated kit said SIGNOFF PASS with 30
 checks, among them ``frozen`` (outline, pins and pin order against P10) and
 ``lock``. Setup +0.130 ns, hold +0.073 / +0.027 ns at slow and fast, IR drop
 0.074%, utilization 52.9%, 93.9 mW over the full-load window.
+
+The top's ECO (T8-E) ran on the ECO partition's views and stopped in its
+second repair round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of T8-E
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / load / fanout misses
+   * - prepared
+     - -0.343
+     - +0.029
+     - 0 / 0 / 0
+   * - round 1
+     - -0.324
+     - +0.041
+     - 0 / 0 / 0
+   * - round 2
+     - stopped in ``repair_timing``
+     -
+     -
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_slot_manager/_4508_/Y' and net 'u_slot_manager/_1290_' at grid (1983600, 82800): found route to 1 pins, expected 8
+    Error: eco_repair.tcl, 156 RSZ-0074
+
+Each round chased the paths from ``scan_en`` to the partitions' ``scan_en``
+pins (worst endpoint ``u_quad0/scan_en``). The flow's constraints time
+``scan_en`` in ``func`` so that hold repair covers the shift paths, while
+sign-off holds it at 0 in ``func``, and the frozen top T8 shows the same
+artefact (-0.061 ns in the flow, +0.157 ns at sign-off). The resizer's
+buffer move then failed to rebuild a slot manager net of eight loads from
+its global route. Two changes are next and not made: let the stop rule and
+the setup repair read the ``func`` mode as sign-off constrains it, and give
+``repair_timing`` a move sequence without the buffer move on the top, or
+repair the failing net's global route first. No ECO top exists, so its
+sign-off and the own checks of the ECO levels (``make own-checks-eco``) did
+not run in this run. The banned cell check passes on P10, T8 and P10-E; it
+was run by hand on these three databases, since its target waits for the
+ECO top.
+
+A trial of the top's ECO (T8-Ea, 8 threads, in a copy of the run's ECO
+folders) then read setup with ``scan_en`` held low in the stop rule and in
+the setup repair, as the repair rounds now do. The prepared top read
+-0.212 ns and the first round -0.183 ns, both at the slot manager's inferred
+gate enables (``u_slot_manager/_6348_/GATE``, ``_6356_/GATE``), which lose
+the delay that balancing puts behind each gate. The first round ran without
+RSZ-0074. The trial stopped with the session, in its second round. The ECO
+top needs about 0.2 ns more at those enables, for example less delay behind
+the slot manager's gates or their enables registered nearer the gates.

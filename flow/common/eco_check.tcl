@@ -12,7 +12,11 @@ foreach corner $::env(CORNERS) {
 
 # Read the figures that sign-off judges
 # Slew and load are counted with test_mode free, as the repair sees it, since sign-off's shift mode sets it.
+# Setup is read with scan_en held low, as sign-off's func mode holds it. The flow's constraints time scan_en in func
+# only so that hold repair also covers the shift paths.
+set_case_analysis 0 [get_ports scan_en]
 set setup [worst_slack -max]
+unset_case_analysis [get_ports scan_en]
 set hold [worst_slack -min]
 unset_case_analysis [get_ports test_mode]
 set slews [sta::max_slew_violation_count]

@@ -153,7 +153,11 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Buffer every net that still comes near a slew or capacitance limit on the extracted wires
 source $::env(FLOW_DIR)/common/eco_limits.tcl
+# Repair setup with scan_en held low, as sign-off's func mode holds it, since the flow times it in func only for the
+# hold repair of the shift paths
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize new and resized cells only
