@@ -309,6 +309,28 @@ that decided something.
      - 0
      - 703,704
      - Late kit update by ECO
+   * - T8-E
+     - 6514a6b
+     - ``roi_top`` ECO of the late kit update on T8 and the views of P10-E, same run
+     - second repair round, stopped on RSZ-0074 in the setup repair
+     - -0.324 (stop rule, ``scan_en`` free)
+     -
+     - +0.041 / -
+     -
+     -
+     -
+     - Late kit update by ECO
+   * - T8-Ea
+     - 929938e
+     - ``roi_top`` ECO trial, setup read with ``scan_en`` held low
+     - first repair round (stopped with the session in the second)
+     - -0.183
+     -
+     - +0.033 / -
+     -
+     -
+     -
+     - Late kit update by ECO
    * - M3
      - a7689b6
      - ``roi_quad`` function checks
