@@ -66,11 +66,9 @@ levels from one scripted flow*.
      - ``test_mode`` selects the reset pin after the last register of every
        reset path.
      - The scan shift simulation through every chain, with zeros held in
-       every reset register (``tests/scan_shift.sh``). It passes on the
-       final top of run T6 with the partition of P8's third repair round,
-       and fails when the bypass is removed. With the fifth round's
-       partition it loses one register of each partition's chain 1, which
-       ``signoff/pending`` lists.
+       every reset register (``tests/scan_shift.sh``), with the routed
+       delays at slow and fast. It fails when the bypass is removed, and
+       passes through all 20 chains on runs P9 and T7, and P10 and T8.
    * - DR-6
      - At 3 or 2 pixels per cycle a frame decodes in 342 or 512 cycles
        against one accepted frame every 258, so the accepted rate settles

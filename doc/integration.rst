@@ -195,13 +195,16 @@ to the partition pins and inside the partition, as the clock report
 measured them on the final layouts with sign-off's parasitics.
 
 Balance your tree against the mean arrival at the top's registers, which is
-the point that every port budget counts from. The partitions' registers are
-clocked later than the top's, which is an open item (see `Open items`_).
+the point that every port budget counts from. In flat timing the mean
+arrival at each partition's registers is within 0.16 ns of the top's.
 
-The Liberty views also carry a clock tree path for each clock pin. In the
-top's views it matches the arrival at the partitions' clock pins rather than
-at the top's registers. The frozen partition's views were written without
-the wire delay of its tree, so their figures are shorter than the layout's.
+The Liberty views also carry a clock tree path for each clock pin. For
+``core_clk`` the top's views give a range that covers the top's registers at
+slow but not at fast (see `Figures`_), so take the insertion delays from the
+clock report's rows rather than from the views. The partition's views
+include the wire delay of its tree, but their mean register arrival at slow
+is 2.375 ns, against the 2.709 ns that the clock report measures on the
+layout.
 
 Resets
 ~~~~~~
@@ -370,30 +373,22 @@ Configuration master
 Open items
 ----------
 
-The frozen top is not signed off, and these views carry its open items. The
-table under `Figures`_ gives each one's figure.
+Both frozen levels are signed off, and so is the partition's ECO on the
+updated kit. These items are still open.
 
-* The top misses setup at the slow corner on paths from ``lane2_ready``,
-  and seven buffer outputs are over the 600 fF load limit.
-* The top's idle power is over 15% of its full load. Most of the idle
-  figure is clock power in the ungated trunk, its taps and its balancing
-  buffers.
-* The partitions' registers are clocked later than the top's, because the
-  top's tree was balanced against the partition views without wire delay.
-  Flat timing across the levels then misses hold at the partitions' inputs.
-* The scan shift simulation of the final databases loses one register in
-  chain 1 of every partition.
-* The frozen top's LEF and its IR drop analysis still take each whole
-  TopMetal2 strap as a supply pin, so the top's IR figure is fed along the
-  straps and not from the edges alone. Connect at the edges as stated under
-  `Power grid`_.
+* The top's ECO for the late kit update (T8-E) stopped in its second repair
+  round, so the top has no ECO database and no ECO views yet. The frozen
+  views from ``make handoff-frozen`` are signed off on the kit before the
+  update. The cause and the next steps are in *Late kit update by ECO*,
+  section "ECO of the frozen levels of one whole run (P10-E and T8-E)".
 
 Figures
 -------
 
-P8 is the signed-off partition and T6 the top built on it. The rows on the
-resolved constraints come from the release runs P9 and T7. The release run
-renews every row.
+P10 is the signed-off partition and T8 the top built on its views, both from
+one ``make signoff`` in a fresh clone. P10-E is the partition's ECO for the
+late kit update in the same run. One row comes from the earlier release run
+T7.
 
 .. list-table::
    :header-rows: 1
@@ -402,103 +397,127 @@ renews every row.
      - Figure
      - Run
    * - Outline of ``roi_top``
-     - 6,514.08 x 1,832.88 um
-     - T6
+     - 6,686.88 x 1,874.46 um
+     - T8
    * - Outline of ``roi_quad``
-     - 1,590.72 x 1,591.38 um
-     - P8
+     - 1,633.92 x 1,632.96 um
+     - P10
    * - Lower left corner of partition q (R0)
-     - (30.24 + 1,620.96 q, 211.68) um
-     - T6
+     - (30.24 + 1,664.16 q, 211.68) um
+     - T8
    * - TopMetal2 supply straps
-     - 31 pairs, 4.5 um wide at a 60 um pitch, VSS from y = 8.4 um and
-       VDD 7.5 um above each VSS strap
-     - T6
+     - 46 pairs, 10 um wide at a 40.49 um pitch, VSS from y = 21.52 um,
+       and each VDD strap 5.2 um clear of the VSS strap below it
+     - T8
    * - Supply pin shapes
-     - 2 um of each strap at the west and east edges, and the whole strap
-     - T6
+     - The last 10 um of each strap at the west and east edges, 92 shapes
+       for each net
+     - T8
    * - Static IR drop, partition
-     - 0.082% on VDD (0.99 mV), 0.051% on VSS
-     - P8
-   * - Static IR drop, top, fed along the whole straps
-     - 0.095% on VDD (1.14 mV), 0.069% on VSS
-     - T6
+     - 0.071% on VDD (0.86 mV), 0.057% on VSS
+     - P10
+   * - Static IR drop, top, fed at the west and east strap ends
+     - 0.70% on VDD (8.41 mV), 0.83% on VSS (9.95 mV)
+     - T8
    * - ``core_clk`` to the top's registers, min / mean / max
-     - 4.201 / 4.406 / 5.024 ns slow, 1.750 / 1.829 / 2.020 ns fast
-     - T6
+     - 3.747 / 4.014 / 4.537 ns slow, 1.568 / 1.653 / 1.837 ns fast
+     - T8
    * - ``link_clk`` to the top's registers, min / mean / max
-     - 2.232 / 2.430 / 2.778 ns slow, 1.003 / 1.059 / 1.184 ns fast
-     - T6
+     - 2.409 / 2.624 / 3.151 ns slow, 1.031 / 1.088 / 1.257 ns fast
+     - T8
    * - ``core_clk`` to the partitions' clock pins
-     - 2.933 to 3.194 ns slow, 1.179 to 1.273 ns fast
-     - T6
+     - 1.771 to 1.952 ns slow, 0.710 to 0.770 ns fast
+     - T8
    * - Partition clock pin to its registers, min / mean / max
-     - 2.525 / 2.724 / 3.097 ns slow, 1.077 / 1.202 / 1.337 ns fast
-     - P8
+     - 2.497 / 2.709 / 2.978 ns slow, 1.107 / 1.194 / 1.282 ns fast
+     - P10
    * - Partition clock pin to its SRAM clock pins
-     - 1.666 to 1.852 ns slow, 0.727 to 0.797 ns fast
-     - P8
+     - 1.692 to 1.825 ns slow, 0.740 to 0.805 ns fast
+     - P10
    * - Mean arrival that the port budgets count from, ``core_clk``
-     - 4.625 ns slow, 2.898 ns typical, 1.933 ns fast
-     - T6
+     - 4.306 ns slow, 2.670 ns typical, 1.764 ns fast
+     - T8
    * - Mean arrival that the port budgets count from, ``link_clk``
-     - 2.526 ns slow, 1.613 ns typical, 1.105 ns fast
-     - T6
+     - 2.769 ns slow, 1.715 ns typical, 1.140 ns fast
+     - T8
+   * - Mean arrival at each partition's registers against the top's, flat
+       timing
+     - -0.152 to +0.029 ns slow, +0.047 to +0.106 ns fast
+     - T8 on P10
    * - Clock tree path in the top's Liberty views, ``core_clk``
-     - 2.856 to 3.117 ns slow, 1.765 to 1.920 ns typical, 1.151 to 1.245 ns
+     - 1.672 to 4.698 ns slow, 1.039 to 2.935 ns typical, 0.682 to 0.743 ns
        fast
-     - T6
+     - T8
    * - Clock tree path in the top's Liberty views, ``link_clk``
-     - 2.180 to 2.694 ns slow, 1.425 to 1.719 ns typical, 0.999 to 1.184 ns
+     - 2.436 to 3.090 ns slow, 1.540 to 1.918 ns typical, 1.031 to 1.252 ns
        fast
-     - T6
+     - T8
    * - Clock tree path in the partition's Liberty views
-     - 0.897 to 2.105 ns slow, 0.574 to 1.341 ns typical, 0.395 to 0.927 ns
+     - 1.341 to 2.726 ns slow, 0.897 to 1.788 ns typical, 0.634 to 1.232 ns
        fast
-     - P8
+     - P10
+   * - Mean register arrival written beside the partition's views, which the
+       top's tree was balanced to
+     - 2.375 ns slow, 1.558 ns typical, 1.098 ns fast
+     - P10
    * - Worst setup and hold slack, partition
-     - Setup +0.247 ns slow, hold +0.030 ns fast
-     - P8
+     - Setup +0.273 ns slow, hold +0.025 ns fast
+     - P10
    * - Worst setup and hold slack, top (estimate, partitions timed by their
        views)
-     - Setup -0.046 ns slow from ``lane2_ready``, hold +0.028 ns slow and
-       +0.029 ns fast
-     - T6
-   * - Loads over the 600 fF limit, top
-     - 7 pins at slow, worst 696.5 fF
-     - T6
+     - Setup +0.157 ns slow at a clock gate enable in the slot manager, hold
+       +0.099 ns slow and +0.031 ns fast
+     - T8
+   * - Largest load at slow, top (limit 600 fF)
+     - 524.5 fF, and no pin over the limit
+     - T8
+   * - Flat timing across the levels in ``func``
+     - Setup +0.157 ns slow, hold +0.099 ns slow and +0.018 ns fast
+     - T8 on P10
    * - Flat hold at the partitions' inputs
-     - -0.747 ns slow, -0.315 ns fast
-     - T6 on P8
+     - +0.228 ns slow, +0.059 ns fast, both on ``pix_data``
+     - T8 on P10
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, partition
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - P9
+     - P10
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, top
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - T7
+     - T8
    * - Setup slack at typical with the slow corner's resolved constraints,
        top
      - 1.575 ns against sign-off's 1.636 ns in ``func``
      - T7
-   * - Standard-cell power of one partition at the typical corner, full load
-       / idle
-     - 63.32 / 3.13 mW, idle 4.9% of full load
-     - P8
-   * - Standard-cell power of the top's own cells at the typical corner, full
-       load / idle
-     - 60.71 / 12.54 mW, idle 20.7% of full load
-     - T6
+   * - Standard-cell power of one partition at the typical corner, full
+       load in sign-off's power check
+     - 62.86 mW
+     - P10
+   * - Idle standard-cell power of one partition against full load, idle
+       power check
+     - 4.7% (2.932 of 62.194 mW)
+     - P10
+   * - Standard-cell power of the top's own cells at the typical corner,
+       full load in sign-off's power check
+     - 47.67 mW
+     - T8
+   * - Idle standard-cell power of the top's own cells against full load,
+       idle power check
+     - 13.3% (6.332 of 47.649 mW)
+     - T8
    * - Power of the whole block at full load, SRAMs included
-     - 431.1 mW at the typical corner
-     - T6 on P8
+     - 416.3 mW at the typical corner
+     - T8 on P10
    * - Scan chain lengths
      - 1,148, 1,148, 1,148 and 1,149 registers in each partition, 2,038,
        2,039 and 2,039 on chains 16 to 18, and 629 on chain 19
-     - P8, T6
+     - P10, T8
    * - Sign-off verdict
-     - PASS for the partition, OPEN for the top
-     - P8, T6
+     - PASS for the partition and for the top
+     - P10, T8
+   * - Sign-off of the partition's ECO on the updated kit
+     - PASS, with setup +0.130 ns slow and hold +0.073 ns slow and +0.027 ns
+       fast
+     - P10-E

@@ -431,7 +431,9 @@ made.
      - 13.3% (6.332 of 47.649 mW)
 
 The top's idle combinational power fell from 1.869 to 1.053 mW. Utilization,
-TopMetal2 spacing and the clock report pass at both levels.
+TopMetal2 spacing and the clock report pass at both levels. The scan shift
+(``tests/scan_shift.sh``) passes through all 20 chains with the routed
+delays at slow and fast and in its zero-delay run, in about 95 minutes.
 
 A weakness of the clock report was found while the integration figures were
 renewed from this run. It reads sign-off's SPEF with over 1,000 warnings of

@@ -7,18 +7,38 @@ roi_quad,bench_idle_end_ns,111200
 roi_quad,bench_idle_start_ns,106200
 roi_quad,bench_output_bits_pct,57.91
 roi_quad,bench_slot_release_cycles,2
-roi_quad,cell_area_um2,698181
+roi_quad,cell_area_um2,702964
 roi_quad,core_area_um2,2.64017e+06
 roi_quad,die_area_um2,2.66813e+06
 roi_quad,excepted_endpoints,0
 roi_quad,exceptions,4
-roi_quad,hold_slack_ns,0.023951
+roi_quad,hold_slack_ns,0.024769
 roi_quad,period_ns,8.333
-roi_quad,power_mw,91.4948
-roi_quad,setup_slack_ns,0.311136
+roi_quad,power_mw,92.1463
+roi_quad,setup_slack_ns,0.27282
 roi_quad,synth_cells,33960
 roi_quad,timed_endpoints,20734
-roi_quad,wire_length_um,2.70363e+06
+roi_quad,wire_length_um,2.78127e+06
+roi_quad-eco,bench_accepted_frame_rate_khz,465.14
+roi_quad-eco,bench_accepted_frames_lost,0
+roi_quad-eco,bench_full_load_end_ns,103211
+roi_quad-eco,bench_full_load_start_ns,30111.5
+roi_quad-eco,bench_idle_end_ns,111200
+roi_quad-eco,bench_idle_start_ns,106200
+roi_quad-eco,bench_output_bits_pct,57.91
+roi_quad-eco,bench_slot_release_cycles,2
+roi_quad-eco,cell_area_um2,703704
+roi_quad-eco,core_area_um2,2.64017e+06
+roi_quad-eco,die_area_um2,2.66813e+06
+roi_quad-eco,excepted_endpoints,0
+roi_quad-eco,exceptions,4
+roi_quad-eco,hold_slack_ns,0.02662
+roi_quad-eco,period_ns,8.333
+roi_quad-eco,power_mw,93.8548
+roi_quad-eco,setup_slack_ns,0.130101
+roi_quad-eco,synth_cells,33960
+roi_quad-eco,timed_endpoints,20734
+roi_quad-eco,wire_length_um,2.78074e+06
 roi_top,bench_accepted_frame_rate_khz,465.14
 roi_top,bench_accepted_frames_lost,0
 roi_top,bench_full_load_end_ns,103211
@@ -27,16 +47,16 @@ roi_top,bench_idle_end_ns,111200
 roi_top,bench_idle_start_ns,106200
 roi_top,bench_output_bits_pct,57.91
 roi_top,bench_slot_release_cycles,2
-roi_top,cell_area_um2,868477
+roi_top,cell_area_um2,863065
 roi_top,core_area_um2,1.24434e+07
 roi_top,die_area_um2,1.25343e+07
-roi_top,excepted_endpoints,1228
+roi_top,excepted_endpoints,1230
 roi_top,exceptions,15
-roi_top,hold_slack_ns,0.027907
+roi_top,hold_slack_ns,0.030529
 roi_top,max_delays_ns,6.666
 roi_top,period_ns,8.333
-roi_top,power_mw,415.278
-roi_top,setup_slack_ns,0.096054
+roi_top,power_mw,416.259
+roi_top,setup_slack_ns,0.157272
 roi_top,synth_cells,32576
-roi_top,timed_endpoints,31366
-roi_top,wire_length_um,3.20557e+06
+roi_top,timed_endpoints,31367
+roi_top,wire_length_um,3.14661e+06

@@ -9,67 +9,63 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P9, in the run table): the five memories stand
+The routed partition (run P10, in the run table): the five memories stand
 against the west edge with their pins facing the two channels, and the logic
-column runs east of them. The routed top (run T7) is in
+column runs east of them. The routed top (run T8) is in
 `runs/roi_top_routed.png`.
 
 ## Status
 
-The figures below come from the release runs P9 and T7, which ran the stages
-of `make signoff` at commits 98754f7 (partition) and 19f21ea (top) in a fresh
-clone, and from the project's own checks on their final databases.
+The figures below come from runs P10 (partition) and T8 (top), one
+`make signoff` in a fresh clone at commit 6514a6b, resumed once at the
+partition's repair rounds after the fix that that commit makes, and from the
+project's own checks on their final databases in the same run.
 
 Both levels are signed off: each level's whole `signoff run` says SIGNOFF
-PASS, the partition with 29 checks on its fixed outline after three repair
-rounds that the flow's stop rule ran without a hand step, and the top with
-30 checks on the partition's views. The top's first whole run had failed on
-two stale rows of the pending list, on a partition GDS merged again after the
-partition's sign-off, and on a DRC deck that the kernel stopped for memory;
-the flow now guards against the second, and the run was repeated. Of the own
-checks, flat timing, the clock report, utilization, hold buffers and
-TopMetal2 spacing pass at both levels, and the scan shift passes through
-every chain with the routed delays at slow and fast. The top's idle power
-misses its limit by 0.1 points, which `signoff/pending` lists.
+PASS, the partition with 28 checks (its clone had no locked limits beside it,
+so `lock` was not applicable, and `signoff lock` passes) and the top with 30
+checks on the partition's views. The repair rounds ran by their stop rule
+without a hand step. Flat timing, the clock report, utilization, hold
+buffers, TopMetal2 spacing and idle power pass at both levels, and
+`signoff/pending` is empty. The scan shift passes through all 20 chains with
+the routed delays at slow and fast, and in its zero-delay run.
 
-`make signoff` did not run in one piece: the partition's stages ran at
-98754f7, and the top's at 19f21ea, which changed only the top's scripts and
-the repair rounds' clock fanout split. The kit's late update has scripts for
-the updated kit and the ECO of each level (`make kit`, `make quad-eco`,
-`make top-eco` and their sign-off targets), tried on the partition of P8, and
-has not run on P9 and T7. Release 1.0 is not made.
+The kit's late update ran as an ECO in the same run. The partition's ECO
+(P10-E) is signed off on the updated kit with 30 checks, its frozen outline
+and pins included. The top's ECO (T8-E) stopped in its second repair round, so the top is not signed off on the updated kit, and the own checks of the ECO levels have not run on this run's ECO databases. Release 1.0 is not made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P9 |
-| Accepted frames lost | 0 | 0 | P9 |
-| Output bits of the workload | 55% to 60% | 57.91% | P9 |
-| Slot release after a veto | at most 5 cycles | 2 cycles | P9 |
-| Line and branch coverage | 90% | passes | P9 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | P9 |
-| Partition die | 2.62 to 2.72 mm2 | 1,633.92 x 1,632.96 um, 2.668 mm2 | P9 |
-| Partition utilization | 53% | 52.7% | P9 |
-| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.311 ns | P9 |
-| Partition hold WNS, slow / fast | 0 | +0.168 / +0.024 ns | P9 |
-| Partition static IR drop | 1.0% of the supply | 0.054% | P9 |
-| Partition hold buffers | under 10% of cell area | 0.80% | P9 |
-| Partition memory clock lead | within the bounds that the design specification derives | passes at both corners | P9 |
-| Idle against full-load standard-cell power, partition | at most 15% | 4.6% (2.857 of 61.549 mW) | P9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T7 |
-| Top die | at most 12.9 mm2 | 6,686.88 x 1,874.46 um, 12.53 mm2 (3.57:1) | T7 |
-| Top setup WNS, slow, sign-off | 0 | +0.096 ns | T7 |
-| Top hold WNS, slow / fast, sign-off | 0 | +0.097 / +0.028 ns | T7 |
-| Top static IR drop, fed at the west and east edges | 2.0% of the supply | 0.833% (10.0 mV) | T7 |
-| Top DRC / LVS | clean | DRC 0, LVS passes | T7 |
-| Top loads and slews | within the library's limits | met | T7 |
-| Top hold buffers | under 10% of cell area | 0.41% | T7 |
-| Flat timing, func and shift at slow and fast | 0 | setup +0.096 ns, hold +0.097 / +0.024 ns | T7 |
-| Partition clock pins' slew at the top, slow | 0.14 ns | 0.107 ns | T7 |
-| Idle against full-load standard-cell power, top | at most 15% | 15.1% (7.435 of 49.273 mW) | T7 |
-| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T7 |
-| Scan shift, routed delays at slow and fast | every chain | 20 chains pass at both corners (zero-delay run passes too) | P9, T7 |
-| Banned cells at each level | none | none in P9 and T7 | P9, T7 |
-| Late kit update by ECO | the same targets | partition of P8: setup +0.247 ns, hold +0.220 / +0.058 ns on the updated kit, 29 sign-off checks pass, P8's old outline and the missing record row fail; the top's ECO of T6 stopped in its first round; not run on P9 and T7 | P8-E, T6-E |
+| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P10 |
+| Accepted frames lost | 0 | 0 | P10 |
+| Output bits of the workload | 55% to 60% | 57.91% | P10 |
+| Slot release after a veto | at most 5 cycles | 2 cycles | P10 |
+| Line and branch coverage | 90% | 99.7% / 98.7% | T8 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10 |
+| Partition die | 2.62 to 2.72 mm2 | 1,633.92 x 1,632.96 um, 2.668 mm2 | P10 |
+| Partition utilization | 53% | 52.9% | P10 |
+| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.273 ns | P10 |
+| Partition hold WNS, slow / fast | 0 | +0.066 / +0.025 ns | P10 |
+| Partition static IR drop | 1.0% of the supply | 0.071% | P10 |
+| Partition hold buffers | under 10% of cell area | 1.37% | P10 |
+| Partition memory clock lead | within the bounds that the design specification derives | passes at both corners | P10 |
+| Idle against full-load standard-cell power, partition | at most 15% | 4.7% (2.932 of 62.194 mW) | P10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T8 |
+| Top die | at most 12.9 mm2 | 6,686.88 x 1,874.46 um, 12.53 mm2 (3.57:1) | T8 |
+| Top setup WNS, slow, sign-off | 0 | +0.157 ns | T8 |
+| Top hold WNS, slow / fast, sign-off | 0 | +0.099 / +0.031 ns | T8 |
+| Top static IR drop, fed at the west and east edges | 2.0% of the supply | 0.829% (9.95 mV) | T8 |
+| Top DRC / LVS | clean | DRC 0, LVS passes | T8 |
+| Top loads and slews | within the library's limits | met | T8 |
+| Top hold buffers | under 10% of cell area | 0.29% | T8 |
+| Flat timing, func and shift at slow and fast | 0 | setup +0.157 ns, hold +0.099 / +0.018 ns | T8 |
+| Partition clock pins' slew at the top, slow | 0.14 ns | 0.116 ns | T8 |
+| Idle against full-load standard-cell power, top | at most 15% | 13.3% (6.332 of 47.649 mW) | T8 |
+| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T8 |
+| Scan shift, routed delays at slow and fast | every chain | 20 chains pass at both corners (zero-delay run passes too) | P10, T8 |
+| Banned cells at each level | none | none in P10, T8 and P10-E | P10, T8 |
+| Partition after the late kit update (ECO) | the same targets | SIGNOFF PASS, 30 checks: setup +0.130 ns, hold +0.073 / +0.027 ns, IR drop 0.074% | P10-E |
+| Top after the late kit update (ECO) | the same targets | not signed off: the ECO stopped in its second repair round (see runs/eco.rst) | T8-E |
 
 The run table and the record of each run are in `runs/`.
 
