@@ -70,7 +70,9 @@ quad-grt: quad-cts
 # passes or the level's number of rounds have run, four at the partition and three at the top, whose route takes
 # twice as long. Each round reads the wires of the one before, so that it sees the nets that the earlier resizer
 # added and could only estimate from wire load models. The last stage that was checked becomes
-# the routed database, passed or not, so that sign-off reports what is left.
+# the routed database, passed or not, so that sign-off reports what is left. A round's database that is newer than
+# the one it repaired is kept, so that rounds cut short by a stopped run go on from the last whole round; the repair
+# writes it under a temporary name and renames it once written. Its check always runs again.
 QUAD_ECO_ROUNDS ?= 4
 TOP_ECO_ROUNDS ?= 3
 eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)/5_route.rounds; else \
@@ -84,9 +86,13 @@ eco_rounds = if [ $(2)/5_route.rounds -nt $(2)/5_3_fillcell.odb ]; then cat $(2)
 	  echo "Repair rounds: $$source $$(cat $(2)/$$source.check)" | tee -a $(2)/5_route.rounds.part; \
 	  if grep -q ^PASS $(2)/$$source.check || [ $$round = last ]; then break; fi; \
 	  target=5_$$((round + 3))_eco; \
-	  rm -f $(2)/$$target.odb; \
-	  $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=$$source ECO_TARGET=$$target \
-	    RUN_LOG_NAME_STEM=$$target; \
+	  if [ $(2)/$$target.odb -nt $(2)/$$source.odb ]; then \
+	    echo "Repair rounds: $$target.odb is newer than $$source.odb and is kept"; \
+	  else \
+	    rm -f $(2)/$$target.odb; \
+	    $(1) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/eco_repair.tcl ECO_SOURCE=$$source ECO_TARGET=$$target \
+	      RUN_LOG_NAME_STEM=$$target; \
+	  fi; \
 	  [ -f $(2)/$$target.odb ] || { echo "Repair rounds: $$target.odb was not written"; exit 1; }; \
 	  source=$$target; \
 	done; \

@@ -223,4 +223,6 @@ global_connect
 check_placement
 
 # Save the database before any extraction, which would drop the router's patches
-write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
+# It takes its name only once whole, since the repair rounds keep a round's database that is newer than its source.
+write_db $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb.part
+file rename -force $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb.part $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
