@@ -16,8 +16,12 @@ if {![dict exists $block_slew_limits $corner]} {
 set block_slew_limit [dict get $block_slew_limits $corner]
 
 # Read the design with its built tree
-# A SPEF is read ahead of the constraints, as sign-off reads it. An estimate needs the clocks, to give clock nets
-# their own wire RC, so it follows them.
+# A SPEF is read ahead of the constraints, as sign-off reads it, and every driver with loads must then have its
+# parasitics. The timer takes a slash in a name as a step into a kept module, so the names of cells and nets outside
+# them are escaped first, as the hand-off escapes them. Read with the SPEF's own divider instead, the SPEF missed
+# every top-level net whose name holds a slash, such as the tree's clknet_4_1__leaf_u_config_decoder/output_clk, and
+# 2,903 drivers of the top of run T8 had no parasitics. An estimate needs the clocks, to give clock nets their own
+# wire RC, so it follows them.
 foreach library $::env(CLOCK_LIBERTY) {
   read_liberty $library
 }
@@ -25,10 +29,20 @@ read_db $::env(CLOCK_DB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 if {$spef ne ""} {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  source [file join [file dirname [info script]] handoff names.tcl]
+  escape_names [ord::get_db_block]
   read_spef $spef
-  sta::set_path_divider /
   set parasitics [file tail $spef]
+  source [file join [file dirname [info script]] parasitic_annotation.tcl]
+  set annotation [parasitic_annotation "Clock: $label"]
+  puts [format "Clock: %s, %d unannotated drivers, %d of them without loads, and %d partly annotated" $label \
+    [dict get $annotation unannotated] [dict get $annotation dangling] [dict get $annotation partial]]
+  set missing [dict get $annotation missing]
+  if {[llength $missing]} {
+    puts [join [lrange $missing 0 40] \n]
+    puts "Clock: $label, FAIL, [llength $missing] drivers with loads lack parasitics"
+    incr failures
+  }
 }
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1

@@ -60,54 +60,12 @@ proc capture {args} {
 # Count nets without parasitics
 # A driver with no load, such as the tree's dummy loads, needs none. Any other driver that the SPEF files miss, fully
 # or in part, is timed without its wire and fails the run.
-proc has_loads {pin} {
-  set pins [$pin connected_pin_iterator]
-  set found 0
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[$other is_load] && [$other is_leaf]} {
-      set found 1
-    }
-  }
-  $pins finish
-  return $found
-}
-set annotation [capture report_parasitic_annotation -report_unannotated]
-set counts {}
-set section ""
-set missing {}
-set dangling 0
-foreach line [split $annotation \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
-    dict set counts $section $count
-    continue
-  }
-
-  # Skip the loads listed under a partly annotated driver
-  if {[string trim $line] eq "" || [regexp {^  \S} $line]} {
-    continue
-  }
-  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
-    error "Flat: $label, unparsed line '$line' in the parasitic annotation report"
-  }
-  if {$section eq "partially unannotated"} {
-    lappend missing $name
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    set pin [sta::get_port_pin_error pin $name]
-  }
-  if {[has_loads $pin]} {
-    lappend missing $name
-  } else {
-    incr dangling
-  }
-}
-if {[dict size $counts] != 2} {
-  puts $annotation
-  error "Flat: $label, the parasitic annotation report has no count of unannotated drivers"
-}
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
+set annotation [parasitic_annotation "Flat: $label"]
+set missing [dict get $annotation missing]
+set dangling [dict get $annotation dangling]
+set counts [dict create unannotated [dict get $annotation unannotated] \
+  {partially unannotated} [dict get $annotation partial]]
 puts "Flat: $label, [dict get $counts unannotated] unannotated drivers, $dangling of them without loads, and [dict get $counts {partially unannotated}] partly annotated"
 if {[llength $missing]} {
   puts [join [lrange $missing 0 40] \n]

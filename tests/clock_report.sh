@@ -43,6 +43,14 @@ quad_spef=SPEF_SLOW=$QUAD_SIGNOFF/parasitics/slow_1p08V_125C.spef
 memory='u_slot_mem/u_bank\[0\]/u_macro'
 expect quad_built 0 "^Clock: .*, $memory lead [-0-9.]+ ns within " "$quad_database" constraints/roi_quad.func.sdc "$quad_spef"
 
+# The same with one clock net's parasitics taken out of the SPEF
+spef_file=$QUAD_SIGNOFF/parasitics/slow_1p08V_125C.spef
+clock_index=$(grep -m1 -E '^\*[0-9]+ clknet_' "$spef_file" | cut -d ' ' -f 1)
+awk -v index_name="$clock_index" '$1 == "*D_NET" && $2 == index_name {skip = 1}
+  skip && $1 == "*END" {skip = 0; next} !skip' "$spef_file" > "$WORK/quad_missing_net.spef"
+expect quad_missing_net 1 "^Clock: .*, FAIL, [0-9]+ drivers with loads lack parasitics$" "$quad_database" \
+  constraints/roi_quad.func.sdc SPEF_SLOW=$WORK/quad_missing_net.spef
+
 cat constraints/roi_quad.func.sdc - > "$WORK/quad_late_clock.sdc" <<'EOF'
 
 # Delay bank 0's clock by 1.5 ns after its gate
@@ -55,10 +63,12 @@ expect quad_late_clock 1 "^Clock: .*, $memory, FAIL, lead [-0-9.]+ ns below " "$
 
 cat constraints/roi_quad.func.sdc - > "$WORK/quad_late_enable.sdc" <<'EOF'
 
-# Delay bank 0's read enable by 5 ns before its pin
+# Delay bank 0's read enable by 7 ns before its pin
+# With 5 ns the lead of run P10's partition stayed within its bounds (1.02 ns against at most 1.14 ns), and the report
+# passed it rightly; 7 ns leaves no lead that meets the write setup.
 set enable [get_pins -of_objects [get_cells {u_slot_mem/u_bank[0]/u_macro}] -filter "name == A_REN"]
 set enable_driver [get_pins -of_objects [get_nets -of_objects $enable] -filter "direction == output"]
-set_assigned_delay -net -from $enable_driver -to $enable 5.0
+set_assigned_delay -net -from $enable_driver -to $enable 7.0
 EOF
 expect quad_late_enable 1 "^Clock: .*, $memory, FAIL, lead [-0-9.]+ ns above " "$quad_database" "$WORK/quad_late_enable.sdc" \
   "$quad_spef"

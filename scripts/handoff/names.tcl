@@ -20,5 +20,5 @@ proc escape_names {block} {
       incr escaped
     }
   }
-  puts "Hand-off: [dict size $modules] kept modules, $escaped names outside them escaped"
+  puts "Names: [dict size $modules] kept modules, $escaped names outside them escaped"
 }
