@@ -8,7 +8,7 @@ SIGNOFF_ARGS ?= --record
 PYTHON_EXE ?= python3
 
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
-.PHONY: signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
+.PHONY: release signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
 .PHONY: utilization hold-buffers idle-power tm2-spacing clock-report
 .PHONY: own-checks-eco scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco
 .PHONY: clock-report-eco
@@ -43,11 +43,16 @@ ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
 # Sign-off of every level from a clean checkout, then the project's own checks
 # The top is built on views written from the routed partition, and its sign-off reads the partition's run. The ECO of
 # the kit's late update runs on both frozen levels, the partition first, beside the frozen levels' sign-off and
-# checks. The partition's flow runs alone on 14 threads, and then the jobs side by side stay within 15 threads.
+# checks. The partition's flow runs alone on 14 threads, and then the jobs side by side stay within 15 threads, but
+# for the top's ECO: it is the longest job after the frozen top, and takes 8 threads beside the top's sign-off.
 # The settings go to a make of their own, since the partition views' prerequisites are fixed as the Makefile is read.
 signoff:
-	$(MAKE) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 ECO_CORES=4 \
-	  QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
+	$(MAKE) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 QUAD_ECO_CORES=4 \
+	  TOP_ECO_CORES=8 QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
+
+# The release run: the same, with sign-off's release bars at every level, frozen and ECO
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--record --release"
 
 signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks own-checks-eco
 
