@@ -156,6 +156,12 @@ source $::env(FLOW_DIR)/common/eco_limits.tcl
 # Repair setup with scan_en held low, as sign-off's func mode holds it, since the flow times it in func only for the
 # hold repair of the shift paths
 set_case_analysis 0 [get_ports scan_en]
+# Move clock gates down the delay chains behind them first, where the level balances its gated branches so
+if {[info exists ::env(CLOCK_DELAY_CELL)]} {
+  source $::env(FLOW_DIR)/common/eco_gates.tcl
+  puts "Repair: [eco_move_gates $::env(ECO_SETUP_TARGET) $::env(ECO_SETUP_MARGIN) $::env(CLOCK_BALANCE_STEP)] clock\
+    gates moved down their delay chains"
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
