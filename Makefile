@@ -50,9 +50,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 QUAD_ECO_CORES=4 \
 	  TOP_ECO_CORES=8 QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
 
-# The release run: the same, with sign-off's release bars at every level, frozen and ECO
+# The release run: the same, with sign-off's release bars at every level, frozen and ECO, then the hand-off views
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--record --release"
+	$(MAKE) --no-print-directory handoff
 
 signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks own-checks-eco
 
