@@ -199,12 +199,12 @@ the point that every port budget counts from. In flat timing the mean
 arrival at each partition's registers is within 0.16 ns of the top's.
 
 The Liberty views also carry a clock tree path for each clock pin. For
-``core_clk`` the top's views give a range that covers the top's registers at
-slow but not at fast (see `Figures`_), so take the insertion delays from the
-clock report's rows rather than from the views. The partition's views
-include the wire delay of its tree, but their mean register arrival at slow
-is 2.375 ns, against the 2.709 ns that the clock report measures on the
-layout.
+``core_clk`` the top's views give a range that ends short of the top's
+latest registers at slow (4.698 against 4.775 ns) and covers none of them at
+fast (see `Figures`_), so take the insertion delays from the clock report's
+rows rather than from the views. The partition's views include the wire
+delay of its tree, but their mean register arrival at slow is 2.375 ns,
+against the 2.713 ns that the clock report measures on the layout.
 
 Resets
 ~~~~~~
@@ -420,17 +420,17 @@ T7.
      - 0.70% on VDD (8.41 mV), 0.83% on VSS (9.95 mV)
      - T8
    * - ``core_clk`` to the top's registers, min / mean / max
-     - 3.747 / 4.014 / 4.537 ns slow, 1.568 / 1.653 / 1.837 ns fast
-     - T8
+     - 4.120 / 4.306 / 4.775 ns slow, 1.694 / 1.764 / 1.947 ns fast
+     - T8, clock report with every driver annotated
    * - ``link_clk`` to the top's registers, min / mean / max
-     - 2.409 / 2.624 / 3.151 ns slow, 1.031 / 1.088 / 1.257 ns fast
-     - T8
+     - 2.549 / 2.769 / 3.151 ns slow, 1.069 / 1.140 / 1.257 ns fast
+     - T8, clock report with every driver annotated
    * - ``core_clk`` to the partitions' clock pins
      - 1.771 to 1.952 ns slow, 0.710 to 0.770 ns fast
      - T8
    * - Partition clock pin to its registers, min / mean / max
-     - 2.497 / 2.709 / 2.978 ns slow, 1.107 / 1.194 / 1.282 ns fast
-     - P10
+     - 2.497 / 2.713 / 2.978 ns slow, 1.107 / 1.196 / 1.282 ns fast
+     - P10, clock report with every driver annotated
    * - Partition clock pin to its SRAM clock pins
      - 1.692 to 1.825 ns slow, 0.740 to 0.805 ns fast
      - P10

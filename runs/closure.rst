@@ -443,3 +443,22 @@ registers a mean ``core_clk`` arrival of 4.014 ns at slow where sign-off and
 flat timing give 4.306 ns. Its insertion figures may therefore be low. The
 check should fail on a clock net without parasitics. That change is not
 made, and the report's verdict on T8 rests on partly annotated clock nets.
+
+The report now reads the SPEF onto the database with the names outside the
+kept modules escaped, as the hand-off escapes them, and no longer sets the
+SPEF's divider (``|``) on the timer: with that divider, every top-level net
+whose name holds a slash, such as ``clknet_4_1__leaf_u_config_decoder/output_clk``,
+was missed, and 2,903 drivers of T8 had no parasitics. It then fails on any
+driver with loads that lacks parasitics, through the same procedure as flat
+timing (``scripts/parasitic_annotation.tcl``). Run again on T8 and P10 at
+447b760, it passes at both levels, modes and corners; the only drivers
+without parasitics are the trees' dummy loads (219 at the top, 289 in the
+partition), which drive nothing. The top's registers now read
+4.120 / 4.306 / 4.775 ns at slow and 1.694 / 1.764 / 1.947 ns at fast, the
+mean equal to sign-off's 4.306 ns; the partition's read
+2.497 / 2.713 / 2.978 ns at slow. ``tests/clock_report.sh`` gained a case
+with one clock net's parasitics taken out of the partition's SPEF, which
+fails as it should. Its late-enable case delayed bank 0's read enable by
+5 ns, which P10's lead still met (1.02 ns against at most 1.14 ns), so the
+report passed it rightly and the test missed; it now delays the enable by
+7 ns and fails as it should. The test passes in full on P10 and T8.
