@@ -87,6 +87,7 @@ protocol models.
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It takes hours. |
+| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. It takes longer than `make signoff`. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
 | `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
@@ -111,7 +112,7 @@ each has been seen to fail on a bad input:
 | Hold-buffer share of cell area | `scripts/check_hold_buffers.tcl` | added hold buffers (`tests/check_cases.sh`) |
 | Idle against full-load power | `scripts/check_idle_power.sh` | the full window read as idle (`--self-test`) |
 | TopMetal2 wide-line spacing | `scripts/tm2_spacing.py` | two lines 4 um apart (`tests/tm2_spacing.sh`) |
-| Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree (`tests/clock_report.sh`) |
+| Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run by hand on final databases) |
 | No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
 
 ## Documents
