@@ -323,13 +323,35 @@ that decided something.
    * - T8-Ea
      - 929938e
      - ``roi_top`` ECO trial, setup read with ``scan_en`` held low
-     - first repair round (stopped with the session in the second)
-     - -0.183
+     - second repair round (stopped with the session in the third)
+     - -0.019 (stop rule)
      -
-     - +0.033 / -
+     - +0.040 / -
      -
      -
      -
+     - Late kit update by ECO
+   * - T8-Eb
+     - e770530
+     - ``roi_top`` ECO trial, T8-Ea resumed after its second round
+     - third repair round, stopped before its sign-off
+     - -0.151 (stop rule)
+     -
+     - +0.034 / -
+     -
+     -
+     -
+     - Late kit update by ECO
+   * - T8-Ec
+     - 6322e5d
+     - ``roi_top`` ECO on T8 and the views of P10-E, clock gates moved down their delay chains, from T8-Ea's prepared database
+     - GDS after one repair round, whole sign-off on the updated kit (SIGNOFF PASS)
+     - +0.072
+     - 0
+     - +0.104 / +0.035
+     - 0
+     - 0
+     - 863,388
      - Late kit update by ECO
    * - M3
      - a7689b6

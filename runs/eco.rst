@@ -1,5 +1,5 @@
-Late kit update by ECO (runs P8-E, T6-E, P10-E and T8-E)
-========================================================
+Late kit update by ECO (runs P8-E, T6-E, P10-E, T8-E and T8-Ec)
+================================================================
 
 The kit's late update bans seven cells and raises the wire capacitance of
 Metal1 to Metal5 by 15%. ``make kit`` writes the updated platform and
@@ -253,3 +253,134 @@ the delay that balancing puts behind each gate. The first round ran without
 RSZ-0074. The trial stopped with the session, in its second round. The ECO
 top needs about 0.2 ns more at those enables, for example less delay behind
 the slot manager's gates or their enables registered nearer the gates.
+
+The top's ECO on T8: clock gates moved down their chains (T8-Eb, T8-Ec)
+-----------------------------------------------------------------------
+
+T8-Ea's second round had finished before the trial stopped. T8-Eb went on in
+the same folders at 8 threads, at e770530, which keeps a repair round's
+database that is newer than its source, so that rounds 1 and 2 were kept and
+checked again (the same figures) and round 3 ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of T8-Ea / T8-Eb
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / load / fanout misses
+   * - prepared
+     - -0.212
+     - +0.029
+     - 0 / 0 / 0
+   * - round 1
+     - -0.183
+     - +0.033
+     - 0 / 0 / 0
+   * - round 2
+     - -0.019
+     - +0.040
+     - 0 / 0 / 0
+   * - round 3
+     - -0.151
+     - +0.034
+     - 0 / 0 / 0
+
+Round 3 resized three cells and swapped the pins of 14, judged on wire load
+models (EST-0027), and made the worst enable 0.13 ns worse once routed and
+extracted. Every buffer move of its setup repair failed
+(``RSZ-0075 makeBufferedNet failed``, for example on
+``u_slot_manager/slot_state[10]$_DFF_PN0_/Q``, which drove five loads and
+258 fF at a 0.68 ns slew on the worst path), since the resizer builds no
+buffered net on wires read from SPEF. T8-Eb was stopped before its sign-off.
+
+The worst path of round 2 shows the cause: the enable of
+``u_slot_manager/_6356_`` is launched at 4.659 ns by a register of the
+slot manager and captured at the gate's clock pin at 2.118 ns. The clock
+balance delays each gated branch behind its gate, where the buffers stop
+while the gate is idle (roi_top/clock_balance.tcl), so the gate's clock pin
+comes 17 delay buffers, about 2.5 ns, ahead of the registers around it, and
+its enable has that much less of the cycle. The late update's wire
+capacitance took the rest.
+
+The repair rounds now move such a gate down its own chain before the setup
+repair (``flow/common/eco_gates.tcl``): a gate whose enable misses the setup
+target and margin is rewired after as many of its delay buffers as make up
+the miss, at 0.12 ns each, keeping at least one behind it. No cell is added,
+removed or moved; the gate's clock pin takes those buffers' delay, and its
+registers keep their arrival, since the same cells stay on their path in
+another order. Those buffers then run while the gate is idle. On T8-Ea's
+prepared database the timer, with the changed nets on wire load models,
+read the eight slot manager enables at +0.10 to +0.22 ns after the moves.
+
+T8-Ec ran the top's ECO again from T8-Ea's prepared database, at 6322e5d, at
+8 threads, beside the release run's partition flow. Its first round moved
+eight gates by 1 to 4 of their 17 buffers (20 buffers in all), and the stop
+rule passed after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of T8-Ec
+     - Setup (ns)
+     - Hold (ns)
+     - Slew / load / fanout misses
+     - Stop rule
+   * - prepared
+     - -0.212
+     - +0.029
+     - 0 / 0 / 0
+     - fail
+   * - round 1
+     - +0.072
+     - +0.035
+     - 0 / 0 / 0
+     - pass
+
+The ECO top's sign-off on the updated kit (``make signoff-top-eco``, 8
+threads) said SIGNOFF PASS with 31 checks, among them ``frozen`` (ports,
+logic, pins, pin order and outline against T8), ``lock``, DRC and LVS.
+Setup +0.072 ns and hold +0.104 / +0.035 ns at slow and fast, IR drop 0.854%
+fed at the west and east strap ends, 424.5 mW over the full-load window
+(375.4 mW of it in the partitions' views). The wire capacitance that sign-off
+extracts at slow rose from 622.8 pF in T8 to 717.1 pF (15.2%). Sign-off counts
+15 cells added (the round's three hold buffers among them) and 5 resized,
+and none moved.
+
+The own checks of the ECO levels ran on P10-E and T8-Ec in the same folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P10-E
+     - T8-Ec
+   * - Flat timing, func and shift at slow and fast
+     - inside T8-Ec
+     - pass: setup +0.072 ns, hold +0.104 / +0.027 ns
+   * - Clock report, both modes at slow and fast
+     - pass: registers 2.558 / 2.788 / 3.071 ns at slow
+     - pass: registers 4.250 / 4.461 / 4.941 ns at slow, partition pin slew
+       0.127 ns (limit 0.14 ns)
+   * - Utilization
+     - pass, 52.9%
+     - pass, cell fill 48.8% outside the macros, aspect 3.57
+   * - Hold buffers
+     - pass, 1.37%
+     - pass, 0.30%
+   * - Idle against full-load standard-cell power
+     - pass, 4.8% (3.039 of 63.886 mW)
+     - pass, 13.4% (6.583 of 49.074 mW)
+   * - TopMetal2 spacing (TM2.bR)
+     - top only
+     - pass
+   * - Banned cells (run by hand, with P10 and T8)
+     - none
+     - none
+
+The 20 delay buffers ahead of the moved gates raise the top's idle power
+from 6.332 mW in T8 to 6.583 mW, with the higher wire capacitance. The scan
+shift was not run on T8-Ec; the release run runs it on its own ECO levels.
+The banned cell check passes on all four databases, P10 and T8 included,
+since neither frozen level holds a banned cell, so it cannot fail on them;
+it is seen to fail on a database with one cell swapped to a banned one.

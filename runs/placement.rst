@@ -80,7 +80,7 @@ into a holding register on the link side (run T2).
      - +2.341 / +0.025
      - 39,640
 
-Both levels are inside the issue's bound of -0.42 ns at placement. Clock
+Both levels are inside the bound of -0.42 ns at placement. Clock
 trees, scan and routing will take part of that margin.
 
 The floorplan check (``scripts/check_floorplan.tcl``) was seen to fail on a
