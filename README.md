@@ -32,7 +32,13 @@ the routed delays at slow and fast, and in its zero-delay run.
 
 The kit's late update ran as an ECO in the same run. The partition's ECO
 (P10-E) is signed off on the updated kit with 30 checks, its frozen outline
-and pins included. The top's ECO (T8-E) stopped in its second repair round, so the top is not signed off on the updated kit, and the own checks of the ECO levels have not run on this run's ECO databases. Release 1.0 is not made.
+and pins included. The top's ECO of that run (T8-E) stopped in its second
+repair round. The top's ECO was then run again from the same frozen top and
+ECO partition as T8-Ec, at commit 6322e5d, whose repair rounds move a clock
+gate down the delay chain behind it when its enable misses setup: it is
+signed off on the updated kit with 31 checks, and the own checks of the ECO
+levels pass on P10-E and T8-Ec but for the scan shift, which has not run on
+them. Release 1.0 is not made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,7 +71,7 @@ and pins included. The top's ECO (T8-E) stopped in its second repair round, so t
 | Scan shift, routed delays at slow and fast | every chain | 20 chains pass at both corners (zero-delay run passes too) | P10, T8 |
 | Banned cells at each level | none | none in P10, T8 and P10-E | P10, T8 |
 | Partition after the late kit update (ECO) | the same targets | SIGNOFF PASS, 30 checks: setup +0.130 ns, hold +0.073 / +0.027 ns, IR drop 0.074% | P10-E |
-| Top after the late kit update (ECO) | the same targets | not signed off: the ECO stopped in its second repair round (see runs/eco.rst) | T8-E |
+| Top after the late kit update (ECO) | the same targets | SIGNOFF PASS, 31 checks: setup +0.072 ns, hold +0.104 / +0.035 ns, IR drop 0.854%, DRC 0, LVS passes; flat timing, clock report, utilization, hold buffers (0.30%), TM2.bR and idle power (13.4%) pass | T8-Ec |
 
 The run table and the record of each run are in `runs/`.
 
