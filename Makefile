@@ -51,8 +51,9 @@ signoff:
 	  TOP_ECO_CORES=8 QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
 
 # The release run: the same, with sign-off's release bars at every level, frozen and ECO, then the hand-off views
+# Sign-off compares a release's figures with the record and writes none (--record is refused beside --release).
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--record --release"
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	$(MAKE) --no-print-directory handoff
 
 signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks own-checks-eco
