@@ -373,14 +373,19 @@ Configuration master
 Open items
 ----------
 
-Both frozen levels are signed off, and so is the partition's ECO on the
-updated kit. These items are still open.
+Both frozen levels are signed off, and so are both ECO levels on the
+updated kit: the partition's ECO P10-E and the top's ECO T8-Ec, run again
+from the same frozen top after the top's ECO of that run (T8-E) had stopped
+in its second repair round. These items are still open.
 
-* The top's ECO for the late kit update (T8-E) stopped in its second repair
-  round, so the top has no ECO database and no ECO views yet. The frozen
-  views from ``make handoff-frozen`` are signed off on the kit before the
-  update. The cause and the next steps are in *Late kit update by ECO*,
-  section "ECO of the frozen levels of one whole run (P10-E and T8-E)".
+* The ECO views of T8-Ec were not handed off: ``make handoff-eco`` wrote and
+  read back the partition's ECO views, but stopped at the top's power table,
+  which matches the database against the inputs that sign-off records, and
+  sign-off records only files inside the project, where T8-Ec's folders
+  were not. The release run builds both ECO levels under ``build/``.
+* The scan shift has not run on the ECO levels. See *Late kit update by
+  ECO*, section "The top's ECO on T8: clock gates moved down their chains
+  (T8-Eb, T8-Ec)".
 
 Figures
 -------
@@ -521,3 +526,16 @@ T7.
      - PASS, with setup +0.130 ns slow and hold +0.073 ns slow and +0.027 ns
        fast
      - P10-E
+   * - Sign-off of the top's ECO on the updated kit
+     - PASS, with setup +0.072 ns slow and hold +0.104 ns slow and +0.035 ns
+       fast
+     - T8-Ec on P10-E
+   * - Mean arrival that the port budgets count from, ``core_clk``, ECO top
+     - 4.461 ns slow, 2.761 ns typical, 1.817 ns fast
+     - T8-Ec
+   * - Static IR drop, ECO top, fed at the west and east strap ends
+     - 0.854% (10.25 mV)
+     - T8-Ec
+   * - Idle standard-cell power of the ECO top's own cells against full load
+     - 13.4% (6.583 of 49.074 mW)
+     - T8-Ec
