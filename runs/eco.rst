@@ -380,7 +380,12 @@ The own checks of the ECO levels ran on P10-E and T8-Ec in the same folders:
 
 The 20 delay buffers ahead of the moved gates raise the top's idle power
 from 6.332 mW in T8 to 6.583 mW, with the higher wire capacitance. The scan
-shift was not run on T8-Ec; the release run runs it on its own ECO levels.
+shift (``make scan-shift-eco``) and the top's hand-off views
+(``make handoff-eco``) refused T8-Ec: each ties sign-off's parasitics or
+power to the database through the inputs that sign-off records, and
+sign-off records only files inside the project, where T8-Ec's folders (in a
+copy of T8-Ea's) were not. The partition's ECO views were written and read
+back. The release run builds both ECO levels under ``build/``.
 The banned cell check passes on all four databases, P10 and T8 included,
 since neither frozen level holds a banned cell, so it cannot fail on them;
 it is seen to fail on a database with one cell swapped to a banned one.
