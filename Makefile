@@ -51,7 +51,8 @@ signoff:
 	  TOP_ECO_CORES=8 QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
 
 # The release run: the same, with sign-off's release bars at every level, frozen and ECO, then the hand-off views
-# Sign-off compares a release's figures with the record and writes none (--record is refused beside --release).
+# Sign-off compares a release's figures with the record (runs/signoff.csv, within 2%) and writes none, since it
+# refuses --record beside --release. The record comes from a make signoff of the same commit, committed first.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 	$(MAKE) --no-print-directory handoff

@@ -93,7 +93,7 @@ protocol models.
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It takes hours. |
-| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. It takes longer than `make signoff`. |
+| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
 | `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
