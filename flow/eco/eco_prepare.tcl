@@ -87,8 +87,11 @@ foreach buffer $buffers {
 }
 
 # Keep the frozen database when nothing changed
+# The copy takes the time of its writing, since a copy that keeps its source's time in whole seconds is older than
+# the source, and make would then prepare again and repeat every repair round on its next call.
 if {$swapped + $buffered == 0} {
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE).odb $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
+  exec touch $::env(RESULTS_DIR)/$::env(ECO_TARGET).odb
   puts "Prepare: nothing to change, $::env(ECO_TARGET).odb is the frozen database"
   exit
 }
