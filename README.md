@@ -38,7 +38,15 @@ ECO partition as T8-Ec, at commit 6322e5d, whose repair rounds move a clock
 gate down the delay chain behind it when its enable misses setup: it is
 signed off on the updated kit with 31 checks, and the own checks of the ECO
 levels pass on P10-E and T8-Ec but for the scan shift, which has not run on
-them. Release 1.0 is not made.
+them.
+
+Release 1.0 is not made. The release run (`make release`, in a fresh clone;
+record in `runs/release.rst`) signed off the partition (P11, equal to P10)
+and the partition's ECO under `--release`; the top (T9) passed every check
+but `record`, since its setup (+0.336 ns) left the record of T8 (+0.157 ns)
+by more than 2%. The record in `runs/signoff.csv` now holds T9 and the top's
+ECO of the same run (T9-E), each written by a sign-off of its own. The
+release's own checks, scan shift and hand-off have not run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
