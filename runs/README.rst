@@ -353,6 +353,39 @@ that decided something.
      - 0
      - 863,388
      - Late kit update by ECO
+   * - P11
+     - d76a186, 411cf55
+     - ``roi_quad``, release run in a fresh clone
+     - GDS after three repair rounds, release sign-off (SIGNOFF PASS)
+     - +0.273
+     - 0
+     - +0.066 / +0.025
+     - 0
+     - 0
+     - 702,964
+     - Release run
+   * - T9
+     - d76a186, 411cf55
+     - ``roi_top`` on the views of P11, release run
+     - GDS after two repair rounds; release sign-off failed ``record`` alone, recording sign-off SIGNOFF PASS
+     - +0.336
+     - 0
+     - +0.099 / +0.024
+     - 0
+     - 0
+     - 862,972
+     - Release run
+   * - P11-E
+     - d76a186, 411cf55
+     - ``roi_quad`` ECO on P11, release run
+     - GDS after two repair rounds, release sign-off on the updated kit (SIGNOFF PASS)
+     - +0.074
+     - 0
+     - +0.086 / +0.028
+     - 0
+     - 0
+     - 703,795
+     - Release run
    * - M3
      - a7689b6
      - ``roi_quad`` function checks
