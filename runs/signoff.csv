@@ -47,16 +47,37 @@ roi_top,bench_idle_end_ns,111200
 roi_top,bench_idle_start_ns,106200
 roi_top,bench_output_bits_pct,57.91
 roi_top,bench_slot_release_cycles,2
-roi_top,cell_area_um2,863065
+roi_top,cell_area_um2,862972
 roi_top,core_area_um2,1.24434e+07
 roi_top,die_area_um2,1.25343e+07
 roi_top,excepted_endpoints,1230
 roi_top,exceptions,15
-roi_top,hold_slack_ns,0.030529
+roi_top,hold_slack_ns,0.0238
 roi_top,max_delays_ns,6.666
 roi_top,period_ns,8.333
-roi_top,power_mw,416.259
-roi_top,setup_slack_ns,0.157272
+roi_top,power_mw,416.364
+roi_top,setup_slack_ns,0.33586
 roi_top,synth_cells,32576
 roi_top,timed_endpoints,31367
-roi_top,wire_length_um,3.14661e+06
+roi_top,wire_length_um,3.14622e+06
+roi_top-eco,bench_accepted_frame_rate_khz,465.14
+roi_top-eco,bench_accepted_frames_lost,0
+roi_top-eco,bench_full_load_end_ns,103211
+roi_top-eco,bench_full_load_start_ns,30111.5
+roi_top-eco,bench_idle_end_ns,111200
+roi_top-eco,bench_idle_start_ns,106200
+roi_top-eco,bench_output_bits_pct,57.91
+roi_top-eco,bench_slot_release_cycles,2
+roi_top-eco,cell_area_um2,863440
+roi_top-eco,core_area_um2,1.24434e+07
+roi_top-eco,die_area_um2,1.25343e+07
+roi_top-eco,excepted_endpoints,1230
+roi_top-eco,exceptions,15
+roi_top-eco,hold_slack_ns,0.025168
+roi_top-eco,max_delays_ns,6.666
+roi_top-eco,period_ns,8.333
+roi_top-eco,power_mw,424.642
+roi_top-eco,setup_slack_ns,0.246647
+roi_top-eco,synth_cells,32576
+roi_top-eco,timed_endpoints,31367
+roi_top-eco,wire_length_um,3.14458e+06
