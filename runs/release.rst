@@ -79,3 +79,55 @@ What happened
    copy now takes the time of its writing (``flow/eco/eco_prepare.tcl``);
    in this clone its time was set by hand to the next second, before the
    rounds' record, which the make then kept.
+
+6. With the new record in the clone, each level's release sign-off ran
+   again as the make runs it, by hand in the same clone, and every level
+   passed under ``--release``:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Level
+        - Checks
+        - Setup (ns)
+        - Hold slow / fast (ns)
+        - IR drop
+        - Power at full load
+      * - P11
+        - SIGNOFF PASS, 30
+        - +0.273
+        - +0.066 / +0.025
+        - 0.071%
+        - 92.1 mW
+      * - T9 on P11
+        - SIGNOFF PASS, 31
+        - +0.336
+        - +0.099 / +0.024
+        - 0.831%
+        - 416.4 mW
+      * - P11-E
+        - SIGNOFF PASS, 31
+        - +0.074
+        - +0.086 / +0.028
+        - 0.074%
+        - 93.9 mW
+      * - T9-E on P11-E
+        - SIGNOFF PASS, 32
+        - +0.247
+        - +0.112 / +0.025
+        - 0.855%
+        - 424.6 mW
+
+   T9-E's sign-off counts 19 cells added, 9 resized and 22 moved against
+   T9, with its outline, ports, pins and pin order unchanged. Its wire
+   capacitance at slow is 716.6 pF.
+
+Not done
+--------
+
+The release's own checks, scan shift and hand-off did not run within the
+make, and the release is not one uninterrupted make from a clean checkout:
+the make was resumed once after the sign-off flag fix, the top's ECO was
+finished in a further make, and the sign-offs were repeated by hand once
+the record held T9 and T9-E. The next release run is one ``make release``
+from a clean checkout at a commit whose record holds these figures.
