@@ -378,14 +378,13 @@ updated kit: the partition's ECO P10-E and the top's ECO T8-Ec, run again
 from the same frozen top after the top's ECO of that run (T8-E) had stopped
 in its second repair round. These items are still open.
 
-* The ECO views of T8-Ec were not handed off: ``make handoff-eco`` wrote and
-  read back the partition's ECO views, but stopped at the top's power table,
-  which matches the database against the inputs that sign-off records, and
-  sign-off records only files inside the project, where T8-Ec's folders
-  were not. The release run builds both ECO levels under ``build/``.
-* The scan shift has not run on the ECO levels. See *Late kit update by
-  ECO*, section "The top's ECO on T8: clock gates moved down their chains
-  (T8-Eb, T8-Ec)".
+* Release 1.0 is not made. The release run (P11, T9, P11-E and T9-E, see
+  *Release run*) signs off every level under ``--release`` and writes and
+  reads back every view of ``make handoff``, but its scan shift did not run,
+  and it was not one uninterrupted make.
+* The scan shift has not run on the ECO levels.
+* The figures below come from P10, T8 and T8-Ec. P11 is P10's database
+  again; T9 and T9-E differ from T8 and T8-Ec (see *Release run*).
 
 Figures
 -------

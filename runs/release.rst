@@ -14,7 +14,8 @@ What happened
    ``--record`` beside ``--release``, and the target passed both. The
    target now passes ``--release`` alone (411cf55), and the same make ran
    again in the same clone, keeping the partition's flow.
-2. P11 repeated P10 to the last figure: repair rounds -1.552, +0.362,
+2. P11 repeated P10: its final database and DEF are byte for byte those of
+   P10 (equal SHA-256), after the same repair rounds -1.552, +0.362,
    +0.291 and +0.273 ns against the target of 0.25 ns, and its release
    sign-off said SIGNOFF PASS with 30 checks (``record`` among them): setup
    +0.273 ns, hold +0.025 ns at fast, 92.1 mW.
@@ -122,11 +123,47 @@ What happened
    T9, with its outline, ports, pins and pin order unchanged. Its wire
    capacitance at slow is 716.6 pF.
 
+7. The own checks then ran in the same clone through their make targets,
+   on the frozen and the ECO levels, all passing:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Check
+        - P11 and T9
+        - P11-E and T9-E
+      * - Flat timing, func and shift at slow and fast
+        - setup +0.273 ns, hold +0.099 / +0.016 ns
+        - setup +0.074 ns, hold +0.100 / +0.024 ns
+      * - Clock report, both levels and modes at slow and fast
+        - pass
+        - pass
+      * - Utilization
+        - 52.9%; top cell fill 48.7%, aspect 3.57
+        - 52.9%; top cell fill 48.8%, aspect 3.57
+      * - Hold buffers
+        - 1.37% / 0.29%
+        - 1.37% / 0.30%
+      * - Idle against full-load standard-cell power
+        - 4.7% (2.932 of 62.194 mW) / 13.5% (6.425 of 47.754 mW)
+        - 4.8% (3.043 of 63.909 mW) / 13.5% (6.610 of 49.105 mW)
+      * - TopMetal2 spacing (TM2.bR)
+        - pass
+        - pass
+      * - Banned cells
+        - none
+        - none
+
+8. ``make handoff`` then wrote the views of all four levels in the same
+   clone (netlist, GDS, LEF, Liberty and SPEF at each corner, the SDC of each
+   mode and the power table) and read each back: every level passed, its
+   timing equal to sign-off's at every mode and corner.
+
 Not done
 --------
 
-The release's own checks, scan shift and hand-off did not run within the
-make, and the release is not one uninterrupted make from a clean checkout:
+The release's scan shift did not run (about 90 minutes at each state), and
+the release is not one uninterrupted make from a clean checkout:
 the make was resumed once after the sign-off flag fix, the top's ECO was
 finished in a further make, and the sign-offs were repeated by hand once
 the record held T9 and T9-E. The next release run is one ``make release``

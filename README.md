@@ -9,77 +9,64 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P10, in the run table): the five memories stand
-against the west edge with their pins facing the two channels, and the logic
-column runs east of them. The routed top (run T8) is in
-`runs/roi_top_routed.png`.
+The routed partition (run P10, in the run table; P11 of the release run is
+the same layout): the five memories stand against the west edge with their
+pins facing the two channels, and the logic column runs east of them. The
+routed top (run T8) is in `runs/roi_top_routed.png`.
 
 ## Status
 
-The figures below come from runs P10 (partition) and T8 (top), one
-`make signoff` in a fresh clone at commit 6514a6b, resumed once at the
-partition's repair rounds after the fix that that commit makes, and from the
-project's own checks on their final databases in the same run.
+Release 1.0 is not made. The figures below come from the release run
+(`make release` in a fresh clone at commit d76a186, record in
+`runs/release.rst`): the partition P11, the top T9 on its views, and their
+ECOs for the kit's late update, P11-E and T9-E. Every level, frozen and ECO,
+says SIGNOFF PASS under `signoff run --release`, and the project's own
+checks pass on all four, but for the scan shift, which did not run in the
+release run. The run is not one uninterrupted make: it was resumed once
+after a fix of the release target's sign-off flags (411cf55), the top's ECO
+was finished in a further make, and the top's two sign-offs were repeated by
+hand after their record was written, since the release holds each level to
+the record in `runs/signoff.csv` and the record still held T8. The record
+now holds T9 and T9-E. The hand-off views of the release run are in the
+last row.
 
-Both levels are signed off: each level's whole `signoff run` says SIGNOFF
-PASS, the partition with 28 checks (its clone had no locked limits beside it,
-so `lock` was not applicable, and `signoff lock` passes) and the top with 30
-checks on the partition's views. The repair rounds ran by their stop rule
-without a hand step. Flat timing, the clock report, utilization, hold
-buffers, TopMetal2 spacing and idle power pass at both levels, and
-`signoff/pending` is empty. The scan shift passes through all 20 chains with
-the routed delays at slow and fast, and in its zero-delay run.
+The earlier run P10/T8 (one `make signoff`, commit 6514a6b) is signed off
+at both levels, with the scan shift passing through all 20 chains at slow
+and fast and in its zero-delay run. The top's ECO of that run (T8-E) stopped
+in its second repair round; run again as T8-Ec, with the repair rounds now
+moving a clock gate down the delay chain behind it when its enable misses
+setup, it is signed off on the updated kit with 31 checks (`runs/eco.rst`).
 
-The kit's late update ran as an ECO in the same run. The partition's ECO
-(P10-E) is signed off on the updated kit with 30 checks, its frozen outline
-and pins included. The top's ECO of that run (T8-E) stopped in its second
-repair round. The top's ECO was then run again from the same frozen top and
-ECO partition as T8-Ec, at commit 6322e5d, whose repair rounds move a clock
-gate down the delay chain behind it when its enable misses setup: it is
-signed off on the updated kit with 31 checks, and the own checks of the ECO
-levels pass on P10-E and T8-Ec but for the scan shift, which has not run on
-them.
-
-Release 1.0 is not made. The release run (`make release`, in a fresh clone;
-record in `runs/release.rst`) signed off the partition (P11, equal to P10)
-and the partition's ECO under `--release`; the top (T9) passed every check
-but `record`, since its setup (+0.336 ns) left the record of T8 (+0.157 ns)
-by more than 2%. The record in `runs/signoff.csv` now holds T9 and the top's
-ECO of the same run (T9-E), each written by a sign-off of its own. The
-release's own checks, scan shift and hand-off have not run.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen: P11 and T9 | ECO: P11-E and T9-E |
 |---|---|---|---|
-| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | P10 |
-| Accepted frames lost | 0 | 0 | P10 |
-| Output bits of the workload | 55% to 60% | 57.91% | P10 |
-| Slot release after a veto | at most 5 cycles | 2 cycles | P10 |
-| Line and branch coverage | 90% | 99.7% / 98.7% | T8 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10 |
-| Partition die | 2.62 to 2.72 mm2 | 1,633.92 x 1,632.96 um, 2.668 mm2 | P10 |
-| Partition utilization | 53% | 52.9% | P10 |
-| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.273 ns | P10 |
-| Partition hold WNS, slow / fast | 0 | +0.066 / +0.025 ns | P10 |
-| Partition static IR drop | 1.0% of the supply | 0.071% | P10 |
-| Partition hold buffers | under 10% of cell area | 1.37% | P10 |
-| Partition memory clock lead | within the bounds that the design specification derives | passes at both corners | P10 |
-| Idle against full-load standard-cell power, partition | at most 15% | 4.7% (2.932 of 62.194 mW) | P10 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | T8 |
-| Top die | at most 12.9 mm2 | 6,686.88 x 1,874.46 um, 12.53 mm2 (3.57:1) | T8 |
-| Top setup WNS, slow, sign-off | 0 | +0.157 ns | T8 |
-| Top hold WNS, slow / fast, sign-off | 0 | +0.099 / +0.031 ns | T8 |
-| Top static IR drop, fed at the west and east edges | 2.0% of the supply | 0.829% (9.95 mV) | T8 |
-| Top DRC / LVS | clean | DRC 0, LVS passes | T8 |
-| Top loads and slews | within the library's limits | met | T8 |
-| Top hold buffers | under 10% of cell area | 0.29% | T8 |
-| Flat timing, func and shift at slow and fast | 0 | setup +0.157 ns, hold +0.099 / +0.018 ns | T8 |
-| Partition clock pins' slew at the top, slow | 0.14 ns | 0.116 ns | T8 |
-| Idle against full-load standard-cell power, top | at most 15% | 13.3% (6.332 of 47.649 mW) | T8 |
-| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | T8 |
-| Scan shift, routed delays at slow and fast | every chain | 20 chains pass at both corners (zero-delay run passes too) | P10, T8 |
-| Banned cells at each level | none | none in P10, T8 and P10-E | P10, T8 |
-| Partition after the late kit update (ECO) | the same targets | SIGNOFF PASS, 30 checks: setup +0.130 ns, hold +0.073 / +0.027 ns, IR drop 0.074% | P10-E |
-| Top after the late kit update (ECO) | the same targets | SIGNOFF PASS, 31 checks: setup +0.072 ns, hold +0.104 / +0.035 ns, IR drop 0.854%, DRC 0, LVS passes; flat timing, clock report, utilization, hold buffers (0.30%), TM2.bR and idle power (13.4%) pass | T8-Ec |
+| Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | 465.14 kHz |
+| Accepted frames lost | 0 | 0 | 0 |
+| Output bits of the workload | 55% to 60% | 57.91% | 57.91% |
+| Slot release after a veto | at most 5 cycles | 2 cycles | 2 cycles |
+| Line and branch coverage | 90% | 99.7% / 98.7% | 99.7% / 98.7% |
+| Partition sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks (frozen outline and pins included) |
+| Partition die | 2.62 to 2.72 mm2 | 1,633.92 x 1,632.96 um, 2.668 mm2 | the same |
+| Partition utilization | 53% | 52.9% | 52.9% |
+| Partition setup WNS, slow | 0, and 0.25 ns kept for the late update | +0.273 ns | +0.074 ns |
+| Partition hold WNS, slow / fast | 0 | +0.066 / +0.025 ns | +0.086 / +0.028 ns |
+| Partition static IR drop | 1.0% of the supply | 0.071% | 0.074% |
+| Partition hold buffers | under 10% of cell area | 1.37% | 1.37% |
+| Partition memory clock lead | within the bounds that the design specification derives | passes at both corners | passes at both corners |
+| Idle against full-load standard-cell power, partition | at most 15% | 4.7% (2.932 of 62.194 mW) | 4.8% (3.043 of 63.909 mW) |
+| Top sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks (frozen outline and pins included) |
+| Top die | at most 12.9 mm2 | 6,686.88 x 1,874.46 um, 12.53 mm2 (3.57:1) | the same |
+| Top setup WNS, slow, sign-off | 0 | +0.336 ns | +0.247 ns |
+| Top hold WNS, slow / fast, sign-off | 0 | +0.099 / +0.024 ns | +0.112 / +0.025 ns |
+| Top static IR drop, fed at the west and east edges | 2.0% of the supply | 0.831% | 0.855% |
+| Top DRC / LVS | clean | DRC 0, LVS passes | DRC 0, LVS passes |
+| Top hold buffers | under 10% of cell area | 0.29% | 0.30% |
+| Flat timing, func and shift at slow and fast | 0 | setup +0.273 ns, hold +0.099 / +0.016 ns | setup +0.074 ns, hold +0.100 / +0.024 ns |
+| Clock report (insertion, partition pin slew, memory lead) | the plan's bounds | passes at both levels | passes at both levels |
+| Idle against full-load standard-cell power, top | at most 15% | 13.5% (6.425 of 47.754 mW) | 13.5% (6.610 of 49.105 mW) |
+| Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | passes |
+| Scan shift, routed delays at slow and fast | every chain | not run in the release run; 20 chains pass on P10 and T8 | not run |
+| Banned cells at each level | none | none | none |
+| Hand-off views, each read back (`make handoff`) | every view | written and read back, timing equal to sign-off | written and read back, timing equal to sign-off |
 
 The run table and the record of each run are in `runs/`.
 
