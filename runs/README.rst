@@ -386,6 +386,17 @@ that decided something.
      - 0
      - 703,795
      - Release run
+   * - T9-E
+     - d76a186, 411cf55
+     - ``roi_top`` ECO on T9 and the views of P11-E, release run
+     - GDS after two repair rounds, release sign-off on the updated kit (SIGNOFF PASS, after the recording sign-off)
+     - +0.247
+     - 0
+     - +0.112 / +0.025
+     - 0
+     - 0
+     - 863,440
+     - Release run
    * - M3
      - a7689b6
      - ``roi_quad`` function checks
