@@ -241,7 +241,7 @@ the setup repair read the ``func`` mode as sign-off constrains it, and give
 repair the failing net's global route first. No ECO top exists, so its
 sign-off and the own checks of the ECO levels (``make own-checks-eco``) did
 not run in this run. The banned cell check passes on P10, T8 and P10-E; it
-was run by hand on these three databases, since its target waits for the
+was run outside the make on these three databases, since its target waits for the
 ECO top.
 
 A trial of the top's ECO (T8-Ea, 8 threads, in a copy of the run's ECO
@@ -374,7 +374,7 @@ The own checks of the ECO levels ran on P10-E and T8-Ec in the same folders:
    * - TopMetal2 spacing (TM2.bR)
      - top only
      - pass
-   * - Banned cells (run by hand, with P10 and T8)
+   * - Banned cells (run outside the make, with P10 and T8)
      - none
      - none
 

@@ -78,11 +78,11 @@ What happened
    the preparation keeps the frozen database when nothing changes, and its
    copy kept the source's time in whole seconds, older than the source. The
    copy now takes the time of its writing (``flow/eco/eco_prepare.tcl``);
-   in this clone its time was set by hand to the next second, before the
+   in this clone its time was set to the next second outside the make, before the
    rounds' record, which the make then kept.
 
 6. With the new record in the clone, each level's release sign-off ran
-   again as the make runs it, by hand in the same clone, and every level
+   again with the make's own command line, outside the make, in the same clone, and every level
    passed under ``--release``:
 
    .. list-table::
@@ -165,6 +165,6 @@ Not done
 The release's scan shift did not run (about 90 minutes at each state), and
 the release is not one uninterrupted make from a clean checkout:
 the make was resumed once after the sign-off flag fix, the top's ECO was
-finished in a further make, and the sign-offs were repeated by hand once
+finished in a further make, and the sign-offs were repeated outside the make once
 the record held T9 and T9-E. The next release run is one ``make release``
 from a clean checkout at a commit whose record holds these figures.

@@ -24,8 +24,8 @@ says SIGNOFF PASS under `signoff run --release`, and the project's own
 checks pass on all four, but for the scan shift, which did not run in the
 release run. The run is not one uninterrupted make: it was resumed once
 after a fix of the release target's sign-off flags (411cf55), the top's ECO
-was finished in a further make, and the top's two sign-offs were repeated by
-hand after their record was written, since the release holds each level to
+was finished in a further make, and the top's two sign-offs were repeated
+outside the make after their record was written, since the release holds each level to
 the record in `runs/signoff.csv` and the record still held T8. The record
 now holds T9 and T9-E. The hand-off views of the release run are in the
 last row.
@@ -113,7 +113,7 @@ each has been seen to fail on a bad input:
 | Hold-buffer share of cell area | `scripts/check_hold_buffers.tcl` | added hold buffers (`tests/check_cases.sh`) |
 | Idle against full-load power | `scripts/check_idle_power.sh` | the full window read as idle (`--self-test`) |
 | TopMetal2 wide-line spacing | `scripts/tm2_spacing.py` | two lines 4 um apart (`tests/tm2_spacing.sh`) |
-| Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run by hand on final databases) |
+| Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run outside CI on final databases) |
 | No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
 
 ## Documents
