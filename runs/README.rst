@@ -355,7 +355,7 @@ that decided something.
      - Late kit update by ECO
    * - P11
      - d76a186, 411cf55
-     - ``roi_quad``, release run in a fresh clone
+     - ``roi_quad``, first release run in a fresh clone
      - GDS after three repair rounds, release sign-off (SIGNOFF PASS)
      - +0.273
      - 0
@@ -363,10 +363,10 @@ that decided something.
      - 0
      - 0
      - 702,964
-     - Release run
+     - Release runs
    * - T9
      - d76a186, 411cf55
-     - ``roi_top`` on the views of P11, release run
+     - ``roi_top`` on the views of P11, first release run
      - GDS after two repair rounds; release sign-off failed ``record`` alone, recording sign-off SIGNOFF PASS
      - +0.336
      - 0
@@ -374,10 +374,10 @@ that decided something.
      - 0
      - 0
      - 862,972
-     - Release run
+     - Release runs
    * - P11-E
      - d76a186, 411cf55
-     - ``roi_quad`` ECO on P11, release run
+     - ``roi_quad`` ECO on P11, first release run
      - GDS after two repair rounds, release sign-off on the updated kit (SIGNOFF PASS)
      - +0.074
      - 0
@@ -385,10 +385,10 @@ that decided something.
      - 0
      - 0
      - 703,795
-     - Release run
+     - Release runs
    * - T9-E
      - d76a186, 411cf55
-     - ``roi_top`` ECO on T9 and the views of P11-E, release run
+     - ``roi_top`` ECO on T9 and the views of P11-E, first release run
      - GDS after two repair rounds, release sign-off on the updated kit (SIGNOFF PASS, after the recording sign-off)
      - +0.247
      - 0
@@ -396,7 +396,51 @@ that decided something.
      - 0
      - 0
      - 863,440
-     - Release run
+     - Release runs
+   * - P12
+     - 349e67d
+     - ``roi_quad``, release 1.0, one ``make release`` in a fresh clone
+     - GDS after three repair rounds, release sign-off (SIGNOFF PASS); P11's database byte for byte
+     - +0.273
+     - 0
+     - +0.066 / +0.025
+     - 0
+     - 0
+     - 702,964
+     - Release runs
+   * - T10
+     - 349e67d
+     - ``roi_top`` on the views of P12, release 1.0
+     - GDS after two repair rounds, release sign-off (SIGNOFF PASS); T9's database byte for byte
+     - +0.336
+     - 0
+     - +0.099 / +0.024
+     - 0
+     - 0
+     - 862,972
+     - Release runs
+   * - P12-E
+     - 349e67d
+     - ``roi_quad`` ECO on P12, release 1.0
+     - GDS after two repair rounds, release sign-off on the updated kit (SIGNOFF PASS); P11-E's database byte for byte
+     - +0.074
+     - 0
+     - +0.086 / +0.028
+     - 0
+     - 0
+     - 703,795
+     - Release runs
+   * - T10-E
+     - 349e67d
+     - ``roi_top`` ECO on T10 and the views of P12-E, release 1.0
+     - GDS after two repair rounds, release sign-off on the updated kit (SIGNOFF PASS); T9-E's database byte for byte
+     - +0.247
+     - 0
+     - +0.112 / +0.025
+     - 0
+     - 0
+     - 863,440
+     - Release runs
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

@@ -1,12 +1,181 @@
-Release run (P11, T9, P11-E and T9-E)
-=====================================
+Release runs
+============
+
+Two release runs are on record. The second, from a clean checkout in one
+make, is release 1.0. The first signed off every level but did not run the
+scan shift and was resumed and finished outside its make; its record
+follows the second.
+
+Release 1.0 (P12, T10, P12-E and T10-E)
+---------------------------------------
+
+``make -j6 release`` ran once in a fresh clone at 349e67d, with an empty
+build folder and the locked limits beside it, and finished without a stop
+in 5 hours 17 minutes: ``make signoff`` with ``signoff run --release`` at every
+level, frozen and ECO, and the project's own checks on all four levels, then
+``make handoff``. Nothing was run, resumed or changed outside the make.
+
+1. Each level's final database is byte for byte that of the first release
+   run (equal SHA-256): P12 is P11 (and P10), T10 is T9, P12-E is P11-E and
+   T10-E is T9-E, after the same repair rounds:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Level
+        - Setup after routing and after each repair round (ns)
+        - Hold at the stop (ns)
+      * - P12 (target 0.25 ns)
+        - -1.552, +0.362, +0.291, +0.273
+        - +0.034
+      * - T10
+        - +0.054, -0.274, +0.336
+        - +0.024
+      * - P12-E
+        - -0.151, -0.095, +0.074
+        - +0.028
+      * - T10-E
+        - -0.041, +0.050, +0.247
+        - +0.025
+
+2. Every level said SIGNOFF PASS under ``--release``, ``record`` among its
+   checks (each figure within 2% of the record in ``runs/signoff.csv``):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Level
+        - Checks
+        - Setup (ns)
+        - Hold slow / fast (ns)
+        - IR drop
+        - Power at full load
+      * - P12
+        - SIGNOFF PASS, 30
+        - +0.273
+        - +0.066 / +0.025
+        - 0.071%
+        - 92.1 mW
+      * - T10 on P12
+        - SIGNOFF PASS, 31
+        - +0.336
+        - +0.099 / +0.024
+        - 0.831%
+        - 416.4 mW
+      * - P12-E
+        - SIGNOFF PASS, 31
+        - +0.074
+        - +0.086 / +0.028
+        - 0.074%
+        - 93.9 mW
+      * - T10-E on P12-E
+        - SIGNOFF PASS, 32
+        - +0.247
+        - +0.112 / +0.025
+        - 0.855%
+        - 424.6 mW
+
+   The ECO levels' sign-off (updated kit, ``[frozen]`` on the frozen
+   database) counts 45 cells added, 21 resized and 27 moved in P12-E against
+   P12, and 19 added, 9 resized and 22 moved in T10-E against T10, none
+   removed, with the outline, ports, pins and pin order unchanged. Wire
+   capacitance at slow, which the update raises: 526.6 pF in P12 and
+   605.2 pF in P12-E, 623.4 pF in T10 and 716.6 pF in T10-E.
+
+3. The own checks ran through their make targets on all four levels and
+   all passed:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Check
+        - P12 and T10
+        - P12-E and T10-E
+      * - Four-state reset simulation (RTL)
+        - pass: 4 of 4 quadrants, 6,016 checks of control outputs, none
+          unknown
+        - the same RTL
+      * - Scan shift, routed delays at slow and fast
+        - pass: all 20 chains at slow and fast, and in the zero-delay run
+          (97 minutes)
+        - pass: all 20 chains at slow and fast, and in the zero-delay run
+          (104 minutes)
+      * - Flat timing, func and shift at slow and fast
+        - setup +0.273 ns, hold +0.099 / +0.016 ns
+        - setup +0.074 ns, hold +0.100 / +0.024 ns
+      * - Clock report, both levels and modes at slow and fast
+        - pass
+        - pass
+      * - Utilization
+        - 52.9%; top cell fill 48.7%, aspect 3.57
+        - 52.9%; top cell fill 48.8%, aspect 3.57
+      * - Hold buffers
+        - 1.37% / 0.29%
+        - 1.37% / 0.30%
+      * - Idle against full-load standard-cell power
+        - 4.7% (2.932 of 62.194 mW) / 13.5% (6.425 of 47.754 mW)
+        - 4.8% (3.043 of 63.909 mW) / 13.5% (6.610 of 49.105 mW)
+      * - TopMetal2 spacing (TM2.bR)
+        - pass, 92 wide line parts
+        - pass, 92 wide line parts
+      * - Banned cells
+        - none
+        - none
+
+4. ``make handoff`` wrote the views of all four levels (netlist, GDS, LEF,
+   Liberty and SPEF at each corner, the SDC of each mode and the power
+   table) and read each back: every level passed, and each of its 12
+   timing figures (setup and hold in ``func`` and ``shift`` at slow,
+   typical and fast) equals sign-off's to the picosecond.
+
+5. Times from the start of the make (the partition's flow alone on 14
+   threads, then the jobs side by side): P12's GDS at 49 minutes and its
+   sign-off at 65; T10's GDS at 129 and its sign-off at 147; P12-E's GDS at
+   125 and its sign-off at 143; T10-E's GDS at 186 and its sign-off at 207;
+   the frozen scan shift ended at 244 and the ECO's at 311 (each runs its
+   slow and fast simulations on one thread each), and the hand-off at 317.
+
+6. After the make, in the same clone: ``make pictures`` wrote the layout
+   pictures (only the routed top's changed, now T10's), and the typical
+   corner's mean register arrivals of T10 and T10-E in the integration
+   notes were read with sign-off's own mean arrival procedure on
+   sign-off's typical SPEF; the slow corner's reading of T10 by the same
+   means equals the clock report's (4.308 ns).
+
+Open
+~~~~
+
+None of these is a target of the release, and none changes a view.
+
+* In the frozen top's first repair round setup went from +0.054 ns after
+  routing to -0.274 ns, at seven of the slot manager's clock gate enables;
+  the second round's gate moves closed them (+0.336 ns). Each round routes
+  every signal net again from its guide, so any path's wires can change
+  between rounds; the cause of this drop was not traced further.
+* The repair rounds' own check reads one cloned clock gate of the
+  configuration decoder (``clone_1_u_config_decoder/u_parse_gate.u_cell``)
+  without parasitics, about 36 SPEF lines unmatched. The clock report
+  escapes names before it reads a SPEF and reads it whole; the rounds were
+  left as they are.
+* The resizer's buffer moves fail on every net in the repair rounds
+  (RSZ-0075), since it builds no buffered net on wires read from SPEF.
+* The banned-cell check cannot fail on the frozen levels, which hold no
+  banned cell; it is seen to fail on a database with one cell swapped to a
+  banned one.
+* The scan shift and the hand-off's power table tie sign-off's parasitics
+  and power to the database through sign-off's recorded inputs, which are
+  files inside the project only, so they cannot judge a database built
+  outside it.
+
+First release run (P11, T9, P11-E and T9-E)
+-------------------------------------------
 
 ``make -j6 release`` ran in a fresh clone at d76a186, with the locked limits
 beside it: ``make signoff`` with ``signoff run --release`` at every level,
-then ``make handoff``. It has not finished, and release 1.0 is not made.
+then ``make handoff``. It did not finish in one make.
 
 What happened
--------------
+~~~~~~~~~~~~~
 
 1. The partition's flow ran from the clean checkout (P11). Its sign-off then
    stopped at once: ``SIGNOFF ERROR: CI and releases compare figures with
@@ -160,11 +329,12 @@ What happened
    timing equal to sign-off's at every mode and corner.
 
 Not done
---------
+~~~~~~~~
 
-The release's scan shift did not run (about 90 minutes at each state), and
+The release's scan shift did not run (about 100 minutes at each state), and
 the release is not one uninterrupted make from a clean checkout:
 the make was resumed once after the sign-off flag fix, the top's ECO was
 finished in a further make, and the sign-offs were repeated outside the make once
-the record held T9 and T9-E. The next release run is one ``make release``
-from a clean checkout at a commit whose record holds these figures.
+the record held T9 and T9-E. Release 1.0 above is that
+run: one ``make release`` from a clean checkout at a commit whose record
+holds these figures.
