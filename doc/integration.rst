@@ -373,26 +373,31 @@ Configuration master
 Open items
 ----------
 
-Both frozen levels are signed off, and so are both ECO levels on the
-updated kit: the partition's ECO P10-E and the top's ECO T8-Ec, run again
-from the same frozen top after the top's ECO of that run (T8-E) had stopped
-in its second repair round. These items are still open.
+Release 1.0 is made: one ``make release`` from a clean checkout signed
+off the partition P12, the top T10 on its views and both ECOs for the
+late kit update, P12-E and T10-E, under ``--release``, passed every own
+check of the project on all four, and wrote and read back every view
+described here (see *Release runs*, section "Release 1.0"). These items
+are still open; none of them changes a view.
 
-* Release 1.0 is not made. The release run (P11, T9, P11-E and T9-E, see
-  *Release run*) signs off every level under ``--release`` and writes and
-  reads back every view of ``make handoff``, but its scan shift did not run,
-  and it was not one uninterrupted make.
-* The scan shift has not run on the ECO levels.
-* The figures below come from P10, T8 and T8-Ec. P11 is P10's database
-  again; T9 and T9-E differ from T8 and T8-Ec (see *Release run*).
+* The cause of the frozen top's setup drop in its first repair round
+  (-0.274 ns at the slot manager's clock gate enables, closed by the
+  second round) is not traced.
+* The repair rounds' own check reads one cloned clock gate of the
+  configuration decoder without parasitics; the clock report, which
+  escapes names first, reads it whole.
+* The scan shift and the hand-off's power table judge only databases
+  inside the project, since they tie sign-off's parasitics and power to the
+  database through sign-off's recorded inputs.
 
 Figures
 -------
 
-P10 is the signed-off partition and T8 the top built on its views, both from
-one ``make signoff`` in a fresh clone. P10-E is the partition's ECO for the
-late kit update in the same run. One row comes from the earlier release run
-T7.
+The figures come from release 1.0: P12 is the signed-off partition, T10 the
+top built on its views, and P12-E and T10-E their ECOs on the updated kit.
+P12 is byte for byte the database of P10 (one ``make signoff`` in a fresh
+clone), so rows measured on P10 hold for P12 unchanged. One row comes from
+the earlier run T7.
 
 .. list-table::
    :header-rows: 1
@@ -402,95 +407,96 @@ T7.
      - Run
    * - Outline of ``roi_top``
      - 6,686.88 x 1,874.46 um
-     - T8
+     - T10
    * - Outline of ``roi_quad``
      - 1,633.92 x 1,632.96 um
-     - P10
+     - P12
    * - Lower left corner of partition q (R0)
      - (30.24 + 1,664.16 q, 211.68) um
-     - T8
+     - T10
    * - TopMetal2 supply straps
      - 46 pairs, 10 um wide at a 40.49 um pitch, VSS from y = 21.52 um,
        and each VDD strap 5.2 um clear of the VSS strap below it
-     - T8
+     - T8 (T10 has the same floorplan, 92 wide TopMetal2 lines)
    * - Supply pin shapes
      - The last 10 um of each strap at the west and east edges, 92 shapes
        for each net
-     - T8
+     - T10
    * - Static IR drop, partition
      - 0.071% on VDD (0.86 mV), 0.057% on VSS
-     - P10
+     - P10, P12
    * - Static IR drop, top, fed at the west and east strap ends
-     - 0.70% on VDD (8.41 mV), 0.83% on VSS (9.95 mV)
-     - T8
+     - 0.70% on VDD (8.42 mV), 0.83% on VSS (9.98 mV)
+     - T10
    * - ``core_clk`` to the top's registers, min / mean / max
-     - 4.120 / 4.306 / 4.775 ns slow, 1.694 / 1.764 / 1.947 ns fast
-     - T8, clock report with every driver annotated
+     - 4.131 / 4.308 / 4.780 ns slow, 1.696 / 1.763 / 1.950 ns fast
+     - T10, clock report
    * - ``link_clk`` to the top's registers, min / mean / max
-     - 2.549 / 2.769 / 3.151 ns slow, 1.069 / 1.140 / 1.257 ns fast
-     - T8, clock report with every driver annotated
+     - 2.543 / 2.764 / 3.144 ns slow, 1.066 / 1.138 / 1.255 ns fast
+     - T10, clock report
    * - ``core_clk`` to the partitions' clock pins
-     - 1.771 to 1.952 ns slow, 0.710 to 0.770 ns fast
-     - T8
+     - 1.773 to 1.952 ns slow, 0.711 to 0.770 ns fast
+     - T10, clock report
    * - Partition clock pin to its registers, min / mean / max
      - 2.497 / 2.713 / 2.978 ns slow, 1.107 / 1.196 / 1.282 ns fast
-     - P10, clock report with every driver annotated
+     - P12, clock report
    * - Partition clock pin to its SRAM clock pins
      - 1.692 to 1.825 ns slow, 0.740 to 0.805 ns fast
-     - P10
+     - P12, clock report
    * - Mean arrival that the port budgets count from, ``core_clk``
-     - 4.306 ns slow, 2.670 ns typical, 1.764 ns fast
-     - T8
+     - 4.308 ns slow, 2.670 ns typical, 1.763 ns fast
+     - T10
    * - Mean arrival that the port budgets count from, ``link_clk``
-     - 2.769 ns slow, 1.715 ns typical, 1.140 ns fast
-     - T8
+     - 2.764 ns slow, 1.712 ns typical, 1.138 ns fast
+     - T10
    * - Mean arrival at each partition's registers against the top's, flat
        timing
-     - -0.152 to +0.029 ns slow, +0.047 to +0.106 ns fast
-     - T8 on P10
+     - -0.152 to +0.027 ns slow, +0.048 to +0.107 ns fast
+     - T10 on P12
    * - Clock tree path in the top's Liberty views, ``core_clk``
-     - 1.672 to 4.698 ns slow, 1.039 to 2.935 ns typical, 0.682 to 0.743 ns
+     - 1.674 to 4.703 ns slow, 1.040 to 2.938 ns typical, 0.682 to 0.743 ns
        fast
-     - T8
+     - T10
    * - Clock tree path in the top's Liberty views, ``link_clk``
-     - 2.436 to 3.090 ns slow, 1.540 to 1.918 ns typical, 1.031 to 1.252 ns
+     - 2.429 to 3.084 ns slow, 1.536 to 1.915 ns typical, 1.028 to 1.250 ns
        fast
-     - T8
+     - T10
    * - Clock tree path in the partition's Liberty views
      - 1.341 to 2.726 ns slow, 0.897 to 1.788 ns typical, 0.634 to 1.232 ns
        fast
-     - P10
+     - P12
    * - Mean register arrival written beside the partition's views, which the
        top's tree was balanced to
      - 2.375 ns slow, 1.558 ns typical, 1.098 ns fast
-     - P10
+     - P12
    * - Worst setup and hold slack, partition
      - Setup +0.273 ns slow, hold +0.025 ns fast
-     - P10
-   * - Worst setup and hold slack, top (estimate, partitions timed by their
+     - P12
+   * - Worst setup and hold slack, top (sign-off, partitions timed by their
        views)
-     - Setup +0.157 ns slow at a clock gate enable in the slot manager, hold
-       +0.099 ns slow and +0.031 ns fast
-     - T8
+     - Setup +0.336 ns slow from a FIFO read pointer of lane 3, hold
+       +0.099 ns slow and +0.024 ns fast
+     - T10
    * - Largest load at slow, top (limit 600 fF)
-     - 524.5 fF, and no pin over the limit
-     - T8
+     - 509.9 fF, and no pin over the limit
+     - T10
    * - Flat timing across the levels in ``func``
-     - Setup +0.157 ns slow, hold +0.099 ns slow and +0.018 ns fast
-     - T8 on P10
+     - Setup +0.273 ns slow, in a partition, hold +0.099 ns slow and
+       +0.016 ns fast
+     - T10 on P12
    * - Flat hold at the partitions' inputs
      - +0.228 ns slow, +0.059 ns fast, both on ``pix_data``
-     - T8 on P10
+     - T10 on P12
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, partition
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - P10
+     - P12, P12-E
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, top
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - T8
+     - T10, T10-E
    * - Setup slack at typical with the slow corner's resolved constraints,
        top
      - 1.575 ns against sign-off's 1.636 ns in ``func``
@@ -498,43 +504,43 @@ T7.
    * - Standard-cell power of one partition at the typical corner, full
        load in sign-off's power check
      - 62.86 mW
-     - P10
+     - P10, P12
    * - Idle standard-cell power of one partition against full load, idle
        power check
      - 4.7% (2.932 of 62.194 mW)
-     - P10
+     - P12
    * - Standard-cell power of the top's own cells at the typical corner,
        full load in sign-off's power check
-     - 47.67 mW
-     - T8
+     - 47.78 mW
+     - T10
    * - Idle standard-cell power of the top's own cells against full load,
        idle power check
-     - 13.3% (6.332 of 47.649 mW)
-     - T8
+     - 13.5% (6.425 of 47.754 mW)
+     - T10
    * - Power of the whole block at full load, SRAMs included
-     - 416.3 mW at the typical corner
-     - T8 on P10
+     - 416.4 mW at the typical corner
+     - T10 on P12
    * - Scan chain lengths
      - 1,148, 1,148, 1,148 and 1,149 registers in each partition, 2,038,
        2,039 and 2,039 on chains 16 to 18, and 629 on chain 19
-     - P10, T8
-   * - Sign-off verdict
+     - P12, T10
+   * - Sign-off verdict, ``--release``
      - PASS for the partition and for the top
-     - P10, T8
+     - P12, T10
    * - Sign-off of the partition's ECO on the updated kit
-     - PASS, with setup +0.130 ns slow and hold +0.073 ns slow and +0.027 ns
-       fast
-     - P10-E
+     - PASS under ``--release``, with setup +0.074 ns slow and hold
+       +0.086 ns slow and +0.028 ns fast
+     - P12-E
    * - Sign-off of the top's ECO on the updated kit
-     - PASS, with setup +0.072 ns slow and hold +0.104 ns slow and +0.035 ns
-       fast
-     - T8-Ec on P10-E
+     - PASS under ``--release``, with setup +0.247 ns slow and hold
+       +0.112 ns slow and +0.025 ns fast
+     - T10-E on P12-E
    * - Mean arrival that the port budgets count from, ``core_clk``, ECO top
-     - 4.461 ns slow, 2.761 ns typical, 1.817 ns fast
-     - T8-Ec
+     - 4.451 ns slow, 2.755 ns typical, 1.812 ns fast
+     - T10-E
    * - Static IR drop, ECO top, fed at the west and east strap ends
-     - 0.854% (10.25 mV)
-     - T8-Ec
+     - 0.855% (10.26 mV)
+     - T10-E
    * - Idle standard-cell power of the ECO top's own cells against full load
-     - 13.4% (6.583 of 49.074 mW)
-     - T8-Ec
+     - 13.5% (6.610 of 49.105 mW)
+     - T10-E

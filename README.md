@@ -9,35 +9,36 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P10, in the run table; P11 of the release run is
+The routed partition (run P10, in the run table; P12 of release 1.0 is
 the same layout): the five memories stand against the west edge with their
 pins facing the two channels, and the logic column runs east of them. The
-routed top (run T8) is in `runs/roi_top_routed.png`.
+routed top (run T10) is in `runs/roi_top_routed.png`.
 
 ## Status
 
-Release 1.0 is not made. The figures below come from the release run
-(`make release` in a fresh clone at commit d76a186, record in
-`runs/release.rst`): the partition P11, the top T9 on its views, and their
-ECOs for the kit's late update, P11-E and T9-E. Every level, frozen and ECO,
-says SIGNOFF PASS under `signoff run --release`, and the project's own
-checks pass on all four, but for the scan shift, which did not run in the
-release run. The run is not one uninterrupted make: it was resumed once
-after a fix of the release target's sign-off flags (411cf55), the top's ECO
-was finished in a further make, and the top's two sign-offs were repeated
-outside the make after their record was written, since the release holds each level to
-the record in `runs/signoff.csv` and the record still held T8. The record
-now holds T9 and T9-E. The hand-off views of the release run are in the
-last row.
+Release 1.0 is made, from commit 349e67d. One `make release` in a fresh
+clone at that commit, with an empty build folder, built both levels, took
+the kit's late update as an ECO on both, and passed: every level, frozen and
+ECO, says SIGNOFF PASS under `signoff run --release`, every one of the
+project's own checks passes on all four levels, and `make handoff` wrote
+and read back every view. The runs are P12 (partition), T10 (top on P12's
+views), P12-E and T10-E (their ECOs); their record is *Release runs*,
+section "Release 1.0", among the run records in `runs/`. Each database
+is byte for byte that of the first release run (P11, T9, P11-E, T9-E),
+which is in the same record.
 
-The earlier run P10/T8 (one `make signoff`, commit 6514a6b) is signed off
-at both levels, with the scan shift passing through all 20 chains at slow
-and fast and in its zero-delay run. The top's ECO of that run (T8-E) stopped
-in its second repair round; run again as T8-Ec, with the repair rounds now
-moving a clock gate down the delay chain behind it when its enable misses
-setup, it is signed off on the updated kit with 31 checks (`runs/eco.rst`).
+Left open, none of them a target of the release: the cause of the top's
+setup drop in its first repair round (-0.274 ns at the slot manager's gate
+enables, closed in the second) is not traced; the repair rounds' own check
+still reads one cloned clock gate of the configuration decoder without
+parasitics (about 36 SPEF lines unmatched), which the clock report,
+escaping names first, reads whole; the resizer's buffer moves fail in the
+repair rounds on wires read from SPEF; the banned-cell check cannot fail on
+the frozen levels, which hold no banned cell; and the scan shift and the
+hand-off's power table judge only databases inside the project. The same
+record lists them.
 
-| Target | Limit | Frozen: P11 and T9 | ECO: P11-E and T9-E |
+| Target | Limit | Frozen: P12 and T10 | ECO: P12-E and T10-E |
 |---|---|---|---|
 | Accepted frame rate, sustained workload | at least 465 kHz | 465.14 kHz | 465.14 kHz |
 | Accepted frames lost | 0 | 0 | 0 |
@@ -64,8 +65,9 @@ setup, it is signed off on the updated kit with 31 checks (`runs/eco.rst`).
 | Clock report (insertion, partition pin slew, memory lead) | the plan's bounds | passes at both levels | passes at both levels |
 | Idle against full-load standard-cell power, top | at most 15% | 13.5% (6.425 of 47.754 mW) | 13.5% (6.610 of 49.105 mW) |
 | Top TopMetal2 wide-line spacing (TM2.bR) | 5 um | passes | passes |
-| Scan shift, routed delays at slow and fast | every chain | not run in the release run; 20 chains pass on P10 and T8 | not run |
+| Scan shift, routed delays at slow and fast | every chain | all 20 chains pass | all 20 chains pass |
 | Banned cells at each level | none | none | none |
+| Four-state reset simulation (RTL) | no unknown control output after reset | passes, 6,016 checks | the same RTL |
 | Hand-off views, each read back (`make handoff`) | every view | written and read back, timing equal to sign-off | written and read back, timing equal to sign-off |
 
 The run table and the record of each run are in `runs/`.
