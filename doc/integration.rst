@@ -397,7 +397,7 @@ The figures come from release 1.0: P12 is the signed-off partition, T10 the
 top built on its views, and P12-E and T10-E their ECOs on the updated kit.
 P12 is byte for byte the database of P10 (one ``make signoff`` in a fresh
 clone), so rows measured on P10 hold for P12 unchanged. One row comes from
-the earlier run T7.
+the earlier run T7, and one from T8, whose floorplan T10 keeps.
 
 .. list-table::
    :header-rows: 1
