@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 .PHONY: release signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
 .PHONY: utilization hold-buffers idle-power tm2-spacing clock-report
 .PHONY: own-checks-eco scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco
-.PHONY: clock-report-eco
+.PHONY: clock-report-eco footprint footprint-eco footprint-reference footprint-test
 
 all: ci
 
@@ -46,16 +46,19 @@ ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
 # checks. The partition's flow runs alone on 14 threads, and then the jobs side by side stay within 15 threads, but
 # for the top's ECO: it is the longest job after the frozen top, and takes 8 threads beside the top's sign-off.
 # The settings go to a make of their own, since the partition views' prerequisites are fixed as the Makefile is read.
+# That make runs SIGNOFF_JOBS jobs side by side whatever -j the caller gave, since the thread counts above are chosen
+# for six jobs; one after another, the jobs take well over eight hours.
+SIGNOFF_JOBS ?= 6
 signoff:
-	$(MAKE) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 QUAD_ECO_CORES=4 \
-	  TOP_ECO_CORES=8 QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
+	$(MAKE) -j$(SIGNOFF_JOBS) --no-print-directory signoff-levels ABSTRACT_STAGE=6_final QUAD_CORES=14 TOP_CORES=8 \
+	  QUAD_ECO_CORES=4 TOP_ECO_CORES=8 QUAD_SIGNOFF_CORES=3 TOP_SIGNOFF_CORES=6
 
 # The release run: the same, with sign-off's release bars at every level, frozen and ECO, then the hand-off views
 # Sign-off compares a release's figures with the record (runs/signoff.csv, within 2%) and writes none, since it
 # refuses --record beside --release. The record comes from a make signoff of the same commit, committed first.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) -j4 --no-print-directory handoff
 
 signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-checks own-checks-eco
 
@@ -79,7 +82,8 @@ signoff-top: top-final signoff-quad
 
 # The project's own checks of what sign-off does not measure
 # Each waits for the databases or for sign-off's parasitics that it reads, so that they can run beside the flow.
-own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report banned-cells
+own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report banned-cells \
+  footprint
 
 reset-x:
 	bash scripts/check_reset_x.sh
@@ -120,7 +124,7 @@ clock-report: $(SRAM_VIEWS) signoff-quad signoff-top
 # They read the ECO sign-off's parasitics, which carry the updated extraction rules, with the kit's Liberty, since the
 # update changes only wire capacitance and the don't-use list. The reset check reads only the RTL, which the ECO keeps.
 own-checks-eco: scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco \
-  clock-report-eco banned-cells
+  clock-report-eco banned-cells footprint-eco
 
 # Read the chain lists of the frozen levels, since the ECO keeps every chain and copies no list
 scan-shift-eco: signoff-quad-eco signoff-top-eco
@@ -160,6 +164,26 @@ clock-report-eco: $(SRAM_VIEWS) signoff-quad-eco signoff-top-eco
 	  BLOCK_LIBERTY_SLOW=$(ECO_QUAD_HOME)/abstract/roi_quad_slow.lib \
 	  BLOCK_LIBERTY_FAST=$(ECO_QUAD_HOME)/abstract/roi_quad_fast.lib \
 	  bash scripts/clock_report.sh $(ECO_TOP_RESULTS)/6_final.odb constraints/roi_top.func.sdc constraints/roi_top.shift.sdc
+
+# Footprint of each level against release 1.0's: outline, pins and their order, supply feed points and macros
+# equal, so that a later release's views drop in for 1.0's. The references were written from release 1.0's final
+# databases by footprint-reference, run at tag v1.0 with this Makefile's targets.
+FOOTPRINT_REFERENCE = runs/footprint
+footprint: quad-final top-final
+	bash scripts/check_footprint.sh roi_quad $(QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
+	bash scripts/check_footprint.sh roi_top $(TOP_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_top.txt
+
+footprint-eco: quad-eco top-eco
+	bash scripts/check_footprint.sh roi_quad $(ECO_QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
+	bash scripts/check_footprint.sh roi_top $(ECO_TOP_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_top.txt
+
+footprint-reference:
+	bash scripts/check_footprint.sh --write $(QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
+	bash scripts/check_footprint.sh --write $(TOP_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_top.txt
+
+# A moved pin must fail the footprint check; outside CI, on the final databases
+footprint-test: quad-final
+	bash tests/footprint.sh roi_quad $(QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
 
 # Bad inputs that the own checks must reject; the layout cases need a final partition
 own-checks-test:

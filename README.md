@@ -89,8 +89,8 @@ protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
-| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It takes hours. |
-| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. |
+| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. |
+| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
 | `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
@@ -117,6 +117,7 @@ each has been seen to fail on a bad input:
 | TopMetal2 wide-line spacing | `scripts/tm2_spacing.py` | two lines 4 um apart (`tests/tm2_spacing.sh`) |
 | Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run outside CI on final databases) |
 | No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
+| Footprint equal to release 1.0's: outline, pins with their shapes and edge order, supply feed points, macros | `scripts/check_footprint.sh` | one signal pin moved by 2 um (`make footprint-test`, run outside CI on a final database) |
 
 ## Documents
 
