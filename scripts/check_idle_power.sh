@@ -181,6 +181,7 @@ echo "idle-power: computing the power of each window"
 status=0
 POWER_DB=$database POWER_SDC=constraints/$level.func.sdc POWER_LIBS="${libs[*]}" POWER_SPEF=$spef \
   POWER_SCOPE=${instance//./\/} POWER_FULL_VCD=$out/window_full.vcd POWER_IDLE_VCD=$out/window_idle.vcd \
+  POWER_INSTANCES=$out/instances \
   POWER_LIMIT_PCT=$limit timeout "$seconds" openroad -no_init -exit -threads "$threads" scripts/idle_power.tcl \
   > "$out/power.log" 2>&1 || status=$?
 grep -E '^(idle-power|PASS|FAIL)' "$out/power.log"

@@ -108,6 +108,62 @@ proc activity_sources {gated_names} {
   return [list $sources $gated_density $wrong $others]
 }
 
+# Power of each instance, for the breakdown by class and unit (scripts/power_breakdown.py)
+# Each line: instance, cell, whether it lies on the clock network (a buffer, inverter or gate between a clock's source
+# and its sinks), and its internal, switching, leakage and total power in mW. A net's switching power counts at its
+# driver, so a clock net's wire and its sinks' pin capacitance count at its tree buffer or gate.
+proc clock_network_cells {} {
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend queue $source
+    }
+  }
+  set seen [dict create]
+  set cells [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue pin]
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^sg13g2_(buf|inv|.*gcp)_} $ref]} {
+        dict set cells [get_full_name $cell] 1
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+      }
+    }
+  }
+  return $cells
+}
+
+proc write_instance_power {file} {
+  if {![info exists ::clock_cells]} {
+    set ::clock_cells [clock_network_cells]
+  }
+  file mkdir [file dirname $file]
+  set out [open $file w]
+  puts $out "instance\tcell\tclock_network\tinternal_mw\tswitching_mw\tleakage_mw\ttotal_mw"
+  set count 0
+  foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage total
+    if {![string is double -strict $total]} {
+      puts "idle-power: FAIL: no power for instance $name"
+      exit 1
+    }
+    puts $out [format "%s\t%s\t%d\t%.6g\t%.6g\t%.6g\t%.6g" $name [get_property $cell ref_name] \
+      [dict exists $::clock_cells $name] [expr {1000.0 * $internal}] [expr {1000.0 * $switching}] \
+      [expr {1000.0 * $leakage}] [expr {1000.0 * $total}]]
+    incr count
+  }
+  close $out
+  puts "idle-power: power of $count instances written to $file"
+}
+
 # Power of one window, standard cells only
 set results [dict create]
 foreach window {full idle} {
@@ -148,6 +204,9 @@ foreach window {full idle} {
   }
   set cells [expr {[dict get $results $window total] - [dict get $results $window macro] - [dict get $results $window pad]}]
   dict set results $window cells $cells
+  if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    write_instance_power $::env(POWER_INSTANCES)/$window.tsv
+  }
   puts [format "idle-power: %s window, standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW left out" \
     $window $cells [dict get $results $window sequential] [dict get $results $window combinational] \
     [dict get $results $window clock] [dict get $results $window macro]]
