@@ -113,29 +113,48 @@ proc activity_sources {gated_names} {
 # and its sinks), and its internal, switching, leakage and total power in mW. A net's switching power counts at its
 # driver, so a clock net's wire and its sinks' pin capacitance count at its tree buffer or gate.
 proc clock_network_cells {} {
+  # Start at each clock's source, a port or a pin, and follow buffers, inverters and clock gates
   set queue {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      lappend queue $source
+      set name [get_full_name $source]
+      set port [[ord::get_db_block] findBTerm $name]
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        lappend queue [get_nets [[$port getNet] getName]]
+      } else {
+        lappend queue [get_nets -quiet -of_objects [get_pins $name]]
+      }
     }
   }
   set seen [dict create]
   set cells [dict create]
   while {[llength $queue]} {
-    set queue [lassign $queue pin]
-    set name [get_full_name $pin]
+    set queue [lassign $queue net]
+    if {![llength $net] || $net eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $net]
     if {[dict exists $seen $name]} {
       continue
     }
     dict set seen $name 1
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      # A port on the net has no cell
+      if {[catch {get_property [get_cells -of_objects $load] ref_name} ref]} {
+        continue
+      }
       set cell [get_cells -of_objects $load]
-      set ref [get_property $cell ref_name]
       if {[regexp {^sg13g2_(buf|inv|.*gcp)_} $ref]} {
         dict set cells [get_full_name $cell] 1
-        lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend queue [get_nets -quiet -of_objects $output]
+        }
       }
     }
+  }
+  if {![dict size $cells]} {
+    puts "idle-power: FAIL: no cell found on the clock network"
+    exit 1
   }
   return $cells
 }

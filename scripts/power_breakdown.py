@@ -5,9 +5,9 @@ Usage: power_breakdown.py LEVEL INSTANCES_DIR [SIGNOFF_INSTANCES_TSV] [--out FIL
 
 INSTANCES_DIR holds full.tsv and idle.tsv, which the idle power check writes (scripts/idle_power.tcl, one line per
 instance of the level with its cell, whether it lies on the clock network, and its power in mW, standard cells at the
-level's own scope). SIGNOFF_INSTANCES_TSV is sign-off's power/instances.tsv of the same database, whose full-load
-total the breakdown is held to: the two runs read the same workload window, parasitics and corner, so their
-standard-cell totals must agree within 2%, or the breakdown fails.
+level's own scope). SIGNOFF_INSTANCES_TSV is sign-off's power/instances.tsv of the same database: the full load is then
+sign-off's own figure for each instance, held to the idle check's reading of the same window, parasitics and corner,
+so that the two standard-cell totals must agree within 2%, or the breakdown fails.
 
 Classes: clock tree buffers and inverters, clock gates, registers (their clock pins included, since a cell's internal
 power is one figure; the idle window, in which the data stand still, shows the clock pins' share), hold buffers,
@@ -64,9 +64,13 @@ def leaf(name):
 
 
 def unit_of(name):
-    parts = name.split("/")
-    return parts[0] if len(parts) > 1 else "(level)"
-
+    """The first part of a hierarchical name. The tree builder names a level's own cells after the clock net that
+    they drive (clkbuf_5_3__f_u_packer, clkbuf_0_u_framer3/core_gated_clk), whose unit is then taken from that name."""
+    first = re.split(r"(?<!\\)/", name)[0]
+    if first.startswith(("clkbuf_", "clkload", "clone")):
+        found = re.search(r"_(u_[a-z0-9_]+?)(\\|\.|$|_gclk|_gated|\[)", first)
+        return found.group(1) if found else "(level)"
+    return first if first != name else "(level)"
 
 def class_of(name, cell, clock):
     if re.match(r"sg13g2_.*gcp", cell):
@@ -88,28 +92,50 @@ def class_of(name, cell, clock):
     return "macros"
 
 
-def summarize(rows, path):
+def summarize(rows):
+    """rows: (instance, cell, on the clock network, power in mW)"""
     by_class = {name: 0.0 for name in CLASSES}
     by_unit = {}
     clock_unit = {}
     total = 0.0
     macros = 0.0
-    for row in rows:
-        power = number(row, "total_mw", path)
-        clock = row["clock_network"] == "1"
-        if row["clock_network"] not in ("0", "1"):
-            fail(f"unparsed clock_network '{row['clock_network']}' in {path}")
-        kind = class_of(row["instance"], row["cell"], clock)
+    for name, cell, clock, power in rows:
+        kind = class_of(name, cell, clock)
         if kind == "macros":
             macros += power
             continue
         by_class[kind] += power
-        unit = unit_of(row["instance"])
+        unit = unit_of(name)
         by_unit[unit] = by_unit.get(unit, 0.0) + power
         if kind in ("clock tree buffers", "clock gates", "registers"):
             clock_unit[unit] = clock_unit.get(unit, 0.0) + power
         total += power
     return by_class, by_unit, clock_unit, total, macros
+
+
+def own_rows(path):
+    needed = ["instance", "cell", "clock_network", "internal_mw", "switching_mw", "leakage_mw", "total_mw"]
+    rows = []
+    for row in read_tsv(path, needed):
+        if row["clock_network"] not in ("0", "1"):
+            fail(f"unparsed clock_network '{row['clock_network']}' in {path}")
+        rows.append((row["instance"], row["cell"], row["clock_network"] == "1", number(row, "total_mw", path)))
+    return rows
+
+
+def signoff_rows(path, clock_flags):
+    """Sign-off's power/instances.tsv (watts), with the clock network taken from the idle check's files. An instance
+    that the idle check did not list (fill, taps) must draw under a microwatt."""
+    rows = []
+    for row in read_tsv(path, ["instance", "cell", "total_w"]):
+        power = number(row, "total_w", path) * 1000.0
+        name = row["instance"]
+        if name not in clock_flags:
+            if power > 0.001:
+                fail(f"{name} ({row['cell']}, {power:.4f} mW) in {path} is not in the idle check's files")
+            continue
+        rows.append((name, row["cell"], clock_flags[name], power))
+    return rows
 
 
 def main():
@@ -120,43 +146,30 @@ def main():
     parser.add_argument("--out")
     args = parser.parse_args()
 
-    needed = ["instance", "cell", "clock_network", "internal_mw", "switching_mw", "leakage_mw", "total_mw"]
-    windows = {}
+    own = {}
     for window in ("full", "idle"):
-        path = f"{args.instances}/{window}.tsv"
-        windows[window] = summarize(read_tsv(path, needed), path)
-
+        own[window] = own_rows(f"{args.instances}/{window}.tsv")
+    clock_flags = {name: clock for name, cell, clock, power in own["full"]}
     lines = []
+    windows = {}
+    if args.signoff:
+        # Full load from sign-off's own power, held to the idle check's reading of the same window
+        full_own = summarize(own["full"])
+        windows["full"] = summarize(signoff_rows(args.signoff, clock_flags))
+        cells = windows["full"][3]
+        difference = 100.0 * (full_own[3] - cells) / cells if cells else 100.0
+        lines.append(f"Full load from sign-off's instance power: standard cells {cells:.3f} mW, macros "
+                     f"{windows['full'][4]:.3f} mW; the idle check reads {full_own[3]:.3f} mW ({difference:+.1f}%)")
+        if abs(difference) > 2.0:
+            fail(f"the idle check's full-load standard-cell power {full_own[3]:.3f} mW differs from sign-off's "
+                 f"{cells:.3f} mW by {difference:+.1f}%")
+    else:
+        windows["full"] = summarize(own["full"])
+    windows["idle"] = summarize(own["idle"])
     full_class, full_unit, full_clock_unit, full_total, full_macros = windows["full"]
     idle_class, idle_unit, idle_clock_unit, idle_total, idle_macros = windows["idle"]
     if full_total <= 0.0:
         fail(f"the full-load standard-cell power is {full_total} mW")
-
-    macros = None
-    if args.signoff:
-        signoff_rows = read_tsv(args.signoff, ["instance"])
-        columns = list(signoff_rows[0])
-        total_key = next((key for key in columns if key.lower().startswith("total")), None)
-        cell_key = next((key for key in columns if key.lower() in ("cell", "master", "ref_name")), None)
-        if total_key is None or cell_key is None:
-            fail(f"{args.signoff} has no total or cell column: {columns}")
-        scale = 1.0 if "mw" in total_key.lower() else 1000.0
-        cells = 0.0
-        macros = {}
-        for row in signoff_rows:
-            power = number(row, total_key, args.signoff) * scale
-            if row[cell_key].startswith("sg13g2_"):
-                cells += power
-            else:
-                macros[row[cell_key]] = macros.get(row[cell_key], 0.0) + power
-        difference = 100.0 * (full_total - cells) / cells if cells else 100.0
-        lines.append(f"Sign-off full load: standard cells {cells:.3f} mW, breakdown {full_total:.3f} mW "
-                     f"({difference:+.1f}%)")
-        if abs(difference) > 2.0:
-            fail(f"the breakdown's full-load standard-cell power {full_total:.3f} mW differs from sign-off's "
-                 f"{cells:.3f} mW by {difference:+.1f}%")
-        for name, power in sorted(macros.items(), key=lambda item: -item[1]):
-            lines.append(f"Sign-off full load: {name} {power:.3f} mW")
 
     lines.append(f"{args.level}: standard cells, full load {full_total:.3f} mW, idle {idle_total:.3f} mW "
                  f"({100.0 * idle_total / full_total:.1f}%); macros {full_macros:.3f} / {idle_macros:.3f} mW")
