@@ -3,10 +3,11 @@
 # Split every clock net that drives more than eight pins
 # The library's fanout limit of 8 holds on clock nets too, and the tree builder left branch buffers with 16 leaf
 # buffers. Each group of up to eight sinks, taken in order along x, gets a buffer of its own beside it, so that
-# every sink keeps the same depth.
+# every sink keeps the same depth. The buffer is the level's CLOCK_SPLIT_CELL, drive 16 unless the level names a
+# smaller one.
 set fanout_limit 8
 set block [ord::get_db_block]
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_buffer [[ord::get_db] findMaster [expr {[info exists ::env(CLOCK_SPLIT_CELL)] ? $::env(CLOCK_SPLIT_CELL) : "sg13g2_buf_16"}]]
 set split_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {

@@ -75,7 +75,8 @@ proc eco_buffer_limits {fraction} {
       lassign [$driver getAvgXY] - x y
     }
     set clock [expr {[$db_net getSigType] eq "CLOCK"}]
-    set cell [expr {$clock ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+    set clock_cell [expr {[info exists ::env(CLOCK_SPLIT_CELL)] ? $::env(CLOCK_SPLIT_CELL) : "sg13g2_buf_16"}]
+    set cell [expr {$clock ? $clock_cell : "sg13g2_buf_4"}]
     set buffer [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell $cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name limit_buffer -net_name limit_net]]
     # A clock keeps its type on both nets

@@ -83,6 +83,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/roi_quad/placed.tcl
 # 100 um.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree stops at drive 8. With the tree builder's default, 1,131 of the release 1.0 partition's tree buffers were
+# of drive 16 and took 19.3 of its 50.5 mW at full load in the tree stage, where a leaf drives at most eight clock pins.
+# Splits of clock nets after the tree take drive 8 too.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_SPLIT_CELL = sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/roi_quad/clock_sinks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/roi_quad/clock_taps.tcl
 # Repair in POST_CTS_TCL instead, after the port budgets have been read again against the built tree. The stage has
