@@ -40,8 +40,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 600
 export SYNTH_OPT_HIER = 1
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
-# Gate the slot manager's registers by their enables, since idle power counts their clock pins
-export SYNTH_SCRIPT = $(FLOW_DIR)/roi_top/synth.tcl
+# Gate the slot manager's registers by their enables, since idle power counts their clock pins: they took 2.35 mW of
+# the top's 12.5 mW idle power in run T6
+export SYNTH_SCRIPT = $(FLOW_DIR)/common/synth_gated.tcl
 export SYNTH_GATED_UNITS = roi_slot_manager*
 export SYNTH_GATE_MIN_REGISTERS = 4
 
