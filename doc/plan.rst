@@ -211,6 +211,13 @@ than single registers. Every gate is a ``roi_clock_gate`` (sg13g2_slgcp_1).
        multiplexer
    * - Top
      - Decoder registers, enabled by writes
+   * - Top
+     - Slot manager: each slot's state, enabled when it changes; the age
+       registers, enabled by an allocation; the read queue, enabled by an
+       append; each partition's read pointers and credits, enabled by an
+       issue, a finished read or a returned credit. Each of these gates also
+       runs while the core reset is held, so that its registers see a clock
+       edge in reset.
 
 Each memory's clock pin is connected to the output of its branch gate,
 ahead of the buffers that the tree puts behind the gate, so the memories

@@ -3,6 +3,7 @@
 module roi_slot_manager (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        pix_valid,
   input  logic        pix_sof,
   input  logic        dec_valid,
@@ -300,40 +301,90 @@ module roi_slot_manager (
     end
   end
 
-  // Update slot states
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= FREE;
-        slot_done[s] <= '0;
+  // Find each slot's next state
+  slot_state_t           slot_state_next [SLOTS];
+  logic [SLOTS-1:0]      slot_accepted_next;
+  logic [PARTITIONS-1:0] slot_done_next [SLOTS];
+  logic [SLOTS-1:0]      slot_load;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_state_next[s] = frame_state[s];
+      slot_accepted_next[s] = decided_accepted[s];
+      if (allocated[s]) begin
+        slot_state_next[s] = WRITING;
+        slot_accepted_next[s] = 1'b0;
+      end else if (read_finished[s]) begin
+        slot_state_next[s] = FREE;
+      end else if (issued[s]) begin
+        slot_state_next[s] = READING;
       end
-      slot_accepted <= '0;
-    end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= frame_state[s];
-        slot_accepted[s] <= decided_accepted[s];
-        if (allocated[s]) begin
-          slot_state[s] <= WRITING;
-          slot_accepted[s] <= 1'b0;
-        end else if (read_finished[s]) begin
-          slot_state[s] <= FREE;
-        end else if (issued[s]) begin
-          slot_state[s] <= READING;
-        end
-        if (frame_state[s] == QUEUED && slot_state[s] != QUEUED) begin
-          slot_done[s] <= '0;
-        end else begin
-          slot_done[s] <= done_now[s];
-        end
+      if (frame_state[s] == QUEUED && slot_state[s] != QUEUED) begin
+        slot_done_next[s] = '0;
+      end else begin
+        slot_done_next[s] = done_now[s];
       end
+      slot_load[s] = slot_state_next[s] != slot_state[s]
+                     || slot_accepted_next[s] != slot_accepted[s]
+                     || slot_done_next[s] != slot_done[s];
     end
   end
 
-  // Record tag and age of an allocated slot
+  // Update slot states
+  // Each slot's registers take a clock of their own, which runs only in a
+  // cycle in which one of them changes, so that a slot that stands still
+  // draws no clock power. Every gate of this unit also runs while the reset
+  // is held, so that its registers see a clock edge in reset whatever state
+  // they start in.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                  slot_clk;
+    slot_state_t           state;
+    logic                  accepted;
+    logic [PARTITIONS-1:0] done;
+
+    roi_clock_gate u_slot_gate (
+      .clk         (core_clk),
+      .enable      (slot_load[s] || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= FREE;
+        done <= '0;
+        accepted <= 1'b0;
+      end else begin
+        state <= slot_state_next[s];
+        done <= slot_done_next[s];
+        accepted <= slot_accepted_next[s];
+      end
+    end
+
+    assign slot_state[s] = state;
+    assign slot_done[s] = done;
+    assign slot_accepted[s] = accepted;
+  end
+
+  // Record tag of an allocated slot
   always_ff @(posedge core_clk) begin
     if (allocate) begin
       slot_tag[allocated_slot] <= next_tag;
     end
+  end
+
+  // Record the age of an allocated slot
+  // The age registers take a clock that runs only in a cycle that allocates.
+  logic newer_clk;
+
+  roi_clock_gate u_newer_gate (
+    .clk         (core_clk),
+    .enable      (|allocated),
+    .test_enable (test_mode),
+    .gated_clk   (newer_clk)
+  );
+
+  always_ff @(posedge newer_clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = i + 1; j < SLOTS; j++) begin
         if (allocated[i]) begin
@@ -391,7 +442,17 @@ module roi_slot_manager (
   end
 
   // Append accepted slots to the read queue, decisions first
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // The queue takes a clock that runs only in a cycle that appends.
+  logic queue_clk;
+
+  roi_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (dec_queue || write_queue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= '0;
     end else begin
@@ -399,7 +460,7 @@ module roi_slot_manager (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge queue_clk) begin
     if (dec_queue) begin
       queue_slot[tail[2:0]] <= dec_slot;
     end
@@ -412,21 +473,37 @@ module roi_slot_manager (
 
   // Move read pointers and credits
   // A credit returns only when the frame's last word has left the partition,
-  // so that no more than two frames of a lane wait for their framer.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        read_pointer[p] <= '0;
-        done_pointer[p] <= '0;
-        credit[p] <= 2'd2;
-      end
-    end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        read_pointer[p] <= read_pointer[p] + {3'b000, issue[p]};
-        done_pointer[p] <= done_pointer[p] + {3'b000, rd_done_q[p]};
-        credit[p] <= credit[p] + {1'b0, frame_done_q[p]} - {1'b0, issue[p]};
+  // so that no more than two frames of a lane wait for their framer. Each
+  // partition's pointers take a clock that runs only in a cycle that issues,
+  // finishes a read or returns a credit.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_partition
+    logic       pointer_clk;
+    logic [3:0] read_next;
+    logic [3:0] done_next;
+    logic [1:0] credit_left;
+
+    roi_clock_gate u_pointer_gate (
+      .clk         (core_clk),
+      .enable      (issue[p] || rd_done_q[p] || frame_done_q[p] || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_next <= '0;
+        done_next <= '0;
+        credit_left <= 2'd2;
+      end else begin
+        read_next <= read_next + {3'b000, issue[p]};
+        done_next <= done_next + {3'b000, rd_done_q[p]};
+        credit_left <= credit_left + {1'b0, frame_done_q[p]} - {1'b0, issue[p]};
       end
     end
+
+    assign read_pointer[p] = read_next;
+    assign done_pointer[p] = done_next;
+    assign credit[p] = credit_left;
   end
 
   // Send read commands with their tags

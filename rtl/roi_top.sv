@@ -148,6 +148,7 @@ module roi_top (
   roi_slot_manager u_slot_manager (
     .core_clk      (core_clk),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .pix_valid     (pix_valid),
     .pix_sof       (pix_sof),
     .dec_valid     (decision_valid),
