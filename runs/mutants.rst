@@ -59,3 +59,24 @@ Five survivors are left and are listed here as weaknesses of the bench:
   same, so no run fills the queue while a slot starts. A run that queues two
   read commands for one partition during a start would catch it, and none
   exists yet.
+
+Slot manager clock gates (run M4)
+---------------------------------
+
+The slot manager's clock gates (commit 1a5a282) change the text from which
+its mutants are drawn. Run M4 (``signoff run signoff/roi_top.toml --only
+mutants``, on that RTL) passed both draws: 28 of 30 caught over all modules
+and 19 of 20 in control logic, against bars of 26 and 14. Three mutants
+were proved equivalent, one of them the new gate enable of slot 0 stuck at 1,
+which only keeps that slot's clock running. Bench and coverage pass on the
+same RTL, and so does the four-state reset simulation.
+
+Three survivors are left and are listed as weaknesses of the bench:
+
+- In a framer, the test of a waiting tag (``tag_count != 2'd0``) stuck at 1
+  in the logic of ``tag_taken``.
+- In the calibration, the compaction condition
+  (``lane_kept[k] && result_count == p``) inverted, in one quadrant.
+- In the pedestal unit, ``|capture_entry`` stuck at 1 in the pedestal
+  memory's enable, which keeps the memory enabled longer: a change of power
+  that no run measures.
