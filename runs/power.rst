@@ -1,0 +1,189 @@
+Power recovery for release 1.1
+==============================
+
+Release 1.0 draws 93.9 mW in the partition and 424.6 mW in the whole block
+over the workload's full-load window (P12-E and T10-E, typical corner), and
+the top's idle standard-cell power is 13.5% of its full load. Release 1.1
+recovers power without moving the outlines, pins, memories or supply feeds
+that chip integration places against. This record gives where the power of
+release 1.0 goes, the fixes chosen from it, largest share first, and each
+fix's figures before and after.
+
+Breakdown of release 1.0
+------------------------
+
+Release 1.0 was rebuilt from tag ``v1.0`` in a fresh clone with an empty
+build folder (runs P12r, T10r, P12r-E and T10r-E, the same make targets and
+thread counts as the release). The rebuilt partition's sign-off repeats
+P12's figures exactly: 92.146 mW, setup +0.273 ns, hold +0.025 ns.
+
+``scripts/power_breakdown.py`` sorts each instance's power into classes and
+units. The full load is sign-off's own figure for each instance
+(``power/instances.tsv`` of the level's sign-off); the idle window comes
+from the project's idle check (``scripts/check_idle_power.sh``), which now
+writes each instance's power in both windows and marks the cells of the
+clock network, found from each clock's source through buffers, inverters
+and clock gates. The script fails when the idle check's full-load total
+differs from sign-off's by more than 2%. The classes:
+
+- clock tree buffers: buffers and inverters on the clock network. A net's
+  switching power counts at its driver, so this class holds the clock
+  wires and the clock pins' capacitance too.
+- clock gates.
+- registers: flip-flops and latches. A cell's internal power is one
+  figure, so the register class holds the internal power of the clock pins;
+  the idle window, in which the data stand still, shows that share.
+- hold buffers (``hold<N>``), port buffers (``input<N>``, ``output<N>``),
+  other buffers (repair), combinational logic, and memories or partitions
+  apart.
+
+A unit is the first part of an instance's hierarchical name. The tree
+builder names its cells after the net that they drive, so a tree buffer is
+given the unit in that name, and the partition's trees on its branch clocks
+count as "(level)".
+
+Partition, frozen (P12r)::
+
+    Full load from sign-off's instance power: standard cells 62.855 mW, macros 29.291 mW; the idle check reads 62.194 mW (-1.1%)
+    roi_quad: standard cells, full load 62.855 mW, idle 2.932 mW (4.7%); macros 29.291 / 0.002 mW
+
+    Class                   Full (mW)   Share  Idle (mW)   Share
+    clock tree buffers         23.564   37.5%      1.451   49.5%
+    clock gates                 0.099    0.2%      0.012    0.4%
+    registers                  24.680   39.3%      0.570   19.4%
+    hold buffers                0.311    0.5%      0.327   11.1%
+    port buffers                0.197    0.3%      0.115    3.9%
+    repair buffers              7.445   11.8%      0.301   10.3%
+    combinational               6.559   10.4%      0.156    5.3%
+
+    Unit                          Full (mW)    tree+regs  Idle (mW)    tree+regs
+    (level)                          26.455       24.582      2.085        1.494
+    u_packer                          9.670        5.102      0.002        0.001
+    u_beat_fifo                       7.152        4.301      0.001        0.001
+    u_ingest                          5.238        4.462      0.411        0.397
+    u_slot_mem                        4.576        3.756      0.279        0.059
+    u_feeder                          2.430        1.296      0.010        0.003
+    u_calibrate.g_lane[0..3]          6.244        3.970      0.000        0.000
+    u_reader                          0.583        0.382      0.130        0.070
+    u_pedestal                        0.474        0.474      0.000        0.000
+
+The clock network and the registers' clock pins take three quarters of the
+partition's standard-cell power, and the memories (29.3 mW) a third of the
+whole. 1,131 of the tree's buffers are of drive 16 (the tree builder's
+default list), each driving at most eight clock pins. The beat queue and
+the packer hold 1,778 of the 4,593 registers; they load on a push or a
+finished group, yet their clock pins toggle in every cycle.
+
+Top, at the tree stage of T10r (the idle check on ``4_cts.odb`` with
+parasitics estimated from placement; sign-off's breakdown of T10r-E follows
+below)::
+
+    roi_top: standard cells, full load 38.606 mW, idle 5.246 mW (13.6%)
+
+    Class                   Full (mW)   Share  Idle (mW)   Share
+    clock tree buffers         10.308   26.7%      2.635   50.2%
+    clock gates                 0.231    0.6%      0.063    1.2%
+    registers                  18.587   48.1%      1.583   30.2%
+    hold buffers                0.069    0.2%      0.055    1.0%
+    port buffers                0.959    2.5%      0.905   17.3%
+    repair buffers              3.575    9.3%      0.001    0.0%
+    combinational               4.878   12.6%      0.003    0.1%
+
+    Unit                          Full (mW)    tree+regs  Idle (mW)    tree+regs
+    u_framer0..3                     30.522       22.120      0.544        0.540
+    (level)                           6.965        5.913      3.687        2.738
+    u_slot_manager                    1.055        1.039      0.950        0.949
+    u_config_decoder                  0.065        0.054      0.066        0.054
+
+At the top the idle power is the target. Of its 5.2 mW idle, 175 of the
+slot manager's 451 registers were clocked in every cycle and took 0.9 mW
+with their clock pins, and the drive-8 tree under the tap that clocks 142
+of them another 0.5 mW. The 567 input buffers of the pixel bus take 0.9 mW, since the
+workload toggles the bus between frames; sign-off wants a buffer at every
+input port that switches. The trunk to the partitions' clock pins runs in
+every cycle.
+
+Fixes
+-----
+
+Each fix was judged at the tree stage first: a trial clone took the level
+through ``make quad-grt`` (or the top's flow through its tree stage on the
+release 1.0 partition's views) at four threads, and the idle check read the
+tree stage's database with parasitics estimated from placement. Those
+figures are lower than sign-off's, which reads the routed wires, but they
+compare one trial with another.
+
+.. list-table:: Partition trials at the tree stage
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Full load (mW)
+     - Idle (mW)
+     - Setup after the tree's repair (ns)
+     - Skew at slow (ns)
+     - Hold buffers
+     - Global route
+   * - P12r
+     - release 1.0
+     - 50.455
+     - 1.866
+     - +0.008
+     - 0.433
+     - 462
+     - no overflow
+   * - PT1
+     - tree buffers of drive 8 at most
+     - 41.392
+     - 1.480
+     - +0.084
+     - 0.545
+     - 575
+     - no overflow
+   * - PT2
+     - inferred clock gates in every unit
+     - 44.812
+     - 2.293
+     - -0.037
+     - 0.673
+     - 1,002
+     - 24 overflows (GRT-0116)
+   * - PT3
+     - both
+     - 35.939
+     - 1.479
+     - +0.016
+     - 0.732
+     - 757
+     - 20 overflows at the mouth of channel B
+
+1. Tree buffers no larger than slew needs (largest share, adopted). The
+   partition's tree now takes buffers of drive 2, 4 and 8 only
+   (``CTS_BUF_LIST``), and clock nets split after the tree take drive 8.
+   PT1 saves 9.1 mW (18%) of full-load standard-cell power at the tree
+   stage and 0.4 mW idle, and meets setup after the tree's repair.
+2. Clock gates inferred for the enabled registers of every partition unit
+   (second share, not adopted yet). Synthesis gives a gate to each set of
+   at least four registers that share an enable, as it does in the top's
+   slot manager: 46 gates, 5,383 cells and 53,000 um2 fewer, since the hold
+   multiplexers go. With the tree of fix 1 (PT3) the tree stage reads
+   35.9 mW. The gated clocks and the enables add nets at the east mouth of
+   channel B, where global routing overflowed by one track in 20 routing
+   cells. With Metal3's adjustment at 0.35 in place of 0.4 the global route
+   had no overflow, but the incremental route after its repair stopped with
+   GRT-0232. A trial that left the feeder ungated diverged in global
+   placement (GPL-0307). The channel's routing needs a fix of its own
+   before this one is taken.
+3. Slot manager clock gates in the RTL (top idle, adopted, commit
+   1a5a282). Each slot's state, the age registers, the read queue and each
+   partition's read pointers and credits now take a ``roi_clock_gate`` of
+   their own, enabled when they change. At the top's tree stage (trial TT2)
+   the idle power falls from 5.246 to 4.148 mW and the full load from
+   38.606 to 37.931 mW: 10.9% of full load, from 13.6%. The slot manager's
+   idle power falls from 0.950 to 0.161 mW.
+4. Inferred clock gates in the framers, CRC units, FIFOs and configuration
+   decoder (trial TT1, rejected). The full load falls from 38.6 to
+   33.5 mW at the tree stage, but the idle power rises from 5.25 to
+   5.45 mW, since the framers are already gated by branch when idle, so
+   idle rises to 16.3% of full load. The whole block's power target is met
+   by the partitions without it.

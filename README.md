@@ -16,6 +16,24 @@ routed top (run T10) is in `runs/roi_top_routed.png`.
 
 ## Status
 
+Release 1.0 is tagged `v1.0`. The main branch holds the work towards
+release 1.1, which recovers power at release 1.0's outlines, pins, memories
+and supply feeds; release 1.1 is not made yet, and the table below gives
+release 1.0's figures. What 1.1 changes so far, with the trials that judged
+each change, is in *Power recovery for release 1.1* among the run records
+in `runs/`:
+
+- the partition's clock tree takes buffers of drive 8 at most, in place of
+  the tree builder's 1,131 drive-16 buffers (18% less standard-cell power
+  at full load at the tree stage);
+- the slot manager's registers that were clocked in every cycle now sit
+  behind clock gates (the top's idle power falls from 13.6% to 10.9% of
+  full load at the tree stage; the target of release 1.1 is 10%).
+
+To rebuild release 1.0: `git checkout v1.0`, then `make -j6 release` in a
+clone with an empty `build/` (about 5 h 20 min on 15 cores; that tag's
+Makefile takes its parallelism from the caller's `-j`).
+
 Release 1.0 is made, from commit 349e67d. One `make release` in a fresh
 clone at that commit, with an empty build folder, built both levels, took
 the kit's late update as an ECO on both, and passed: every level, frozen and
