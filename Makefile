@@ -166,8 +166,8 @@ clock-report-eco: $(SRAM_VIEWS) signoff-quad-eco signoff-top-eco
 	  bash scripts/clock_report.sh $(ECO_TOP_RESULTS)/6_final.odb constraints/roi_top.func.sdc constraints/roi_top.shift.sdc
 
 # Footprint of each level against release 1.0's: outline, pins and their order, supply feed points and macros
-# equal, so that a later release's views drop in for 1.0's. The references were written from release 1.0's final
-# databases by footprint-reference, run at tag v1.0 with this Makefile's targets.
+# equal, so that a later release's views drop in for 1.0's. The references in runs/footprint were written by
+# footprint-reference from the final databases of a rebuild of tag v1.0.
 FOOTPRINT_REFERENCE = runs/footprint
 footprint: quad-final top-final
 	bash scripts/check_footprint.sh roi_quad $(QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
