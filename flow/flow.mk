@@ -27,7 +27,7 @@ QUAD_FLOW = $(ORFS) NUM_CORES=$(QUAD_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_qu
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(TOP_HOME))
 
 .PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
-.PHONY: quad-cts quad-grt quad-route quad-final
+.PHONY: quad-cts quad-grt quad-route quad-final quad-wire-estimate
 .PHONY: top-synth top-constraints top-floorplan top-place top-report top-check top-cts top-grt top-route top-final
 .PHONY: flow-ci
 
@@ -103,6 +103,19 @@ quad-route: quad-grt
 	$(QUAD_FLOW) route
 	@$(call eco_rounds,$(QUAD_FLOW),$(QUAD_RESULTS),$(QUAD_ECO_ROUNDS))
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/unique_names.tcl RUN_LOG_NAME_STEM=5_9_names
+
+# Wire estimate against extraction on the routed partition before the repair rounds
+# It compares the platform's layer RC with the extraction that the first round reads.
+WIRE_STAGE ?= 5_3_fillcell
+WIRE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+quad-wire-estimate: $(SRAM_VIEWS)
+	PLATFORM_DIR=$(WIRE_PLATFORM) WIRE_DB=$(QUAD_RESULTS)/$(WIRE_STAGE).odb \
+	  WIRE_SDC="$(QUAD_RESULTS)/5_route.sdc $(ROI_PROJECT_DIR)/constraints/roi_quad.func.sdc" \
+	  WIRE_LIBERTY="$(WIRE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_VIEWS))" \
+	  WIRE_SPEF="extraction=$(QUAD_HOME)/objects/$(WIRE_STAGE)_slow.spef" \
+	  WIRE_RC="platform=$(WIRE_PLATFORM)/setRC.tcl" \
+	  WIRE_OUT=$(QUAD_HOME)/reports/wire_estimate openroad -no_init -exit -threads 2 \
+	  $(ROI_PROJECT_DIR)/scripts/wire_estimate.tcl
 
 # Fill, the final report and the GDS
 
