@@ -105,7 +105,7 @@ quad-route: quad-grt
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/unique_names.tcl RUN_LOG_NAME_STEM=5_9_names
 
 # Wire estimate against extraction on the routed partition before the repair rounds
-# It compares the platform's layer RC with the extraction that the first round reads.
+# It compares the platform's and the partition's layer RC with the extraction that the first round reads.
 WIRE_STAGE ?= 5_3_fillcell
 WIRE_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 quad-wire-estimate: $(SRAM_VIEWS)
@@ -113,7 +113,7 @@ quad-wire-estimate: $(SRAM_VIEWS)
 	  WIRE_SDC="$(QUAD_RESULTS)/5_route.sdc $(ROI_PROJECT_DIR)/constraints/roi_quad.func.sdc" \
 	  WIRE_LIBERTY="$(WIRE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_VIEWS))" \
 	  WIRE_SPEF="extraction=$(QUAD_HOME)/objects/$(WIRE_STAGE)_slow.spef" \
-	  WIRE_RC="platform=$(WIRE_PLATFORM)/setRC.tcl" \
+	  WIRE_RC="platform=$(WIRE_PLATFORM)/setRC.tcl partition=$(ROI_FLOW_DIR)/roi_quad/layer_rc.tcl" \
 	  WIRE_OUT=$(QUAD_HOME)/reports/wire_estimate openroad -no_init -exit -threads 2 \
 	  $(ROI_PROJECT_DIR)/scripts/wire_estimate.tcl
 

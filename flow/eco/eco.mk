@@ -43,11 +43,13 @@ ECO_CORES ?= $(FLOW_CORES)
 QUAD_ECO_CORES ?= $(ECO_CORES)
 TOP_ECO_CORES ?= $(ECO_CORES)
 # Every stage reads the global routing resources of eco/routing.tcl. The partition's rounds stop once setup is met,
-# since the frozen partition kept its 0.25 ns for this update.
+# since the frozen partition kept its 0.25 ns for this update. The partition's own layer capacitance takes the
+# update's rise, as the platform's does.
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_DIR=$(ROI_FLOW_DIR) PROJECT_ROOT=$(ROI_PROJECT_DIR) WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VIEWS=$(FLOW_WORK)/views \
   FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) QUAD_ABSTRACT=$(ECO_QUAD_HOME)/abstract PLATFORM_DIR=$(KIT_PLATFORM) \
-  ECO_BANNED_CELLS="$(KIT_BANNED_CELLS)" FASTROUTE_TCL=$(ROI_FLOW_DIR)/eco/routing.tcl
+  ECO_BANNED_CELLS="$(KIT_BANNED_CELLS)" FASTROUTE_TCL=$(ROI_FLOW_DIR)/eco/routing.tcl \
+  LAYER_CAP_SCALE=$(KIT_WIRE_CAP_SCALE)
 ECO_QUAD_FLOW = $(ECO_ORFS) NUM_CORES=$(QUAD_ECO_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_quad/config.mk $(call stage_dirs,$(ECO_QUAD_HOME)) \
   ECO_SETUP_TARGET=0.0
 ECO_TOP_FLOW = $(ECO_ORFS) NUM_CORES=$(TOP_ECO_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/config.mk $(call stage_dirs,$(ECO_TOP_HOME))

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(ABSTRACT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Read the functional constraints without the port drivers
 # write_timing_model counts a port's driving cell into every arc, which the top then counts again.

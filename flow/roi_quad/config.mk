@@ -64,6 +64,11 @@ export PRE_TAPCELL_TCL = $(FLOW_DIR)/common/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/roi_quad/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/common/check_supply.tcl
 
+# Wire parasitics
+# Every stage from placement on estimates wires with the layers' values of the kit's extraction on the routed
+# partition, in place of the platform's, which gave Metal5 less than half its extracted capacitance.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/roi_quad/layer_rc.tcl
+
 # Placement
 # Repair slew and capacitance with margins. Extracted wires in the channels slewed up to 4 ns where the global
 # route's estimate stayed under the library's 2.5 ns, and the memories' inputs allow only 0.6 ns.
