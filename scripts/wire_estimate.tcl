@@ -379,6 +379,7 @@ dict for {label path} $settings {
 proc wire_figures {} {
   set_case_analysis 0 [get_ports scan_en]
   set setup [worst_slack -max]
+  set total [total_negative_slack -max]
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   set slews [sta::max_slew_violation_count]
@@ -387,7 +388,7 @@ proc wire_figures {} {
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
   set_case_analysis 0 [get_ports test_mode]
-  return [list $setup $slews $loads $report]
+  return [list $setup $total $slews $loads $report]
 }
 
 # Find the net of every pin that a limit report names
@@ -444,11 +445,11 @@ set figures [dict create]
 set missing [dict create]
 foreach label $sources {
   wire_apply $label
-  lassign [wire_figures] setup slews loads report
-  dict set figures $label [list $setup $slews $loads]
+  lassign [wire_figures] setup total slews loads report
+  dict set figures $label [list $setup $total $slews $loads]
   dict set missing $label [wire_report_nets $report]
-  puts [format "Wire estimate: %-12s setup %7.3f ns, slew %3d, capacitance %3d, nets over a limit %d" $label $setup \
-    $slews $loads [llength [dict get $missing $label]]]
+  puts [format "Wire estimate: %-12s setup %7.3f ns, TNS %9.3f ns, slew %3d, capacitance %3d, nets over a limit %d" \
+    $label $setup $total $slews $loads [llength [dict get $missing $label]]]
 }
 
 # Choose the nets to show
@@ -705,10 +706,11 @@ foreach {group names} [list "all [llength $nets] nets" $nets "[llength $long_net
 
 # Compare the figures
 wire_say ""
-wire_say "Setup WNS (ns), and pins over the slew and capacitance limits, under each set of parasitics"
+wire_say "Setup WNS and TNS (ns), and pins over the slew and capacitance limits, under each set of parasitics"
 foreach label $sources {
-  lassign [dict get $figures $label] setup slew_count load_count
-  wire_say [format "%-12s setup %7.3f  slew %4d  capacitance %4d" $label $setup $slew_count $load_count]
+  lassign [dict get $figures $label] setup total slew_count load_count
+  wire_say [format "%-12s setup %7.3f  TNS %9.3f  slew %4d  capacitance %4d" $label $setup $total $slew_count \
+    $load_count]
 }
 
 # Compare the chosen nets
