@@ -441,6 +441,83 @@ that decided something.
      - 0
      - 863,440
      - Release runs
+   * - P12r
+     - 74dae15 (tag v1.0)
+     - ``roi_quad``, rebuild of release 1.0 in a fresh clone
+     - GDS after three repair rounds (-1.552, +0.362, +0.291, +0.273), sign-off SIGNOFF PASS with P12's figures
+     - +0.273
+     - 0
+     - +0.066 / +0.025
+     - 0
+     - 0
+     - as P12
+     - Power recovery for release 1.1
+   * - PT1
+     - 18ea30c, tree buffers of drive 8 at most
+     - ``roi_quad`` trial
+     - global route (``make quad-grt``, four threads)
+     - +0.084 after the tree
+     -
+     - hold met
+     - 0
+     -
+     -
+     - Power recovery for release 1.1
+   * - PT2
+     - 18ea30c, inferred clock gates in every unit
+     - ``roi_quad`` trial
+     - global route failed (GRT-0116)
+     - -0.037 after the tree
+     -
+     - hold met
+     - 24
+     -
+     -
+     - Power recovery for release 1.1
+   * - PT3
+     - 18ea30c, both
+     - ``roi_quad`` trial
+     - global route failed (GRT-0116; with Metal3 at 0.35, GRT-0232 after its repair)
+     - +0.016 after the tree
+     -
+     - hold met
+     - 20
+     -
+     -
+     - Power recovery for release 1.1
+   * - TT1
+     - 18ea30c, inferred gates in framers, CRC units, FIFOs and decoder
+     - ``roi_top`` trial on P12r's views
+     - clock tree
+     - -0.371 (``scan_en``) after the tree
+     -
+     - hold met
+     -
+     -
+     -
+     - Power recovery for release 1.1
+   * - TT2
+     - 1a5a282 (slot manager clock gates)
+     - ``roi_top`` trial on P12r's views
+     - clock tree
+     - -0.345 (``scan_en``) after the tree
+     -
+     - hold met
+     -
+     -
+     -
+     - Power recovery for release 1.1
+   * - TT3
+     - 1a5a282, tree buffers of drive 4 at most
+     - ``roi_top`` trial on P12r's views
+     - clock tree
+     - -0.433 (``scan_en``) after the tree
+     -
+     - hold met
+     -
+     -
+     -
+     - Power recovery for release 1.1
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

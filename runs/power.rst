@@ -187,3 +187,21 @@ compare one trial with another.
    5.45 mW, since the framers are already gated by branch when idle, so
    idle rises to 16.3% of full load. The whole block's power target is met
    by the partitions without it.
+5. Top tree buffers of drive 4 at most, on top of fix 3 (trial TT3,
+   rejected). The idle power falls from 4.148 to 3.891 mW at the tree
+   stage, but the full load falls further, from 37.931 to 34.452 mW, so
+   idle rises to 11.3% of full load. The tree's mean register arrival rises
+   from 4.53 to 5.50 ns at slow.
+
+What is left of the top's idle power at the tree stage of TT2 (4.15 mW):
+2.38 mW in the level's clock network, of which 0.57 mW in 188 delay
+buffers of drive 2 ahead of the 20 ungated register taps (chains of 1 to
+17 buffers that balance the top's own registers, the synchronizers and the
+decoder's input words to the partitions' internal latency), 0.22 mW in the
+four drive-16 buffers at the partitions' clock pins, and the trunk; 0.90 mW
+in the pixel bus's input buffers; 0.77 mW in registers, mostly the FIFO
+pointer synchronizers and the decision and decoder input words, which run
+whatever the load. Each of these runs at full load too, so lowering the
+full-load clock power raises the ratio, as TT1 and TT3 show: the idle
+target is met only by taking idle power away, not by lowering both.
+
