@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
 .PHONY: release signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
-.PHONY: utilization hold-buffers idle-power tm2-spacing clock-report
+.PHONY: utilization hold-buffers idle-power tm2-spacing clock-report area-growth
 .PHONY: own-checks-eco scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco
 .PHONY: clock-report-eco footprint footprint-eco footprint-reference footprint-test
 
@@ -101,6 +101,11 @@ utilization: quad-final top-final
 hold-buffers: quad-final top-final
 	CHECK_DB=$(QUAD_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
 	CHECK_DB=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit -threads 2 scripts/check_hold_buffers.tcl
+
+# Cells and area of each level by class at every stage, a report rather than a check
+area-growth: quad-final top-final
+	AREA_RESULTS=$(QUAD_RESULTS) openroad -no_init -exit -threads 1 scripts/area_growth.tcl
+	AREA_RESULTS=$(TOP_RESULTS) openroad -no_init -exit -threads 1 scripts/area_growth.tcl
 
 idle-power: signoff-quad signoff-top
 	POWER_LEVEL=roi_quad POWER_DB=$(QUAD_RESULTS)/6_final.odb \

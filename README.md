@@ -115,6 +115,7 @@ protocol models.
 | `make bench`, `make mutants` | The function checks of `signoff` on the RTL |
 | `make model` | The Murphi models of the slot protocol (outside CI) |
 | `make pictures` | The layout pictures in `runs/` |
+| `make area-growth` | Cells and area of each level by class (registers, clock tree, hold, repair, ties, logic) at every stage of the flow, read from the stage databases |
 | `make handoff-frozen`, `make handoff` | The hand-off views of both levels (netlist, GDS, LEF, Liberty and SPEF at each corner, SDC of each mode, power table), frozen and, with `make handoff`, after the ECO, each read back |
 
 Build outputs go to `build/`, which is not part of the repository.
