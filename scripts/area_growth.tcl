@@ -224,12 +224,14 @@ proc read_stage {path synthesized} {
     } else {
       set class logic
     }
-    if {$class in {tree repair}} {
-      dict incr stage kind,$class,[name_kind $name]
-    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($unit * $unit)}]
     lassign [dict get $stage $class] count sum
     dict set stage $class [list [incr count] [expr {$sum + $area}]]
+    if {$class in {tree repair}} {
+      set key kind,$class,[name_kind $name]
+      lassign [expr {[dict exists $stage $key] ? [dict get $stage $key] : {0 0.0}}] count sum
+      dict set stage $key [list [incr count] [expr {$sum + $area}]]
+    }
     if {[lsearch -exact $banned $master_name] >= 0} {
       dict incr stage banned
     }
@@ -319,7 +321,7 @@ foreach {stage_name stage_title} $stage_list {
 # Name the kinds of tree and repair cell at each stage
 foreach class {tree repair} {
   puts ""
-  puts "[string totitle [dict get $class_names $class]] by the kind in their names"
+  puts "[string totitle [dict get $class_names $class]] by the kind in their names, cells and area"
   foreach {stage_name stage_title} $stage_list {
     set kinds {}
     dict for {key value} [dict get $table $stage_name] {
@@ -328,8 +330,9 @@ foreach class {tree repair} {
       }
     }
     set line [format "  %-13s" $stage_name]
-    foreach entry [lsort -integer -decreasing -index 1 $kinds] {
-      append line " [lindex $entry 0] [lindex $entry 1],"
+    foreach entry [lsort -integer -decreasing -index {1 0} $kinds] {
+      lassign $entry kind found
+      append line [format " %s %d (%.0f um2)," $kind {*}$found]
     }
     puts [string trimright $line ,]
   }
