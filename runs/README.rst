@@ -450,8 +450,19 @@ that decided something.
      - +0.066 / +0.025
      - 0
      - 0
-     - as P12
-     - Power recovery for release 1.1
+     - 702,964
+     - Power recovery for release 1.1; Area growth from synthesis to the routed design
+   * - T10r
+     - 74dae15 (tag v1.0)
+     - ``roi_top`` on the views of P12r, rebuild of release 1.0
+     - GDS after two repair rounds (+0.054, -0.274, then closed), sign-off SIGNOFF PASS with T10's figures
+     - +0.336
+     - 0
+     - +0.099 / +0.024
+     - 0
+     - 0
+     - 862,972
+     - Area growth from synthesis to the routed design
    * - PT1
      - 18ea30c, tree buffers of drive 8 at most
      - ``roi_quad`` trial
@@ -518,6 +529,50 @@ that decided something.
      -
      -
      - Power recovery for release 1.1
+   * - S1
+     - df8b2e8
+     - ``roi_quad``, P1's method repeated
+     - synthesis (Yosys alone)
+     -
+     -
+     -
+     -
+     -
+     - 393,674
+     - Area growth from synthesis to the routed design
+   * - S2
+     - 349e67d
+     - ``roi_quad``, P1's method on the frozen RTL
+     - synthesis (Yosys alone)
+     -
+     -
+     -
+     -
+     -
+     - 432,106
+     - Area growth from synthesis to the routed design
+   * - S3
+     - 349e67d
+     - ``roi_quad``, the flow's synthesis with the banned cells allowed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 487,380
+     - Area growth from synthesis to the routed design
+   * - S4
+     - 349e67d, RTL of df8b2e8
+     - ``roi_quad``, the flow's synthesis of P1's RTL
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 483,347
+     - Area growth from synthesis to the routed design
    * - M3
      - a7689b6
      - ``roi_quad`` function checks
