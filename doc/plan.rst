@@ -61,12 +61,12 @@ The quadrant registers are written into a staging copy and applied together
 at the next slot start, or at once while the partition is not decoding, so
 that no frame is decoded with two sets of settings.
 
-``PIXELS_PER_CYCLE`` (planned 4, range 2 to 4) sets the width of the decode
-datapath from the reorder buffer to the packer. The memory reads stay 64
-bits wide for every value, and a narrower datapath makes the reader pause in
-whole pairs while the reorder buffer is full. A full frame then decodes in
-1,024 / ``PIXELS_PER_CYCLE`` cycles, rounded up. Only the value 4 meets the
-throughput budget below.
+``PIXELS_PER_CYCLE`` (4, with 2 and 3 also allowed) sets the width of the
+decode datapath from the reorder buffer to the packer. The memory reads stay
+64 bits wide for every value, and a narrower datapath makes the reader pause
+in whole pairs while the reorder buffer is full. A full frame then decodes
+in 1,024 / ``PIXELS_PER_CYCLE`` cycles, rounded up. Only the value 4 meets
+the throughput budget below.
 
 Top
 ~~~
@@ -746,30 +746,51 @@ why the top takes the larger share. The routed partition of run P8 dropped
 Area and cells
 ~~~~~~~~~~~~~~
 
-These figures are estimates until the first synthesis counts them, and
-runs/ records the counts. ``PIXELS_PER_CYCLE`` is then set to the value
-whose count comes nearest.
+The planned size is the one that release 1.0 measured in runs P12 and T10,
+around which the outlines under `Floorplan`_ are fixed. The first estimates,
+17,000 cells and 360,000 um2 per partition and 12,000 cells at the top, came
+before any synthesis. Since then the RTL has gained pipeline stages for the
+120 MHz clock, synthesis maps at the slow corner 15% inside the period and
+without the cells that the late kit update bans, and the flow adds scan
+flip-flops, a tie cell for each tied pin, fanout and slew buffers, the clock
+tree, hold buffers and the repairs on the routed wires. Scan, the clock tree
+and buffering are the largest of these, at about 67,000, 56,000 and 48,000
+um2 per partition. *Area growth from synthesis to the routed design*
+accounts for each cause in its section "Partition growth from the first
+synthesis".
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
-   * - Cells per partition
-     - 17,000
-   * - Cell area per partition, after scan, tree and repair
-     - 360,000 um2
-   * - Framer FIFO storage, 4 lanes x 16 entries x 65 bits
-     - 4,160 flip-flops
-   * - FIFO read multiplexers, 4 x 65 x 5 four-input cells
-     - 1,300
-   * - CRC units
-     - 2,000 XOR gates
-   * - Rest of the top
-     - 4,000
-   * - Cells at the top
-     - 12,000
+     - Partition
+     - Top
+   * - Cells after synthesis
+     - 33,960
+     - 32,576
+   * - Cells after routing
+     - 43,766
+     - 46,254
+   * - Cell area after routing
+     - 702,964 um2
+     - 862,972 um2
+   * - Core area, fixed
+     - 2,640,170 um2, of which 693,590 um2 memories
+     - 12,443,378 um2, of which 10,672,504 um2 partitions
+   * - Utilization
+     - 52.9%, cells and memories over the core
+     - 48.7%, cells over the core outside the partitions
 
+Both syntheses stay within the locked limits of 34,000 cells per partition
+and 24,000 at the top, which sign-off allows synthesis to exceed by half.
+``PIXELS_PER_CYCLE`` is 4. At 3 pixels per cycle the first synthesis came
+nearest the first estimate, with 18,609 cells, but the partition then reads
+a slot in 596 cycles. Only 4 decodes a frame within the 258 cycles that
+`Throughput`_ allows, so 4 was kept for the accepted frame rate. *First
+synthesis and the choice of pixels per cycle* gives the counts at each
+value.
+
+The framer FIFOs hold 4,160 flip-flops (4 lanes x 16 entries x 65 bits).
 Without a clock gate on each FIFO entry, every storage bit would need a hold
 multiplexer, and the top would grow to 16,000 cells or more. Hold buffers
 must stay under 10% of the cell area at each level. The 53% utilization
