@@ -14,9 +14,10 @@ The databases are those of a rebuild of release 1.0, ``make signoff`` in a
 clean checkout of tag v1.0, whose flow and RTL are those of commit 349e67d.
 The partition's repair rounds gave P12's setup figures (-1.552, +0.362,
 +0.291 and +0.273 ns), and its sign-off said ``SIGNOFF PASS roi_quad: 29
-passed`` with P12's setup, hold, cell area and wire length. No checksum of
-P12's databases was kept, so the rebuild is not shown to be P12 byte for
-byte, and it is called the release 1.0 rebuild here.
+passed`` with P12's setup, hold, cell area and wire length. The top repeated
+T10 in the same way. No checksum of P12's or T10's databases was kept, so
+the rebuild is not shown to be them byte for byte, and it is called the
+release 1.0 rebuild here.
 
 ``scripts/area_growth.tcl`` reads every stage database of one level and
 sorts the standard cells into classes. Memories, partitions and fillers
@@ -340,8 +341,9 @@ Top by class and stage
 ----------------------
 
 The top's setup went from +0.054 ns after routing to -0.274 and +0.336 ns
-in its two repair rounds, as in T10. Its routed database holds 46,254 cells
-of 862,972 um2, T10's cell area.
+in its two repair rounds, and its sign-off said ``SIGNOFF PASS roi_top: 30
+passed`` with T10's setup, hold and cell area. Its routed database holds
+46,254 cells of 862,972 um2.
 The four partitions are left out. Each entry is cells / um2.
 
 .. list-table::
