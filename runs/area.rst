@@ -10,14 +10,15 @@ cause.
 Runs
 ----
 
-The databases are those of a rebuild of release 1.0, ``make signoff`` in a
-clean checkout of tag v1.0, whose flow and RTL are those of commit 349e67d.
+The databases are those of a rebuild of release 1.0 (runs P12r and T10r in
+the run table): the sign-off targets of both levels, frozen and ECO, with
+the release's thread counts, in a clean checkout of tag v1.0, whose flow
+and RTL are those of commit 349e67d.
 The partition's repair rounds gave P12's setup figures (-1.552, +0.362,
 +0.291 and +0.273 ns), and its sign-off said ``SIGNOFF PASS roi_quad: 29
 passed`` with P12's setup, hold, cell area and wire length. The top repeated
 T10 in the same way. No checksum of P12's or T10's databases was kept, so
-the rebuild is not shown to be them byte for byte, and it is called the
-release 1.0 rebuild here.
+the rebuild is not shown to be them byte for byte.
 
 ``scripts/area_growth.tcl`` reads every stage database of one level and
 sorts the standard cells into classes. Memories, partitions and fillers
