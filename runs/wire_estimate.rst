@@ -328,3 +328,21 @@ with: a net that the estimate leaves at 70% of the 2.51 ns slew limit
 extracts to at most 2.29 ns at the lowest ratio seen, 0.77. Net by net, the
 fitted values on the routed lengths leave 90% of the nets over 100 um within
 26% of their extracted capacitance.
+
+The routed stage with the fix (run P13)
+---------------------------------------
+
+Run P13 took the partition of commit 18c2a7a with this fix applied (the
+commits a8b0dda and 8420151 of the main branch; the tree of drive 8 at most
+of *Power recovery for release 1.1* included) from
+synthesis through detailed routing, at six threads. The global route read
+setup +0.192 ns and hold +0.068 / +0.031 ns at slow and fast with no
+overflow, and the stop rule of the repair rounds read on the extracted
+wires of the routed database, before any round::
+
+    Repair rounds: 5_3_fillcell FAIL setup 0.333 ns (target 0.250), hold -0.004 ns, slew 3, capacitance 4, fanout 3
+
+against P12's -1.552 ns with 22 slew and 18 load misses. The first round
+then read setup +0.480 ns, hold +0.024 ns and one fanout miss, so the
+rounds now carry only small repairs, and setup at the routed stage reads
+0.14 ns better than at global route instead of 1.63 ns worse.
