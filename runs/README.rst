@@ -573,6 +573,17 @@ that decided something.
      -
      - 483,347
      - Area growth from synthesis to the routed design
+   * - P13
+     - 18c2a7a with a8b0dda and 8420151 (tree of drive 8, wire estimate)
+     - ``roi_quad`` trial, ``make signoff-quad`` at six threads
+     - routed: +0.333 before the rounds, +0.480 after round 1 (one fanout miss)
+     - +0.192 at global route
+     - 0
+     - +0.068 / +0.031 at global route
+     - 0
+     -
+     - 673,594 at global route
+     - Wire estimate against extraction
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

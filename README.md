@@ -28,7 +28,11 @@ in `runs/`:
   at full load at the tree stage);
 - the slot manager's registers that were clocked in every cycle now sit
   behind clock gates (the top's idle power falls from 13.6% to 10.9% of
-  full load at the tree stage; the target of release 1.1 is 10%).
+  full load at the tree stage; the target of release 1.1 is 10%);
+- the partition estimates its wires with layer values fitted to the kit's
+  extraction (*Wire estimate against extraction*): in trial run P13 the
+  routed partition reads setup +0.333 ns before any repair round, where
+  release 1.0 read -1.552 ns.
 
 To rebuild release 1.0: `git checkout v1.0`, then `make -j6 release` in a
 clone with an empty `build/` (about 5 h 20 min on 15 cores; that tag's
