@@ -67,6 +67,32 @@ Partition, frozen (P12r)::
     u_reader                          0.583        0.382      0.130        0.070
     u_pedestal                        0.474        0.474      0.000        0.000
 
+Partition after the late kit update (P12r-E, the release 1.0 figure that
+the 1.1 targets count from; sign-off on the updated kit, 93.878 mW)::
+
+    Full load from sign-off's instance power: standard cells 64.588 mW, macros 29.290 mW; the idle check reads 63.910 mW (-1.1%)
+    roi_quad: standard cells, full load 64.588 mW, idle 3.043 mW (4.7%); macros 29.290 / 0.002 mW
+
+    Class                   Full (mW)   Share  Idle (mW)   Share
+    clock tree buffers         23.981   37.1%      1.494   49.1%
+    clock gates                 0.101    0.2%      0.012    0.4%
+    registers                  24.910   38.6%      0.570   18.7%
+    hold buffers                0.318    0.5%      0.333   10.9%
+    port buffers                0.204    0.3%      0.119    3.9%
+    repair buffers              8.177   12.7%      0.360   11.8%
+    combinational               6.897   10.7%      0.154    5.1%
+
+    Unit                          Full (mW)    tree+regs  Idle (mW)    tree+regs
+    (level)                          27.052       25.003      2.156        1.536
+    u_packer                          9.987        5.147      0.002        0.001
+    u_beat_fifo                       7.373        4.305      0.001        0.001
+    u_ingest                          5.410        4.544      0.411        0.397
+    u_slot_mem                        4.731        3.783      0.313        0.059
+    u_feeder                          2.548        1.308      0.010        0.003
+    u_calibrate.g_lane[0..3]          6.362        4.014      0.000        0.000
+    u_reader                          0.597        0.383      0.136        0.070
+    u_pedestal                        0.484        0.484      0.000        0.000
+
 The clock network and the registers' clock pins take three quarters of the
 partition's standard-cell power, and the memories (29.3 mW) a third of the
 whole. 1,131 of the tree's buffers are of drive 16 (the tree builder's
@@ -75,8 +101,8 @@ the packer hold 1,778 of the 4,593 registers; they load on a push or a
 finished group, yet their clock pins toggle in every cycle.
 
 Top, at the tree stage of T10r (the idle check on ``4_cts.odb`` with
-parasitics estimated from placement; sign-off's breakdown of T10r-E follows
-below)::
+parasitics estimated from placement; the breakdown from sign-off's power of
+T10r-E was not made, since T10r-E's sign-off had not finished)::
 
     roi_top: standard cells, full load 38.606 mW, idle 5.246 mW (13.6%)
 
