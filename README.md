@@ -34,6 +34,16 @@ in `runs/`:
   routed partition reads setup +0.333 ns before any repair round, where
   release 1.0 read -1.552 ns.
 
+Open for release 1.1: the release run itself (`make signoff`, then
+`make release` of the same commit); clock gates inferred in the
+partition's units (a further 5.5 mW at the tree stage, but the channel B
+mouth overflowed in global routing); the top's idle ratio, which the
+trials bring to 10.9% at best against 10%, with the rest of its idle power
+in the always-running trunk, the delay chains ahead of the ungated register
+taps and the pixel bus's input buffers; the breakdown from sign-off's power
+of the top after the late update (T10r-E); and the top's first repair
+round, which reroutes unchanged nets and loses slack on them.
+
 To rebuild release 1.0: `git checkout v1.0`, then `make -j6 release` in a
 clone with an empty `build/` (about 5 h 20 min on 15 cores; that tag's
 Makefile takes its parallelism from the caller's `-j`).
