@@ -576,7 +576,7 @@ that decided something.
    * - P13
      - 18c2a7a with a8b0dda and 8420151 (tree of drive 8, wire estimate)
      - ``roi_quad`` trial, ``make signoff-quad`` at six threads
-     - routed: +0.333 before the rounds, +0.480 after round 1 (one fanout miss)
+     - routed: +0.333 before the rounds, +0.480 after round 1 and +0.378 after round 2 (one fanout miss each); not finished at the record
      - +0.192 at global route
      - 0
      - +0.068 / +0.031 at global route

@@ -343,6 +343,7 @@ wires of the routed database, before any round::
     Repair rounds: 5_3_fillcell FAIL setup 0.333 ns (target 0.250), hold -0.004 ns, slew 3, capacitance 4, fanout 3
 
 against P12's -1.552 ns with 22 slew and 18 load misses. The first round
-then read setup +0.480 ns, hold +0.024 ns and one fanout miss, so the
+then read setup +0.480 ns, hold +0.024 ns and one fanout miss, and the
+second +0.378 ns, +0.033 ns and the same fanout miss, so the
 rounds now carry only small repairs, and setup at the routed stage reads
 0.14 ns better than at global route instead of 1.63 ns worse.
