@@ -100,8 +100,8 @@ default list), each driving at most eight clock pins. The beat queue and
 the packer hold 1,778 of the 4,593 registers; they load on a push or a
 finished group, yet their clock pins toggle in every cycle.
 
-Top, at the tree stage of T10r (the idle check on ``4_cts.odb`` with
-parasitics estimated from placement; the breakdown from sign-off's power of
+Top, at the tree stage of T10r (the idle check on ``4_cts.odb`` without
+parasitics, see below; the breakdown from sign-off's power of
 T10r-E was not made, since T10r-E's sign-off had not finished)::
 
     roi_top: standard cells, full load 38.606 mW, idle 5.246 mW (13.6%)
@@ -135,9 +135,12 @@ Fixes
 Each fix was judged at the tree stage first: a trial clone took the level
 through ``make quad-grt`` (or the top's flow through its tree stage on the
 release 1.0 partition's views) at four threads, and the idle check read the
-tree stage's database with parasitics estimated from placement. Those
-figures are lower than sign-off's, which reads the routed wires, but they
-compare one trial with another.
+tree stage's database. Given no parasitics, the idle check estimates them
+from placement with the tool's default wire values, which are zero here
+(EST-0018), so these figures hold the cells and their pins' capacitance
+but no wire capacitance. They are lower than sign-off's, which reads the
+routed wires, and compare one trial with another only in what the cells
+and pins draw; a clock wire that a fix shortens is not counted.
 
 .. list-table:: Partition trials at the tree stage
    :header-rows: 1
@@ -230,4 +233,11 @@ pointer synchronizers and the decision and decoder input words, which run
 whatever the load. Each of these runs at full load too, so lowering the
 full-load clock power raises the ratio, as TT1 and TT3 show: the idle
 target is met only by taking idle power away, not by lowering both.
+
+On the routed databases, read the same way (cells and pins, no wire
+capacitance): release 1.0's final partition (P12r) draws 51.014 mW at full
+load and 2.250 mW idle, and P13 after its first repair round 41.848 mW and
+1.685 mW, 18% and 25% less. P13's final database and sign-off had not
+finished when this was written, so the signed-off power of the 1.1
+partition is not known yet.
 
