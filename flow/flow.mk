@@ -29,6 +29,7 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(ROI_FLOW_DIR)/roi_top/
 .PHONY: quad-synth quad-constraints quad-floorplan quad-place quad-report quad-check quad-abstract
 .PHONY: quad-cts quad-grt quad-route quad-final quad-wire-estimate
 .PHONY: top-synth top-constraints top-floorplan top-place top-report top-check top-cts top-grt top-route top-final
+.PHONY: top-round-paths
 .PHONY: flow-ci
 
 # Memory views
@@ -190,6 +191,23 @@ top-route: top-grt
 
 top-final: top-route
 	@$(call final_stages,$(TOP_FLOW),$(TOP_RESULTS))
+
+# Paths before and after a repair round
+# Each stage's endpoints and the named paths' stages and wires are read at the slow corner with the stage's own
+# parasitics. The after stage names the worst clock gate enables, or the endpoints listed in the file ROUND_NAMED,
+# and the before stage reports the same endpoints.
+ROUND_BEFORE ?= 5_3_fillcell
+ROUND_AFTER ?= 5_4_eco
+ROUND_TABLES = $(TOP_HOME)/reports/round_paths
+round_paths = $(TOP_FLOW) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/round_paths.tcl ROUND_STAGE=$(1) \
+  ROUND_OUT=$(ROUND_TABLES)/$(1) RUN_LOG_NAME_STEM=$(1)_paths
+top-round-paths:
+	rm -rf $(ROUND_TABLES)/$(ROUND_AFTER) $(ROUND_TABLES)/$(ROUND_BEFORE)
+	$(call round_paths,$(ROUND_AFTER)) $(if $(ROUND_NAMED),ROUND_ENDPOINTS=$(ROUND_NAMED))
+	$(call round_paths,$(ROUND_BEFORE)) ROUND_ENDPOINTS=$(ROUND_TABLES)/$(ROUND_AFTER)/named.txt
+	$(PYTHON_EXE) $(ROI_PROJECT_DIR)/scripts/round_paths.py $(ROUND_TABLES)/$(ROUND_BEFORE) $(ROUND_TABLES)/$(ROUND_AFTER) \
+	  --before-spef $(TOP_HOME)/objects/$(ROUND_BEFORE)_slow.spef --after-spef $(TOP_HOME)/objects/$(ROUND_AFTER)_slow.spef \
+	  --report $(ROUND_TABLES)/$(ROUND_BEFORE)_to_$(ROUND_AFTER).txt
 
 top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
