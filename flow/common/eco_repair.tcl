@@ -17,11 +17,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Record every cell before the repair
+# Record every cell and every signal net's pins before the repair
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Repair with the fillers out of the way
@@ -196,27 +206,41 @@ puts "Repair: [llength $changed] cells added, resized or moved"
 global_route -end_incremental
 global_connect
 
-# Route every signal net again from its guide
-# Routing only the nets of the changed cells left the router in its repair passes for over an hour, since the new
-# wires met a finished layout everywhere. A fresh route of the whole block takes about seven minutes. The wires go
-# after the incremental global route, which would otherwise route every net again and stop on congestion.
-set destroyed 0
+# Route again only the nets whose pins changed or moved
+# Every other net keeps its wires. A route of every net from its guide put unchanged nets on other tracks, and in the
+# top's first round of run T10 the slot manager's gate enables lost up to 0.47 ns on nets with their old pins and
+# length, through up to 28 fF more coupled capacitance. The incremental global route has already removed the wires of
+# the nets that it routed again, and this also takes the cells swapped before it opened.
+set changed_cells [dict create]
+foreach inst $changed {
+  dict set changed_cells [$inst getName] 1
+}
+set kept 0
+set removed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
+    incr removed
+  } else {
+    incr kept
   }
 }
-puts "Repair: wires of $destroyed nets removed"
-
-# Repair antennas on the global routes first
-# A repair after detailed routing sends the router through the whole block again, which took over 20 minutes here.
-# The incremental global route after a diode can stop on congestion that the global route before it did not show
-# (GRT-0232 after one diode in the partition's third round of run P10), so the repair keeps its guides regardless and
-# the detailed route below settles the wires.
-repair_antennas -iterations 3 -allow_congestion
+puts "Repair: wires of $kept nets kept, of $removed more nets removed"
 
 # Route, check antennas and fill as the routing stage does
+# The router finds about 2,400 spacing markers at clock buffer pins in any routed database that it reads again, and its
+# fourth pass clears them by routing 100 to 200 unchanged nets again. Antennas are repaired after the route, as the
+# routing stage repairs them, since with wires kept the repair no longer works on the guides alone.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
