@@ -26,12 +26,14 @@ sta::redirect_string_begin
 report_check_types -max_fanout -violators
 set fanouts [regexp -all {VIOLATED} [sta::redirect_string_end]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+set clock_slews [llength [clock_slew_misses $::env(ECO_CLOCK_SLEW)]]
 
 # Stop once setup keeps its target, hold is met and no limit is broken
-set pass [expr {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= 0.0 && $slews + $loads + $fanouts == 0}]
+set pass [expr {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= 0.0 && $slews + $loads + $fanouts + $clock_slews == 0}]
 set verdict [expr {$pass ? "PASS" : "FAIL"}]
-set line [format "%s setup %.3f ns (target %.3f), hold %.3f ns, slew %d, capacitance %d, fanout %d" \
-  $verdict $setup $::env(ECO_SETUP_TARGET) $hold $slews $loads $fanouts]
+set line [format "%s setup %.3f ns (target %.3f), hold %.3f ns, slew %d, capacitance %d, fanout %d, clock slew %d" \
+  $verdict $setup $::env(ECO_SETUP_TARGET) $hold $slews $loads $fanouts $clock_slews]
 puts "Repair check of $::env(ECO_SOURCE): $line"
 set out [open $::env(RESULTS_DIR)/$::env(ECO_SOURCE).check w]
 puts $out $line

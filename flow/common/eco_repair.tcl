@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
 }
 puts "Repair: $swapped banned cells swapped"
 
+# Give the clock buffers whose pins slew over the limit on the extracted wires a larger drive
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+puts "Repair: [llength [clock_slew_misses $::env(ECO_CLOCK_SLEW)]] clock pins over $::env(ECO_CLOCK_SLEW) ns,\
+  [upsize_clock_drivers $::env(ECO_CLOCK_SLEW)] clock drivers upsized"
+
 # Reconnect every clone that the tree builder left with an open input
 source $::env(FLOW_DIR)/common/clock_clones.tcl
 puts "Repair: [reconnect_open_clones] open clone inputs reconnected"

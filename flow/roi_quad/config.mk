@@ -118,6 +118,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # capacitance takes back. Each round routes the block again, which moved the worst path by up to 0.45 ns.
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
+# Clock pins slewing over 0.2 ns at the slow corner, about 130 ps at the typical corner that sign-off limits to 150 ps,
+# get a larger driver and fail the stop rule
+export ECO_CLOCK_SLEW = 0.2
 # Buffer the nets that reach 95% of a slew or capacitance limit on the extracted wires, which the resizer's own
 # estimate misses
 export ECO_LIMIT_FRACTION = 0.95

@@ -125,6 +125,9 @@ export ADDITIONAL_GDS = $(wildcard $(QUAD_GDS))
 # Repair on the routed database
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
+# Clock pins slewing over 0.2 ns at the slow corner, about 130 ps at the typical corner that sign-off limits to 150 ps,
+# get a larger driver and fail the stop rule
+export ECO_CLOCK_SLEW = 0.2
 # Buffer the nets that reach 95% of a slew or capacitance limit on the extracted wires, which the resizer's own
 # estimate misses
 export ECO_LIMIT_FRACTION = 0.95
