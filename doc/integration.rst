@@ -380,9 +380,11 @@ check of the project on all four, and wrote and read back every view
 described here (see *Release runs*, section "Release 1.0"). These items
 are still open; none of them changes a view.
 
-* The cause of the frozen top's setup drop in its first repair round
-  (-0.274 ns at the slot manager's clock gate enables, closed by the
-  second round) is not traced.
+* The frozen top's setup drop in its first repair round (-0.274 ns at
+  the slot manager's clock gate enables, closed by the second round) came
+  from the round routing every net again. The rounds now keep the wires of
+  unchanged nets (see *Repair rounds that keep unchanged paths*), and no
+  whole run has used them yet.
 * The repair rounds' own check reads one cloned clock gate of the
   configuration decoder without parasitics; the clock report, which
   escapes names first, reads it whole.

@@ -584,6 +584,17 @@ that decided something.
      -
      - 673,594 at global route
      - Wire estimate against extraction
+   * - T10-R
+     - 8f5ccfb
+     - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database
+     - second repair round (stop rule passes), not filled or signed off
+     - +0.123 (stop rule)
+     - 0
+     - +0.025 (stop rule, both corners)
+     -
+     - 0 (router)
+     -
+     - Repair rounds that keep unchanged paths
    * - M3
      - a7689b6
      - ``roi_quad`` function checks

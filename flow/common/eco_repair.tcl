@@ -244,7 +244,7 @@ puts "Repair: wires of $kept nets kept, of $removed more nets removed"
 
 # Route, check antennas and fill as the routing stage does
 # The router finds about 2,400 spacing markers at clock buffer pins in any routed database that it reads again, and its
-# fourth pass clears them by routing 100 to 200 unchanged nets again. Antennas are repaired after the route, as the
+# fourth pass clears them by routing about 200 unchanged nets again. Antennas are repaired after the route, as the
 # routing stage repairs them, since with wires kept the repair no longer works on the guides alone.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args

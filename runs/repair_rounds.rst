@@ -1,0 +1,212 @@
+Repair rounds that keep unchanged paths
+=======================================
+
+Each repair round reads a routed database with its extracted wires,
+repairs it and routes it again. Until commit 8f5ccfb a round removed the
+wires of every signal net and routed the whole block again from the global
+route's guides. In the frozen top's first round of run T10 (release 1.0)
+setup went from +0.054 ns to -0.274 ns at seven of the slot manager's
+clock gate enables, and the second round closed them. This record traces
+that drop, describes the change to the rounds, and gives the figures of a
+trial on the same routed database.
+
+The figures come from a rebuild of T10's flow at 349e67d, which repeated
+T10's check figures at every stage (+0.054, -0.274 and +0.336 ns), and
+from the databases of its top: ``5_3_fillcell`` (routed, before the
+rounds), ``5_4_eco`` (after round 1) and ``5_5_eco`` (after round 2). All
+timing is at the slow corner with the flow's functional constraints and
+``scan_en`` held low, as the rounds' check reads it, on each database's own
+extracted wires. ``make top-round-paths`` writes the comparison: the
+stages of the worst clock gate enables with each stage's cell, place, slew,
+routed length by layer and extracted capacitance and resistance, and for
+every endpoint within 2 ns of slack and every net, whether the round kept
+its cells and pins. Set ``ROUND_BEFORE`` and ``ROUND_AFTER`` to compare
+other stages, and ``ROUND_NAMED`` to a file of endpoints to report other
+paths.
+
+Cause
+-----
+
+After the round, the worst path to all seven enables starts at
+``u_slot_manager/slot_tag[4][0]`` and shares six gates before it fans out.
+From that register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate enable (``u_slot_manager/``)
+     - ``5_3_fillcell`` (ns)
+     - ``5_4_eco``, T10 round 1 (ns)
+     - Change (ns)
+     - ``5_4_trial``, trial round 1 (ns)
+   * - ``_6363_/GATE``
+     - +0.057
+     - -0.274
+     - -0.331
+     - +0.153
+   * - ``_6354_/GATE``
+     - +0.187
+     - -0.264
+     - -0.451
+     - +0.170
+   * - ``_6356_/GATE``
+     - +0.240
+     - -0.228
+     - -0.468
+     - +0.215
+   * - ``_6358_/GATE``
+     - +0.289
+     - -0.173
+     - -0.462
+     - +0.271
+   * - ``_6351_/GATE``
+     - +0.318
+     - -0.144
+     - -0.462
+     - +0.294
+   * - ``_6353_/GATE``
+     - +0.329
+     - -0.141
+     - -0.470
+     - +0.309
+   * - ``_6348_/GATE``
+     - +0.459
+     - -0.021
+     - -0.480
+     - +0.442
+
+The round changed 106 cells: 43 buffers and 7 resizes of the slew repair,
+20 hold buffers, 29 clock buffers at far registers, 3 output port buffers,
+one buffer on ``test_mode``, two clock fanout buffers and one setup resize.
+It moved one clock gate, ``_6363_``, one delay buffer down its chain, which
+delays its clock pin by 0.102 ns. No cell on the seven data paths changed,
+and their clock arrivals moved by at most 0.04 ns. The loss is in two nets
+of the shared part whose pins, length and layers stayed as they were, while
+their coupled capacitance rose::
+
+    data   u_slot_manager/_4011_/Y (sg13g2_nor3_1 1960.9,123.1)    6.590 ->   6.786 (+0.721 -> +0.946)  0.745 -> 1.038
+             net u_slot_manager/_0794_: 250 um, [2:6 3:3 4:13 5:228], 8 vias, C 33.8 fF (2.0 coupled), R 270 ohm
+                                     250 um, [2:6 3:7 4:14 5:223], 8 vias, C 49.4 fF (30.3 coupled), R 271 ohm
+    data   u_slot_manager/_4051_/Y (sg13g2_nand3_1 2101.6,111.6)    8.428 ->   8.826 (+0.425 -> +0.529)  0.440 -> 0.573
+             net u_slot_manager/_0834_: 173 um, [2:6 3:7 4:24 5:136], 13 vias, C 23.4 fF (3.2 coupled), R 337 ohm
+                                     173 um, [2:7 3:6 4:24 5:136], 13 vias, C 33.4 fF (18.4 coupled), R 337 ohm
+
+The new route put ``_0794_`` beside ``u_slot_manager/net21351`` (14.9 fF)
+and ``net20020`` (13.6 fF) on Metal5, and ``_0834_`` beside
+``u_slot_manager/net16502`` (17.7 fF). These three nets kept their pins
+too. Driven by drive-1 gates, the two nets cost 0.33 ns directly and about
+0.09 ns more through the slower edges at the next two gates. The drop
+therefore comes from the route, not from the repair, since the whole route
+placed unchanged nets on other tracks. Across the block, 5,368 of the 45,404 nets that kept their
+pins changed their length by over 1 um, and 1,007 changed their
+capacitance by over 5 fF. Of the 252 endpoints within 2 ns whose cells and
+nets the round did not change, the worst lost 0.214 ns and the best gained
+0.276 ns.
+
+Fix
+---
+
+A round now keeps the wires of every net whose pins are unchanged. It
+records each signal net's pins before the repair and removes the wires only
+of nets that are new, gained or lost a pin, or touch a cell that was added,
+resized or moved. The incremental global route already removes the wires of
+the nets that it routes again. The router then routes the nets without
+wires first and leaves the kept wires alone in its first three passes.
+Antennas are repaired after the route, as the routing stage repairs them,
+since a repair on the guides would take the kept wires as the routing.
+
+The comment in the round script said that an earlier round of this kind had
+left the router in its repair passes for over an hour. That was not seen
+here. When the router reads any routed database of this top again, it finds
+2,365 spacing markers (2,071 on Metal1, 292 on Metal2) at the pins of 463
+nets, 317 of them clock nets. The same count appears on the routing stage's
+own database and with the fillers left in place, so neither the fillers nor
+the repair causes them. The router's fourth pass clears them, routing 120 to
+210 unchanged nets again in the trial's rounds, and the first route of the
+trial took 15 minutes at 4 threads.
+
+Trial
+-----
+
+Two rounds ran on a copy of ``5_3_fillcell`` with the round script of
+8f5ccfb at 4 threads, with the flow's environment (``make -n top-route``)
+and results under another folder: ``5_4_trial`` and ``5_5_trial``, run
+T10-R in the run table. T10's rounds ran at 8 threads. Both ran beside
+other jobs on a full machine, so their times are rough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T10 round 1
+     - Trial round 1
+     - T10 round 2
+     - Trial round 2
+   * - Check after the round: setup / hold (ns)
+     - -0.274 / +0.004
+     - +0.089 / -0.045
+     - +0.336 / +0.024 (pass)
+     - +0.123 / +0.025 (pass)
+   * - Slew / load / fanout misses
+     - 2 / 1 / 2
+     - 0 / 1 / 0
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - Cells added, resized or moved
+     - 106
+     - 106
+     - 8
+     - 9
+   * - Nets that kept their pins, of them over 1 um longer or shorter
+     - 45,404, 5,368
+     - 45,462, 207
+     - 45,596, 4,837
+     - 45,619, 120
+   * - Of those, capacitance changed by over 5 fF
+     - 1,007
+     - 254
+     - 632
+     - 0
+   * - Unchanged endpoints within 2 ns: count, worst and mean change (ns)
+     - 252, -0.214, -0.003
+     - 304, -0.101, -0.013
+     - 477, -0.149, +0.009
+     - 524, -0.017, +0.002
+   * - Detailed routing, first route and antenna route (min)
+     - 23.4 and 5.9
+     - 14.6 and 8.3
+     - 25.3 and 7.1
+     - 11.4
+   * - Whole round (min)
+     - 39, 8 threads
+     - 36, 4 threads
+     - 43, 8 threads
+     - 18, 4 threads
+
+The seven enables lost 0.017 to 0.025 ns in trial round 1, apart from
+``_6363_``, whose moved gate gained it 0.096 ns. The worst path to some of
+them then starts at ``u_slot_manager/slot_state[10]``, whose net the round
+changed: it also drives ``scan_out[17]``, which gained a port buffer, and
+its new route has 104 fF more. What unchanged paths still lose in round 1
+comes from the new nets of the round. A kept net with the same wires gains
+coupling where a new long net is routed beside it, for example
+``u_framer2/_0764_`` (7.1 fF) beside the 2.4 mm ``cfg_addr[3]`` net that the
+slew repair buffered. Round 2, with nine changes, moved no unchanged
+endpoint by more than 0.017 ns.
+
+Not done
+~~~~~~~~
+
+* The trial stopped at the rounds. Neither database was filled, written as
+  GDS or signed off, so the router's clean result (0 markers, 0 antenna
+  violations) is the only check of its layout.
+* After trial round 1, hold was -0.045 ns at the fast corner at
+  ``u_slot_manager/rd_slot[7]/SCD``, a path that the round changed: the
+  register's new clock buffer hangs on a net that the round routed again,
+  1,065 um long against 1,018 um before. Round 2 repaired it.
+* The top ends at +0.123 ns instead of +0.336 ns. T10's second round moved
+  nine gates by one to four buffers to recover its loss, and the trial's
+  moved four gates by one buffer.
+* The partition's rounds and both levels' ECO rounds, which run the same
+  script, were not run with it. A whole ``make signoff`` will change the
+  record in ``runs/signoff.csv``.

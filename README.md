@@ -59,9 +59,11 @@ section "Release 1.0", among the run records in `runs/`. Each database
 is byte for byte that of the first release run (P11, T9, P11-E, T9-E),
 which is in the same record.
 
-Left open, none of them a target of the release: the cause of the top's
-setup drop in its first repair round (-0.274 ns at the slot manager's gate
-enables, closed in the second) is not traced; the repair rounds' own check
+Left open, none of them a target of the release: the top's setup drop in
+its first repair round (-0.274 ns at the slot manager's gate enables, closed
+in the second) came from the round routing every net again, and the rounds
+now keep the wires of unchanged nets, which no whole run has used yet (see
+*Repair rounds that keep unchanged paths*); the repair rounds' own check
 still reads one cloned clock gate of the configuration decoder without
 parasitics (about 36 SPEF lines unmatched), which the clock report,
 escaping names first, reads whole; the resizer's buffer moves fail in the
