@@ -585,7 +585,7 @@ that decided something.
      - 673,594 at global route
      - Wire estimate against extraction
    * - T10-R
-     - 8f5ccfb
+     - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database
      - second repair round (stop rule passes), not filled or signed off
      - +0.123 (stop rule)

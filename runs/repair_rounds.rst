@@ -2,7 +2,7 @@ Repair rounds that keep unchanged paths
 =======================================
 
 Each repair round reads a routed database with its extracted wires,
-repairs it and routes it again. Until commit 8f5ccfb a round removed the
+repairs it and routes it again. Until commit 76a412f a round removed the
 wires of every signal net and routed the whole block again from the global
 route's guides. In the frozen top's first round of run T10 (release 1.0)
 setup went from +0.054 ns to -0.274 ns at seven of the slot manager's
@@ -129,7 +129,7 @@ Trial
 -----
 
 Two rounds ran on a copy of ``5_3_fillcell`` with the round script of
-8f5ccfb at 4 threads, with the flow's environment (``make -n top-route``)
+76a412f at 4 threads, with the flow's environment (``make -n top-route``)
 and results under another folder: ``5_4_trial`` and ``5_5_trial``, run
 T10-R in the run table. T10's rounds ran at 8 threads. Both ran beside
 other jobs on a full machine, so their times are rough.
