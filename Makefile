@@ -194,6 +194,7 @@ footprint-test: quad-final
 own-checks-test:
 	bash tests/tm2_spacing.sh
 	bash scripts/check_reset_x.sh --self-test
+	bash tests/route_markers.sh
 
 clean:
 	rm -rf build/flow build/signoff

@@ -28,12 +28,14 @@ set fanouts [regexp -all {VIOLATED} [sta::redirect_string_end]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 set clock_slews [llength [clock_slew_misses $::env(ECO_CLOCK_SLEW)]]
+source $::env(FLOW_DIR)/common/route_markers.tcl
+set markers [lindex [drc_markers [stage_drc_report $::env(ECO_SOURCE)]] 0]
 
 # Stop once setup keeps its target, hold is met and no limit is broken
-set pass [expr {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= 0.0 && $slews + $loads + $fanouts + $clock_slews == 0}]
+set pass [expr {$setup >= $::env(ECO_SETUP_TARGET) && $hold >= 0.0 && $slews + $loads + $fanouts + $clock_slews + $markers == 0}]
 set verdict [expr {$pass ? "PASS" : "FAIL"}]
-set line [format "%s setup %.3f ns (target %.3f), hold %.3f ns, slew %d, capacitance %d, fanout %d, clock slew %d" \
-  $verdict $setup $::env(ECO_SETUP_TARGET) $hold $slews $loads $fanouts $clock_slews]
+set line [format "%s setup %.3f ns (target %.3f), hold %.3f ns, slew %d, capacitance %d, fanout %d, clock slew %d, route markers %d" \
+  $verdict $setup $::env(ECO_SETUP_TARGET) $hold $slews $loads $fanouts $clock_slews $markers]
 puts "Repair check of $::env(ECO_SOURCE): $line"
 set out [open $::env(RESULTS_DIR)/$::env(ECO_SOURCE).check w]
 puts $out $line

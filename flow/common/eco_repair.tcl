@@ -220,6 +220,18 @@ set changed_cells [dict create]
 foreach inst $changed {
   dict set changed_cells [$inst getName] 1
 }
+# The signal nets named by the markers that the last detailed route left are routed again too: the routing stage
+# of run P13 left three Metal5 shorts of one net with a VSS strap, which only a route of that net clears.
+source $::env(FLOW_DIR)/common/route_markers.tcl
+lassign [drc_markers [stage_drc_report $::env(ECO_SOURCE)]] markers marked_nets
+set marked [dict create]
+foreach name $marked_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set marked $name 1
+  }
+}
+puts "Repair: $markers markers of the last route on [dict size $marked] signal nets"
 set kept 0
 set removed 0
 foreach net [$block getNets] {
@@ -227,7 +239,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
+    || [dict exists $marked $name]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set touched 1
@@ -246,7 +259,7 @@ puts "Repair: wires of $kept nets kept, of $removed more nets removed"
 # The router finds about 2,400 spacing markers at clock buffer pins in any routed database that it reads again, and its
 # fourth pass clears them by routing about 200 unchanged nets again. Antennas are repaired after the route, as the
 # routing stage repairs them, since with wires kept the repair no longer works on the guides alone.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_TARGET)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas

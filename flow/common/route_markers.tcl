@@ -1,0 +1,33 @@
+# The router's markers left on a routed stage
+
+# The report of the detailed route that wrote a stage: a repair round's own, or for the routed stage the routing
+# stage's (5_route_drc.rpt), or the late update's preparation (5_prepare_drc.rpt) in an ECO run
+proc stage_drc_report {stage} {
+  foreach name [list ${stage}_drc.rpt 5_prepare_drc.rpt 5_route_drc.rpt] {
+    set file $::env(REPORTS_DIR)/$name
+    if {[file exists $file]} {
+      return $file
+    }
+  }
+  error "Route markers: no detailed route report for $stage in $::env(REPORTS_DIR)"
+}
+
+# The number of markers in a report, and the signal nets that they name
+proc drc_markers {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^violation type:} $text]
+  set nets [dict create]
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        dict set nets [string map {\\ {}} [string range $source 4 end]] 1
+      }
+    }
+  }
+  if {$count > 0 && [dict size $nets] == 0} {
+    error "Route markers: $count markers in $file name no net"
+  }
+  return [list $count [dict keys $nets]]
+}
