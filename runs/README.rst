@@ -576,13 +576,13 @@ that decided something.
    * - P13
      - 18c2a7a with a8b0dda and 8420151 (tree of drive 8, wire estimate)
      - ``roi_quad`` trial, ``make signoff-quad`` at six threads
-     - routed: +0.333 before the rounds, +0.480 after round 1 and +0.378 after round 2 (one fanout miss each); not finished at the record
-     - +0.192 at global route
+     - sign-off SIGNOFF FAIL (clocks: 3 clock pins over 150 ps at typical); rounds +0.333 before, +0.480, +0.378, +0.440 (passes); 82.808 mW
+     - +0.440
      - 0
-     - +0.068 / +0.031 at global route
+     - +0.004 (sign-off, both corners)
      - 0
-     -
-     - 673,594 at global route
+     - 0
+     - 674,920
      - Wire estimate against extraction
    * - T10-R
      - 76a412f

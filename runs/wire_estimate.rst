@@ -347,3 +347,16 @@ then read setup +0.480 ns, hold +0.024 ns and one fanout miss, and the
 second +0.378 ns, +0.033 ns and the same fanout miss, so the
 rounds now carry only small repairs, and setup at the routed stage reads
 0.14 ns better than at global route instead of 1.63 ns worse.
+
+The third round passed the stop rule (setup +0.440 ns, hold +0.035 ns,
+no slew, load or fanout miss). Sign-off of the final database (``signoff
+run signoff/roi_quad.toml``, the full run, six threads) passed 28 checks
+and failed one, ``clocks``: three register clock pins slewed over the
+150 ps limit at the typical corner, 167 ps at worst at
+``u_ingest/late_valid``. They hang on a drive-8 branch buffer of the tree,
+``clkbuf_2_3_0_core_clk_regs``, 200 um away. Its figures: setup
++0.440 ns, hold +0.004 ns, power 82.808 mW (P12: 92.146 mW, release 1.0's
+frozen partition), cell area 674,920 um2. The repair rounds now give such
+a buffer the next drive and count such pins in their stop rule (see
+*Repair rounds that keep unchanged paths*, section "Partition trial
+P14").
