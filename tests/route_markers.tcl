@@ -13,7 +13,7 @@ proc expect {name got want} {
 set ::env(REPORTS_DIR) $work
 file copy -force $cases/route_markers.rpt $work/5_route_drc.rpt
 lassign [drc_markers [stage_drc_report 5_3_fillcell]] count nets
-expect "routing stage report" [list $count [lsort $nets]] [list 3 [list VSS {samples[107]} u_ingest/_0412_]]
+expect "routing stage report" [list $count [lsort $nets]] [list 3 [list VSS {samples\[107\]} u_ingest/_0412_]]
 # A round's own report comes first, and an empty one counts nothing
 close [open $work/5_4_eco_drc.rpt w]
 expect "empty round report" [drc_markers [stage_drc_report 5_4_eco]] {0 {}}

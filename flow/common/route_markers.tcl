@@ -12,7 +12,7 @@ proc stage_drc_report {stage} {
   error "Route markers: no detailed route report for $stage in $::env(REPORTS_DIR)"
 }
 
-# The number of markers in a report, and the signal nets that they name
+# The number of markers in a report, and the nets that they name, as the database spells them (samples\[107\])
 proc drc_markers {file} {
   set channel [open $file]
   set text [read $channel]
@@ -20,9 +20,9 @@ proc drc_markers {file} {
   set count [regexp -all -line {^violation type:} $text]
   set nets [dict create]
   foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} {
-        dict set nets [string map {\\ {}} [string range $source 4 end]] 1
+        dict set nets [string range $source 4 end] 1
       }
     }
   }
