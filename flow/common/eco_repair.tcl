@@ -220,18 +220,14 @@ set changed_cells [dict create]
 foreach inst $changed {
   dict set changed_cells [$inst getName] 1
 }
-# The signal nets named by the markers that the last detailed route left are routed again too: the routing stage
-# of run P13 left three Metal5 shorts of one net with a VSS strap, which only a route of that net clears.
+# A stage that the router left with markers is routed again whole, as every round was up to release 1.0
+# The routing stage of run P13 left three Metal5 shorts of samples\[107\] with a VSS strap. A route of that net alone,
+# with every other wire kept, left the short in place (trial run P14), and a route of every net cleared it (P13's
+# first round). Any other stage keeps the wires of every net whose pins are unchanged.
 source $::env(FLOW_DIR)/common/route_markers.tcl
-lassign [drc_markers [stage_drc_report $::env(ECO_SOURCE)]] markers marked_nets
-set marked [dict create]
-foreach name $marked_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set marked $name 1
-  }
-}
-puts "Repair: $markers markers of the last route on [dict size $marked] signal nets"
+set markers [lindex [drc_markers [stage_drc_report $::env(ECO_SOURCE)]] 0]
+set whole_route [expr {$markers > 0}]
+puts "Repair: $markers markers of the last route, [expr {$whole_route ? {every net routed again} : {unchanged nets kept}}]"
 set kept 0
 set removed 0
 foreach net [$block getNets] {
@@ -239,8 +235,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]
-    || [dict exists $marked $name]}]
+  set touched [expr {$whole_route || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set touched 1
@@ -255,10 +250,19 @@ foreach net [$block getNets] {
 }
 puts "Repair: wires of $kept nets kept, of $removed more nets removed"
 
+# A whole route repairs antennas on the global routes first, as release 1.0's rounds did
+# A repair after detailed routing sends the router through the whole block again, which took over 20 minutes here.
+# The incremental global route after a diode can stop on congestion that the global route before it did not show
+# (GRT-0232 after one diode in the partition's third round of run P10), so the repair keeps its guides regardless and
+# the detailed route below settles the wires.
+if {$whole_route} {
+  repair_antennas -iterations 3 -allow_congestion
+}
+
 # Route, check antennas and fill as the routing stage does
 # The router finds about 2,400 spacing markers at clock buffer pins in any routed database that it reads again, and its
-# fourth pass clears them by routing about 200 unchanged nets again. Antennas are repaired after the route, as the
-# routing stage repairs them, since with wires kept the repair no longer works on the guides alone.
+# fourth pass clears them by routing about 200 unchanged nets again. With wires kept, antennas are repaired after the
+# route, as the routing stage repairs them, since the repair would take the kept wires for the routing.
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_TARGET)_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
