@@ -584,6 +584,17 @@ that decided something.
      - 0
      - 674,920
      - Wire estimate against extraction
+   * - P14
+     - ece954f (the repair rounds' clock slew and marker rules)
+     - ``roi_quad`` trial: repair rounds on P13's routed database
+     - first repair round, stopped; not filled or signed off
+     - +0.394 (stop rule)
+     - 0
+     - +0.032 (stop rule, both corners)
+     -
+     - 1 (router)
+     -
+     - Repair rounds that keep unchanged paths
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

@@ -210,3 +210,65 @@ Not done
 * The partition's rounds and both levels' ECO rounds, which run the same
   script, were not run with it. A whole ``make signoff`` will change the
   record in ``runs/signoff.csv``.
+
+Partition trial P14
+-------------------
+
+Run P14 took the routed partition of trial run P13 (``5_3_fillcell``,
+commit 18c2a7a with the tree of drive 8 at most and the fitted wire
+estimate) through the repair rounds of 76a412f with two further changes,
+at 8 and then 4 threads beside other jobs.
+
+* A tree of drive 8 at most (*Power recovery for release 1.1*) left three
+  register clock pins of P13 over sign-off's 150 ps clock slew limit at
+  the typical corner (167 ps at ``u_ingest/late_valid``), 200 um from a
+  drive-8 branch buffer. The flow loads only the slow and fast corners;
+  there the same pins read 0.25 to 0.26 ns, 1.55 times the typical slew.
+  A round now gives each buffer that drives a standard cell's clock pin
+  over ``ECO_CLOCK_SLEW`` (0.2 ns at the slow corner, about 130 ps at the
+  typical one) the next larger drive, and the stop rule counts such pins
+  (``flow/common/clock_slew.tcl``). P14's first round found seven pins
+  over the limit and upsized two buffers; its check then read none.
+* The routing stage of P13 left three router markers: Metal5 shorts of
+  the net ``samples\[107\]`` with a VSS strap. With every unchanged net's
+  wires kept, they would stay. A round now reads the markers that the
+  route before it left (``flow/common/route_markers.tcl``; the routing
+  stage's report, a round's own, or the late update's preparation's), and
+  the stop rule counts them. P14 first routed the marked net again alone,
+  with the other wires kept: its first route ended with the short still
+  there (one marker left). A round whose stage holds markers therefore
+  routes every net again, as every round did up to release 1.0, and P13's
+  first round, routed so, cleared them. Other rounds keep unchanged nets'
+  wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup / hold (ns)
+     - Slew / load / fanout misses
+     - Clock pins over 0.2 ns
+     - Router markers
+     - Round
+   * - ``5_3_fillcell`` (P13's routed stage)
+     - +0.333 / -0.004
+     - 3 / 4 / 3
+     - 7
+     - 3
+     -
+   * - After round 1, unchanged wires kept (P14)
+     - +0.394 / +0.032
+     - 0 / 0 / 1
+     - 0
+     - 1 left by the first route (the short)
+     - 59 cells changed, 43,224 nets kept; 17 min at 8 threads
+   * - After round 1, every net routed again (P13)
+     - +0.480 / +0.024
+     - 0 / 0 / 1
+     - not counted
+     - 0
+     - 46 min at 6 threads
+
+P14 stopped in its rounds once these changes were made; its database was
+not finished or signed off. The release run of 1.1 makes the first round
+of the partition a whole route and the later ones keep unchanged wires.
