@@ -585,7 +585,7 @@ that decided something.
      - 674,920
      - Wire estimate against extraction
    * - P14
-     - ece954f (the repair rounds' clock slew and marker rules)
+     - e83baa3 (clock slew rule; markers read, the marked net routed again alone)
      - ``roi_quad`` trial: repair rounds on P13's routed database
      - first repair round, stopped; not filled or signed off
      - +0.394 (stop rule)
