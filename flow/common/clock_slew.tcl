@@ -5,7 +5,7 @@
 # 0.259 against 0.167 ns at u_ingest/late_valid), so ECO_CLOCK_SLEW, given at the slow corner, stands at 0.2 ns:
 # about 130 ps at the typical corner. Memory clock pins are left out, as sign-off leaves them out.
 
-# Every clock pin of a standard cell whose slew exceeds the limit, as a list of pin and slew
+# Every clock pin of a standard cell whose slew exceeds the limit, as a list of the timer's pin and its slew
 proc clock_slew_misses {limit} {
   set misses {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -15,7 +15,7 @@ proc clock_slew_misses {limit} {
     }
     set slew [get_property $pin slew_max]
     if {$slew > $limit} {
-      lappend misses [list [get_full_name $pin] $slew]
+      lappend misses [list $pin $slew]
     }
   }
   return $misses
@@ -30,8 +30,8 @@ proc upsize_clock_drivers {limit} {
   set block [ord::get_db_block]
   set drivers [dict create]
   foreach miss [clock_slew_misses $limit] {
-    lassign $miss name slew
-    set net [[$block findITerm $name] getNet]
+    lassign $miss pin slew
+    set net [[sta::sta_to_db_pin $pin] getNet]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set drivers [[$iterm getInst] getName] 1

@@ -17,6 +17,8 @@ foreach corner $::env(CORNERS) {
 set_case_analysis 0 [get_ports scan_en]
 set setup [worst_slack -max]
 unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/common/port_hold.tcl
+port_hold_uncertainty
 set hold [worst_slack -min]
 unset_case_analysis [get_ports test_mode]
 set slews [sta::max_slew_violation_count]

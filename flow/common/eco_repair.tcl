@@ -179,6 +179,8 @@ if {[info exists ::env(CLOCK_DELAY_CELL)]} {
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
+source $::env(FLOW_DIR)/common/port_hold.tcl
+puts "Repair: [port_hold_uncertainty] clock pins of input port registers take the port hold uncertainty"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalize new and resized cells only

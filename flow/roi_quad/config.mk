@@ -101,6 +101,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCKED_SDC_FILE = $(SDC_FILE)
 # Repair hold to a small margin only, since every hold buffer counts against the 10% area limit
 export HOLD_SLACK_MARGIN = 0.03
+# The repair rounds give the registers that capture input ports 0.2 ns of hold uncertainty, the constraints' 0.05 ns
+# and 0.15 ns for the port budgets' reference register, which the flow and sign-off choose apart (0.105 ns in the
+# late update's partition of the 1.1 record run); see flow/common/port_hold.tcl. The top leaves it unset: its port
+# registers kept +0.024 ns of hold or more at sign-off in release 1.0, and hold buffers on the pixel bus would add
+# idle power.
+export PORT_HOLD_UNCERTAINTY = 0.2
 
 # Global route
 # Read the layer adjustments again before routing, and report the clocks and timing on the routed parasitics
