@@ -272,3 +272,66 @@ at 8 and then 4 threads beside other jobs.
 P14 stopped in its rounds once these changes were made; its database was
 not finished or signed off. The release run of 1.1 makes the first round
 of the partition a whole route and the later ones keep unchanged wires.
+
+Release 1.1 record run
+----------------------
+
+The record run of release 1.1 (``make signoff``; runs P15, T11, P15-E and
+T11-E in the run table) used the rounds with both rules. Each line is the
+stop rule's reading before the round named; times are at the level's
+thread count beside the run's other jobs.
+
+Partition P15, 14 threads::
+
+    5_3_fillcell FAIL setup 0.333 ns (target 0.250), hold -0.004 ns, slew 3, capacitance 4, fanout 3, clock slew 7, route markers 3
+    5_4_eco FAIL setup 0.357 ns (target 0.250), hold 0.023 ns, slew 0, capacitance 0, fanout 1, clock slew 0, route markers 0
+    5_5_eco PASS setup 0.379 ns (target 0.250), hold 0.041 ns, slew 0, capacitance 0, fanout 0, clock slew 0, route markers 0
+
+Round 1 routed every net again, since the routing stage left three markers
+(about 5 minutes); round 2 kept 43,000 nets' wires (about 3 minutes).
+
+Top T11, 8 threads::
+
+    5_3_fillcell FAIL setup -0.239 ns (target 0.000), hold -0.019 ns, slew 144, capacitance 1, fanout 3, clock slew 13, route markers 0
+    5_4_eco FAIL setup 0.106 ns (target 0.000), hold -0.035 ns, slew 0, capacitance 0, fanout 1, clock slew 4, route markers 0
+    5_5_eco FAIL setup 0.172 ns (target 0.000), hold -0.144 ns, slew 0, capacitance 0, fanout 0, clock slew 4, route markers 0
+    5_6_eco FAIL setup 0.172 ns (target 0.000), hold 0.033 ns, slew 0, capacitance 0, fanout 0, clock slew 4, route markers 0
+
+Round 1 changed 337 cells, upsized five clock buffers and kept 45,876
+nets' wires (21 minutes); round 2 changed 19 and round 3 11 (12 and 10
+minutes). No round lost setup: the first round, which in T10 went from
++0.054 to -0.274 ns, went from -0.239 to +0.106 ns. Four clock pins stay
+over the flow's 0.2 ns at the slow corner through all three rounds: they
+hang on drive-16 buffers (``clkbuf_1_0_7_link_clk``,
+``clkbuf_1_1_7_link_clk``, ``clkbuf_3_5_1_clock_tap_quad1_out``), which
+cannot grow, so the stop rule never passed and the last round's database is
+the routed one; sign-off's clock slew check judges them at its own limit.
+Round 2's hold miss (-0.144 ns at fast from ``lane1_ready`` to
+``u_framer1/cut_pending`` on ``link_clk``; the round had moved six clock
+gates down their delay chains) was repaired by round 3.
+
+A first start of the run was stopped in the partition's first round to
+take the whole-route rule (see "Partition trial P14"). The second stopped
+at two faults of the rounds, each fixed before the run went on from the
+stage it had reached:
+
+* The top's first round stopped in the clock slew rule, which looked the
+  driver up by the pin's printed name (``invalid command name "NULL"``);
+  it now takes the timer's pin. The partition's rounds had not met it.
+* The late update's partition (first P15-E) passed its stop rule after one
+  round (+0.033 / +0.035 ns) and failed sign-off on hold by 0.005 ns at
+  the fast corner, from ``pix_valid`` to ``u_ingest/valid_stage1``. The
+  port budgets count from the register nearest the mean clock arrival
+  (``at_mean_arrival`` of sign-off's SDC helper), which each session
+  chooses once. The flow, with the slow and fast corners loaded together,
+  chose ``u_pedestal.g_capture[0].row[0]`` (1.166 ns at fast), and
+  sign-off, with the fast corner alone, ``u_output.spare_data[50]``
+  (1.062 ns): the flow read that path +0.099 ns, 0.105 ns better. The
+  partition's rounds now give the clock pins of the cells that capture a
+  data input port (290 in the partition) 0.2 ns of hold uncertainty in
+  place of the constraints' 0.05 ns (``flow/common/port_hold.tcl``,
+  ``PORT_HOLD_UNCERTAINTY``); the stop rule reads hold the same way. With
+  it the ECO partition read -0.107 ns before its round and +0.030 ns after
+  it, and passed sign-off. The top leaves the setting unset (see the
+  partition's ``config.mk``). The frozen partition's rounds had already
+  run without it and were kept; a release run builds them with it.
