@@ -14,6 +14,10 @@ set ::env(REPORTS_DIR) $work
 file copy -force $cases/route_markers.rpt $work/5_route_drc.rpt
 lassign [drc_markers [stage_drc_report 5_3_fillcell]] count nets
 expect "routing stage report" [list $count [lsort $nets]] [list 3 [list VSS {samples\[107\]} u_ingest/_0412_]]
+# In an ECO run whose preparation routed nothing, the frozen level's report stands for the routed stage
+file copy -force $cases/route_markers.rpt $work/5_seed_drc.rpt
+expect "frozen level's report" [file tail [stage_drc_report 5_3_fillcell]] 5_seed_drc.rpt
+file delete $work/5_seed_drc.rpt
 # A round's own report comes first, and an empty one counts nothing
 close [open $work/5_4_eco_drc.rpt w]
 expect "empty round report" [drc_markers [stage_drc_report 5_4_eco]] {0 {}}

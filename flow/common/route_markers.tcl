@@ -1,9 +1,10 @@
 # The router's markers left on a routed stage
 
 # The report of the detailed route that wrote a stage: a repair round's own, or for the routed stage the routing
-# stage's (5_route_drc.rpt), or the late update's preparation (5_prepare_drc.rpt) in an ECO run
+# stage's (5_route_drc.rpt), or in an ECO run the late update's preparation (5_prepare_drc.rpt), or where the
+# preparation routed nothing, the frozen level's last route (5_seed_drc.rpt)
 proc stage_drc_report {stage} {
-  foreach name [list ${stage}_drc.rpt 5_prepare_drc.rpt 5_route_drc.rpt] {
+  foreach name [list ${stage}_drc.rpt 5_prepare_drc.rpt 5_seed_drc.rpt 5_route_drc.rpt] {
     set file $::env(REPORTS_DIR)/$name
     if {[file exists $file]} {
       return $file

@@ -56,11 +56,16 @@ ECO_TOP_FLOW = $(ECO_ORFS) NUM_CORES=$(TOP_ECO_CORES) DESIGN_CONFIG=$(ROI_FLOW_D
 BANNED_CHECK = BANNED_CELLS="$(KIT_BANNED_CELLS)" openroad -no_init -exit -threads 2 \
   $(ROI_PROJECT_DIR)/scripts/check_banned_cells.tcl
 
-# Take the frozen database as the routed and filled stage, with the frozen netlist and constraints beside it
-eco_seed = mkdir -p $(2) && \
+# Take the frozen database as the routed and filled stage, with the frozen netlist and constraints beside it, and the
+# router's marker report of the frozen level's last route as 5_seed_drc.rpt, which the repair rounds read when the
+# preparation changes nothing and routes nothing
+eco_seed = mkdir -p $(2) $(2)/../reports && \
 	cp $(1)/results/1_2_yosys.v $(1)/results/1_2_yosys.sdc $(2)/ && \
 	cp $(1)/results/6_final.sdc $(2)/5_route.sdc && \
-	cp $(1)/results/6_final.odb $(2)/5_2_frozen.odb
+	cp $(1)/results/6_final.odb $(2)/5_2_frozen.odb && \
+	last=$$(awk 'END {print $$3}' $(1)/results/5_route.rounds) && \
+	cp $(1)/reports/$$(if [ "$$last" = 5_3_fillcell ]; then echo 5_route; else echo $$last; fi)_drc.rpt \
+	  $(2)/../reports/5_seed_drc.rpt
 
 # Swap the banned cells and buffer the macro outputs near their load limit, which the repair rounds can't do, on the
 # frozen database's wires extracted with the updated rules

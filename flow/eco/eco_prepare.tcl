@@ -14,6 +14,9 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 
+# A marker report of an earlier preparation would stand for this one's, which may route nothing
+file delete -force $::env(REPORTS_DIR)/5_prepare_drc.rpt
+
 # Record every cell before the changes
 set block [ord::get_db_block]
 set before [dict create]
