@@ -156,6 +156,7 @@ puts "Repair: $clock_buffers far clock sinks buffered"
 # Split every clock net with more than eight sinks
 # Liberty's fanout limit holds on clock nets, which repair_design leaves alone, and the tree builder hung 16 leaves
 # on one buffer of the top's tree.
+set ::clock_split_clones 1
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 global_connect
 
