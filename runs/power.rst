@@ -241,3 +241,114 @@ load and 2.250 mW idle, and P13 after its first repair round 41.848 mW and
 finished when this was written, so the signed-off power of the 1.1
 partition is not known yet.
 
+
+Release 1.1 record run
+----------------------
+
+The record run of release 1.1 (``make signoff``, runs P15, T11 and P15-E;
+see *Repair rounds that keep unchanged paths*, section "Release 1.1 record
+run", for its rounds and restarts) signed off the partition at both kit
+states and stopped at the top, whose sign-off failed on output hold and
+the link clock's port skew (see the run table). Its power figures, from
+sign-off's power check (full load) and the idle power check on the same
+databases with sign-off's typical parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Record run of 1.1
+     - Target of 1.1
+   * - Partition, frozen: sign-off power
+     - 92.146 mW (P12)
+     - 82.829 mW (P15), -10.1%
+     -
+   * - Partition, ECO: sign-off power
+     - 93.878 mW (P12-E)
+     - 84.610 mW (P15-E), -9.9%
+     - at most 89.2 mW: met
+   * - Partition, frozen: idle standard-cell power
+     - 2.932 of 62.194 mW, 4.7% (P12)
+     - 2.315 of 52.825 mW, 4.4% (P15)
+     -
+   * - Partition, ECO: idle standard-cell power
+     - 3.043 of 63.909 mW, 4.8% (P12-E)
+     - 2.511 of 54.588 mW, 4.6% (P15-E)
+     - at most 15%, and at most 3.043 mW: met
+   * - Top, frozen: sign-off power, partitions included
+     - 416.4 mW (T10)
+     - 378.79 mW (T11), -9.0%
+     -
+   * - Top, ECO: sign-off power, partitions included
+     - 424.6 mW (T10-E)
+     - not run
+     - at most 403.4 mW
+   * - Top, frozen: idle standard-cell power
+     - 6.425 of 47.754 mW, 13.5% (T10)
+     - 5.672 of 47.450 mW, 12.0% (T11)
+     -
+   * - Top, ECO: idle standard-cell power
+     - 6.610 of 49.105 mW, 13.5% (T10-E)
+     - not run
+     - at most 10%
+
+The ECO partition by class (``scripts/power_breakdown.py`` with sign-off's
+instance power; the idle check reads the standard cells' full load 1.3%
+below sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - P12r-E full (mW)
+     - P15-E full (mW)
+     - P15-E idle (mW)
+   * - Clock tree buffers
+     - 23.98
+     - 14.81
+     - 0.99
+   * - Registers
+     - 24.91
+     - 24.89
+     - 0.58
+   * - Repair buffers
+     - 8.18
+     - 8.05
+     - 0.37
+   * - Combinational
+     - 6.90
+     - 6.97
+     - 0.17
+   * - Hold and port buffers, clock gates
+     - 0.62
+     - 0.60
+     - 0.41
+   * - Memories
+     - 29.29
+     - 29.29
+     - 0.00
+
+The tree of drive 8 at most takes 9.2 mW of the partition's 9.3 mW saving;
+the rest of the partition is as in release 1.0. Four partitions then save
+about 37 mW of the block's full load.
+
+The frozen top by class (T11; the idle check reads 0.1% below sign-off):
+clock tree buffers 13.95 mW full and 3.50 mW idle, registers 18.54 and
+0.77, repair buffers 6.41 and 0.00, combinational 6.89 and 0.00, port
+buffers 1.00 and 0.85, hold buffers 0.42 and 0.47, clock gates 0.26 and
+0.09. The slot manager's gates hold its idle power to 0.16 mW (0.95 mW at
+T10r's tree stage). The top's idle ratio falls from 13.5% to 12.0%, short of
+the 10% target: 3.50 mW of its 5.67 mW idle power is the level's own clock
+network, which runs whatever the load: the trunk across the 6.7 mm die to
+the four partitions' clock pins, the delay chains that balance the top's
+registers to the partitions' latency, and the ungated register taps. With
+extracted wires it reads 3.50 mW, where the tree-stage trials, which count no
+wire capacitance, read 2.28 mW. The pixel bus's input buffers (0.85 mW) and
+the hold buffers behind them (0.47 mW) switch with the pixel bus, which
+keeps running while no frame is accepted. Of the three fixes tried for the
+top's idle ratio (slot manager gates, adopted; framer gating and a top tree
+of drive 4, both rejected, since they lower full load more than idle), none
+reaches 10%. What would: gating the trunk to the partitions while no frame
+is open, or stopping the pixel bus's buffers while the bus is idle, each a
+change of the architecture's clocking or of the block's interface.
