@@ -595,6 +595,39 @@ that decided something.
      - 1 (router)
      -
      - Repair rounds that keep unchanged paths
+   * - P15
+     - ece954f (rounds and sign-off; earlier stages of 96b9ebf, which they do not read)
+     - ``roi_quad``, record run of 1.1 (``make signoff``)
+     - sign-off SIGNOFF PASS, 29 checks; rounds +0.333 before, whole route +0.357, then +0.379 (passes); 82.829 mW
+     - +0.379
+     - 0
+     - +0.071 / +0.025
+     - 0
+     - 0
+     - 674,708
+     - Power recovery for release 1.1; Repair rounds that keep unchanged paths
+   * - P15-E
+     - 89fa044
+     - ``roi_quad`` after the late kit update, record run of 1.1
+     - sign-off SIGNOFF PASS, 30 checks (a first build on ece954f failed hold by 0.005 ns at ``pix_valid``); 84.610 mW
+     - +0.039
+     - 0
+     - +0.062 / +0.038
+     - 0
+     - 0
+     - 677,700
+     - Power recovery for release 1.1; Repair rounds that keep unchanged paths
+   * - T11
+     - 89fa044 (rounds; earlier stages of 96b9ebf)
+     - ``roi_top`` on P15's views, record run of 1.1
+     - sign-off SIGNOFF FAIL: output hold -0.010 ns at 14 lane outputs (fast), ``link_clk`` port skew 0.579 ns (slow, at most 0.5); 378.79 mW; its ECO stopped before its rounds
+     - +0.004
+     - 0
+     - +0.041 / +0.033 (registers); -0.010 (outputs, fast)
+     - 0
+     - 0
+     - 875,400
+     - Power recovery for release 1.1; Repair rounds that keep unchanged paths
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database
