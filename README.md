@@ -18,31 +18,64 @@ routed top (run T10) is in `runs/roi_top_routed.png`.
 
 Release 1.0 is tagged `v1.0`. The main branch holds the work towards
 release 1.1, which recovers power at release 1.0's outlines, pins, memories
-and supply feeds; release 1.1 is not made yet, and the table below gives
-release 1.0's figures. What 1.1 changes so far, with the trials that judged
-each change, is in *Power recovery for release 1.1* among the run records
-in `runs/`:
+and supply feeds; release 1.1 is not made yet, and the table at the end of
+this section gives release 1.0's figures. What 1.1 changes, with the trials
+that judged each change, is in *Power recovery for release 1.1* and
+*Repair rounds that keep unchanged paths* among the run records in `runs/`:
 
 - the partition's clock tree takes buffers of drive 8 at most, in place of
-  the tree builder's 1,131 drive-16 buffers (18% less standard-cell power
-  at full load at the tree stage);
+  the tree builder's 1,131 drive-16 buffers;
 - the slot manager's registers that were clocked in every cycle now sit
-  behind clock gates (the top's idle power falls from 13.6% to 10.9% of
-  full load at the tree stage; the target of release 1.1 is 10%);
+  behind clock gates;
 - the partition estimates its wires with layer values fitted to the kit's
-  extraction (*Wire estimate against extraction*): in trial run P13 the
-  routed partition reads setup +0.333 ns before any repair round, where
-  release 1.0 read -1.552 ns.
+  extraction (*Wire estimate against extraction*);
+- the repair rounds keep the wires of nets whose pins did not change (a
+  stage that the router left with markers is routed again whole), give
+  clock buffers whose pins slew over 0.2 ns at the slow corner a larger
+  drive, split a clock net over eight pins by clones of its driver, and at
+  the partition hold the registers that capture input ports to 0.2 ns of
+  hold uncertainty, since the flow and sign-off choose the port budgets'
+  reference register apart.
 
-Open for release 1.1: the release run itself (`make signoff`, then
-`make release` of the same commit); clock gates inferred in the
-partition's units (a further 5.5 mW at the tree stage, but the channel B
-mouth overflowed in global routing); the top's idle ratio, which the
-trials bring to 10.9% at best against 10%, with the rest of its idle power
-in the always-running trunk, the delay chains ahead of the ungated register
-taps and the pixel bus's input buffers; the breakdown from sign-off's power
-of the top after the late update (T10r-E); and the top's first repair
-round, which reroutes unchanged nets and loses slack on them.
+The record run of 1.1 (`make signoff`; runs P15, P15-E and T11) has not
+finished. The partition is signed off at both kit states, and the top's
+sign-off fails:
+
+| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record run of 1.1 |
+|---|---|---|---|
+| Partition sign-off, frozen / ECO | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS (P15) / SIGNOFF PASS (P15-E) |
+| Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW (P12-E) | 82.829 mW (P15), 84.610 mW (P15-E) |
+| Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.4% (2.315 mW, P15), 4.6% (2.511 mW, P15-E) |
+| Partition setup / hold WNS at sign-off | 0 | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E) |
+| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow |
+| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11, frozen); ECO not run |
+| Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11, frozen) |
+| Outline, pins, memories and feeds equal to 1.0's | equal | - | not compared at these databases |
+
+Open for release 1.1:
+
+- the top's sign-off. The link clock's port skew came from antenna diodes
+  that a repair round's route added to a `link_clk` branch (12 pins), which
+  the next round split by a new buffer level; rounds now split by clones.
+  The output hold misses come from the port budgets' reference register,
+  which the flow chooses with both corners loaded and sign-off with one:
+  the partition's rounds now allow for it at its input ports, and the
+  top's outputs have no such allowance yet.
+- the top ECO and the own checks on all four levels, then the release run
+  itself (`make signoff`, commit of `runs/signoff.csv`, then `make release`
+  of the same commit).
+- the top's idle ratio: 12.0% at sign-off power against the target of 10%
+  (13.5% in release 1.0). Three fixes were tried at the tree stage (slot
+  manager gates, adopted; gates in the framers and a top tree of drive 4,
+  both rejected). What is left is mostly the level's own clock network,
+  which runs whatever the load (3.50 of 5.67 mW), and the pixel bus's input
+  and hold buffers (1.32 mW), which switch with the bus; the record names
+  what would reach 10% (`runs/`, *Power recovery for release 1.1*, section
+  "Release 1.1 record run").
+- clock gates inferred in the partition's units (a further 5.5 mW at the
+  tree stage, but the channel B mouth overflowed in global routing), and
+  the breakdown from sign-off's power of the top after the late update of
+  release 1.0 (T10r-E).
 
 To rebuild release 1.0: `git checkout v1.0`, then `make -j6 release` in a
 clone with an empty `build/` (about 5 h 20 min on 15 cores; that tag's
@@ -153,6 +186,7 @@ each has been seen to fail on a bad input:
 | Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run outside CI on final databases) |
 | No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
 | Footprint equal to release 1.0's: outline, pins with their shapes and edge order, supply feed points, macros | `scripts/check_footprint.sh` | one signal pin moved by 2 um (`make footprint-test`, run outside CI on a final database) |
+| Router markers in the repair rounds' stop rule | `flow/common/route_markers.tcl` | a report whose markers name no net, a stage without a report, and a count read as zero (`tests/route_markers.sh`) |
 
 ## Documents
 
