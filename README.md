@@ -50,7 +50,13 @@ sign-off fails:
 | Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow |
 | Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11, frozen); ECO not run |
 | Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11, frozen) |
-| Outline, pins, memories and feeds equal to 1.0's | equal | - | not compared at these databases |
+| Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E and T11 (`scripts/check_footprint.sh`) |
+
+Of the project's own checks, the footprint, utilization (51.8%, 51.9% and
+49.4% outside the memories and partitions), hold-buffer share (0.80%,
+1.18% and 0.72%) and idle power checks were run on P15, P15-E and T11, and
+pass; the scan shift, flat timing, clock report, TopMetal2 spacing and
+banned-cell checks were not run on them.
 
 Open for release 1.1:
 
