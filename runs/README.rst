@@ -628,6 +628,17 @@ that decided something.
      - 0
      - 875,400
      - Power recovery for release 1.1; Repair rounds that keep unchanged paths
+   * - T12
+     - f459fb8 (clone splits in the rounds)
+     - ``roi_top`` trial: T11's three rounds again from its routed stage, on P15's views
+     - sign-off SIGNOFF PASS, 30 checks; link clock port skew 0.483 ns; 378.72 mW; ECO not run
+     - +0.100
+     - 0
+     - +0.038 / +0.029
+     - 0
+     - 0
+     - 875,280
+     - Repair rounds that keep unchanged paths; Power recovery for release 1.1
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

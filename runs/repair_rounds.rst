@@ -335,3 +335,34 @@ stage it had reached:
   it, and passed sign-off. The top leaves the setting unset (see the
   partition's ``config.mk``). The frozen partition's rounds had already
   run without it and were kept; a release run builds them with it.
+
+Trial T12: the top's rounds with clones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T11's sign-off failed the link clock's port skew (0.579 ns against 0.5 at
+slow, ``u_framer1/low_half[26]``) and output hold at 14 lane outputs
+(-0.010 ns at fast). The cause of the skew: round 1 upsized the drive-8
+buffer ``clkbuf_1_0_7_link_clk`` for clock slew, so that its net was routed
+again, and the antenna repair after that route put eight diodes on it. With
+its two link gates and two delay chains it then had 12 pins, and round 2
+split it by a new level of drive-16 buffers, which delayed both framers'
+link gates by about 0.33 ns against the other framers'. Commit f459fb8 splits
+such a net in the rounds by clones of its driver on the driver's own input
+net, so that its sinks keep their depth.
+
+Trial T12 ran the top's three rounds again from T11's routed stage with
+that commit, on P15's views, then the final stage and sign-off, at T11's
+thread counts::
+
+    5_3_fillcell FAIL setup -0.239 ns (target 0.000), hold -0.019 ns, slew 144, capacitance 1, fanout 3, clock slew 13, route markers 0
+    5_4_eco FAIL setup 0.107 ns (target 0.000), hold -0.034 ns, slew 0, capacitance 0, fanout 2, clock slew 4, route markers 0
+    5_5_eco FAIL setup 0.173 ns (target 0.000), hold -0.060 ns, slew 0, capacitance 0, fanout 0, clock slew 5, route markers 0
+    5_6_eco FAIL setup 0.173 ns (target 0.000), hold 0.029 ns, slew 0, capacitance 0, fanout 0, clock slew 5, route markers 0
+
+Round 2 split the 12-pin net by a clone of its driver. Sign-off of the
+final database: SIGNOFF PASS, 30 checks; setup +0.100 ns at slow, hold
++0.038 ns at slow and +0.029 ns at fast, output hold +0.029 ns at fast
+(``lane3_data[3]``, -0.010 ns in T11), link clock port skew 0.483 ns at
+slow (at most 0.5; 0.222 ns in T10), 378.72 mW. The output hold misses of
+T11 were on the same late link branch and went with it. T12 is a trial:
+it took T11's routed stage, and its ECO was not run.
