@@ -363,6 +363,9 @@ Round 2 split the 12-pin net by a clone of its driver. Sign-off of the
 final database: SIGNOFF PASS, 30 checks; setup +0.100 ns at slow, hold
 +0.038 ns at slow and +0.029 ns at fast, output hold +0.029 ns at fast
 (``lane3_data[3]``, -0.010 ns in T11), link clock port skew 0.483 ns at
-slow (at most 0.5; 0.222 ns in T10), 378.72 mW. The output hold misses of
-T11 were on the same late link branch and went with it. T12 is a trial:
-it took T11's routed stage, and its ECO was not run.
+slow (at most 0.5; 0.222 ns in T10), 378.72 mW. T11's output hold misses,
+at ``u_framer3``, did not recur. In T11 the late branch had moved the link
+clock's mean register arrival at slow, from which the port budgets count,
+to 2.762 ns (2.680 ns in T12); that it caused the misses is likely but was
+not traced. T12 is a trial: it took T11's routed stage, and its ECO was not
+run.
