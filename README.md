@@ -47,8 +47,8 @@ sign-off fails:
 | Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW (P12-E) | 82.829 mW (P15), 84.610 mW (P15-E) |
 | Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.4% (2.315 mW, P15), 4.6% (2.511 mW, P15-E) |
 | Partition setup / hold WNS at sign-off | 0 | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E) |
-| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow |
-| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11, frozen); ECO not run |
+| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns) |
+| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11), 378.72 mW (T12), frozen; ECO not run |
 | Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11, frozen) |
 | Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E and T11 (`scripts/check_footprint.sh`) |
 
@@ -60,13 +60,14 @@ banned-cell checks were not run on them.
 
 Open for release 1.1:
 
-- the top's sign-off. The link clock's port skew came from antenna diodes
-  that a repair round's route added to a `link_clk` branch (12 pins), which
-  the next round split by a new buffer level; rounds now split by clones.
-  The output hold misses come from the port budgets' reference register,
-  which the flow chooses with both corners loaded and sign-off with one:
-  the partition's rounds now allow for it at its input ports, and the
-  top's outputs have no such allowance yet.
+- the top in a whole run. The link clock's port skew of T11 came from
+  antenna diodes that a repair round's route added to a `link_clk` branch
+  (12 pins), which the next round split by a new buffer level; the rounds
+  now split by clones, and trial T12, which ran T11's rounds again so,
+  passes sign-off. T11's output hold misses did not recur in T12, and the
+  port budgets' reference register, which the flow chooses with both
+  corners loaded and sign-off with one, still has an allowance only at the
+  partition's input ports.
 - the top ECO and the own checks on all four levels, then the release run
   itself (`make signoff`, commit of `runs/signoff.csv`, then `make release`
   of the same commit).
