@@ -349,6 +349,7 @@ the hold buffers behind them (0.47 mW) switch with the pixel bus, which
 keeps running while no frame is accepted. Of the three fixes tried for the
 top's idle ratio (slot manager gates, adopted; framer gating and a top tree
 of drive 4, both rejected, since they lower full load more than idle), none
-reaches 10%. What would: gating the trunk to the partitions while no frame
-is open, or stopping the pixel bus's buffers while the bus is idle, each a
-change of the architecture's clocking or of the block's interface.
+reaches 10%. Changes that could, none of them tried: gating the trunk to
+the partitions while no frame is open, or stopping the pixel bus's buffers
+while the bus is idle, each a change of the architecture's clocking or of
+the block's interface.

@@ -77,8 +77,9 @@ Open for release 1.1:
   both rejected). What is left is mostly the level's own clock network,
   which runs whatever the load (3.50 of 5.67 mW), and the pixel bus's input
   and hold buffers (1.32 mW), which switch with the bus; the record names
-  what would reach 10% (`runs/`, *Power recovery for release 1.1*, section
-  "Release 1.1 record run").
+  the changes of clocking or interface that could reach 10%, none of them
+  tried (`runs/`, *Power recovery for release 1.1*, section "Release 1.1
+  record run").
 - clock gates inferred in the partition's units (a further 5.5 mW at the
   tree stage, but the channel B mouth overflowed in global routing), and
   the breakdown from sign-off's power of the top after the late update of
