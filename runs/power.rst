@@ -278,7 +278,7 @@ databases with sign-off's typical parasitics:
      - at most 15%, and at most 3.043 mW: met
    * - Top, frozen: sign-off power, partitions included
      - 416.4 mW (T10)
-     - 378.79 mW (T11), -9.0%
+     - 378.79 mW (T11), -9.0%; 378.72 mW (trial T12)
      -
    * - Top, ECO: sign-off power, partitions included
      - 424.6 mW (T10-E)
@@ -286,7 +286,7 @@ databases with sign-off's typical parasitics:
      - at most 403.4 mW
    * - Top, frozen: idle standard-cell power
      - 6.425 of 47.754 mW, 13.5% (T10)
-     - 5.672 of 47.450 mW, 12.0% (T11)
+     - 5.672 of 47.450 mW, 12.0% (T11); 5.634 of 47.380 mW, 11.9% (trial T12)
      -
    * - Top, ECO: idle standard-cell power
      - 6.610 of 49.105 mW, 13.5% (T10-E)

@@ -49,13 +49,13 @@ sign-off fails:
 | Partition setup / hold WNS at sign-off | 0 | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E) |
 | Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns) |
 | Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11), 378.72 mW (T12), frozen; ECO not run |
-| Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11, frozen) |
+| Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11), 11.9% (5.634 of 47.380 mW, T12), frozen |
 | Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E and T11 (`scripts/check_footprint.sh`) |
 
 Of the project's own checks, the footprint, utilization (51.8%, 51.9% and
 49.4% outside the memories and partitions), hold-buffer share (0.80%,
 1.18% and 0.72%) and idle power checks were run on P15, P15-E and T11, and
-pass; the scan shift, flat timing, clock report, TopMetal2 spacing and
+on T12, and pass; the scan shift, flat timing, clock report, TopMetal2 spacing and
 banned-cell checks were not run on them.
 
 Open for release 1.1:
