@@ -160,6 +160,14 @@ set ::clock_split_clones 1
 source $::env(FLOW_DIR)/common/clock_fanout.tcl
 global_connect
 
+# Split every net that its antenna diodes take over the fanout limit
+# Liberty's fanout limit counts the diodes that each route's antenna repair adds. The resizer moved every load of such
+# a net behind one buffer beside the driver, the next route hung a diode on that buffer's long net, and three rounds
+# chained three buffers into the link reset of run T13 (0.5 ns each).
+source $::env(FLOW_DIR)/common/diode_fanout.tcl
+puts "Repair: [split_diode_fanout sg13g2_antennanp sg13g2_buf_4 8] nets over the fanout limit by their diodes split"
+global_connect
+
 # Repair slew, capacitance, setup and hold on the routed wires
 # The functional constraints hold test_mode low, and the resizer leaves a constant net alone, so the test enables of
 # the top's clock gates slewed 4.7 ns. The repair of slew and capacitance sees test_mode free.
