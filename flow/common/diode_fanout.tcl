@@ -1,8 +1,8 @@
 # Nets over the fanout limit by their antenna diodes
 
-# Remove the diodes of every net that they take over a cell output's fanout limit, and move the far half of the loads
-# of such a net with a full load of cells behind a new buffer at their centre, so that each net keeps room for the
-# diode that the next route may add
+# Move the far half of the cell loads of every net that its diodes take over a cell output's fanout limit behind a new
+# buffer at their centre, so that both nets keep room for the diodes that the next route may add
+# The diodes stay where they are, since the incremental global route, open at this point, keeps the cells it has seen.
 proc split_diode_fanout {diode_cell buffer_cell limit} {
   set block [ord::get_db_block]
   set split 0
@@ -12,28 +12,18 @@ proc split_diode_fanout {diode_cell buffer_cell limit} {
     }
     set driver ""
     set loads {}
-    set diodes {}
+    set diodes 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[[[$iterm getInst] getMaster] getName] == $diode_cell} {
-        lappend diodes [$iterm getInst]
+        incr diodes
       } elseif {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
     }
-    if {$driver == "" || [[[$driver getInst] getMaster] isBlock] || [llength $diodes] == 0 ||
-        [llength $loads] + [llength $diodes] <= $limit} {
-      continue
-    }
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-    }
-    incr split
-    if {[llength $loads] < $limit} {
+    if {$driver == "" || [[[$driver getInst] getMaster] isBlock] || $diodes == 0 || [llength $loads] < 2 ||
+        [llength $loads] + $diodes <= $limit} {
       continue
     }
 
@@ -64,6 +54,7 @@ proc split_diode_fanout {diode_cell buffer_cell limit} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    incr split
   }
   return $split
 }

@@ -163,7 +163,8 @@ global_connect
 # Split every net that its antenna diodes take over the fanout limit
 # Liberty's fanout limit counts the diodes that each route's antenna repair adds. The resizer moved every load of such
 # a net behind one buffer beside the driver, the next route hung a diode on that buffer's long net, and three rounds
-# chained three buffers into the link reset of run T13 (0.5 ns each).
+# chained three buffers into the link reset of run T13 (0.5 ns each). Removing the diodes here crashed the antenna
+# repair after the route (trial T14).
 source $::env(FLOW_DIR)/common/diode_fanout.tcl
 puts "Repair: [split_diode_fanout sg13g2_antennanp sg13g2_buf_4 8] nets over the fanout limit by their diodes split"
 global_connect
