@@ -639,6 +639,39 @@ that decided something.
      - 0
      - 875,280
      - Repair rounds that keep unchanged paths; Power recovery for release 1.1
+   * - P16
+     - 7f472e7
+     - ``roi_quad``, second record run of 1.1 (``make signoff`` from a clean clone)
+     - sign-off SIGNOFF PASS, 29 checks; four rounds, three of them whole routes for three router markers; 82.933 mW
+     - +0.454
+     - 0
+     - +0.047 / +0.032
+     - 0
+     - 0
+     - 677,873
+     - Repair rounds that keep unchanged paths
+   * - P16-E
+     - 7f472e7
+     - ``roi_quad`` after the late kit update, second record run of 1.1
+     - sign-off SIGNOFF PASS, 30 checks; one round; 84.618 mW
+     - +0.224
+     - 0
+     - +0.069 / +0.040
+     - 0
+     - 0
+     - 678,275
+     - Repair rounds that keep unchanged paths
+   * - T13
+     - 7f472e7
+     - ``roi_top`` on P16's views, second record run of 1.1
+     - three repair rounds, setup -0.344 ns after the last (a buffer chain on the link reset grew by one buffer each round); the run was stopped there, not signed off
+     - -0.344 (stop rule)
+     -
+     - +0.030 (stop rule, both corners)
+     -
+     - 0 (router)
+     -
+     - Repair rounds that keep unchanged paths
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

@@ -293,6 +293,29 @@ databases with sign-off's typical parasitics:
      - not run
      - at most 10%
 
+The second record run (P16, P16-E and T13, see *Repair rounds that keep
+unchanged paths*, section "Second record run") built the partition again
+with the port hold uncertainty in its rounds. It signed off both
+partition levels and stopped in the top's rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P16 (frozen)
+     - P16-E (ECO)
+     - Target of 1.1
+   * - Sign-off power
+     - 82.933 mW
+     - 84.618 mW
+     - ECO at most 89.2 mW: met
+   * - Idle standard-cell power
+     - 2.414 of 52.929 mW, 4.6%
+     - 2.514 of 54.595 mW, 4.6%
+     - at most 15%, and at most 3.043 mW: met
+
+P15 read 2.315 mW idle; the 0.1 mW between them was not broken down.
+
 The ECO partition by class (``scripts/power_breakdown.py`` with sign-off's
 instance power; the idle check reads the standard cells' full load 1.3%
 below sign-off):

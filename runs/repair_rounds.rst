@@ -369,3 +369,78 @@ clock's mean register arrival at slow, from which the port budgets count,
 to 2.762 ns (2.680 ns in T12); that it caused the misses is likely but was
 not traced. T12 is a trial: it took T11's routed stage, and its ECO was not
 run.
+
+Second record run: P16, P16-E and T13
+-------------------------------------
+
+A whole ``make signoff`` from a clean clone of commit 7f472e7, with an
+empty build folder, gave P16, P16-E and T13. It was stopped after the
+top's rounds, which left setup at -0.344 ns, so T13 was not signed off and
+its ECO did not run.
+
+Partition P16, 14 threads::
+
+    5_3_fillcell FAIL setup 0.333 ns (target 0.250), hold -0.122 ns, slew 3, capacitance 4, fanout 3, clock slew 7, route markers 3
+    5_4_eco FAIL setup 0.362 ns (target 0.250), hold -0.071 ns, slew 0, capacitance 0, fanout 0, clock slew 0, route markers 3
+    5_5_eco FAIL setup 0.371 ns (target 0.250), hold 0.002 ns, slew 0, capacitance 0, fanout 0, clock slew 0, route markers 2
+    5_6_eco FAIL setup 0.454 ns (target 0.250), hold 0.007 ns, slew 0, capacitance 0, fanout 1, clock slew 0, route markers 0
+    5_7_eco FAIL setup 0.243 ns (target 0.250), hold 0.030 ns, slew 0, capacitance 0, fanout 0, clock slew 0, route markers 0
+
+The stages up to the route are those of P15. The hold readings include the
+port hold uncertainty, which P15's rounds did not have. The routing stage's
+three Metal5 shorts of ``samples\[107\]`` with a VSS strap (at y 1,263.7 um)
+came back after the whole routes of rounds 1 and 2, which they had not in
+P15, and the third whole route cleared them. The three whole routes took
+18, 14 and 13 minutes and the last round 5 minutes, so the partition took
+1 h 35 min, against 47 minutes in P15.
+
+In the last round a hold buffer went onto the net of the input port
+``cfg_valid``, for the port hold uncertainty at
+``u_config/command_valid``. It drives the port's 0.083 pF wire in 0.36 ns
+at slow and also delays the configuration gate's enable, so the stop rule
+read 0.243 ns there. Sign-off reads that path above its worst path, +0.454
+ns, since it counts the port budgets from the clock pin of
+``u_config/gain[23]``, which arrives about 0.2 ns earlier than the
+flow's reference register. The frozen partition keeps its 0.25 ns for
+the late update at sign-off. A trial of the same round with the hold repair
+held to the setup target (``-setup_margin 0.25``) placed the same buffer
+and read 0.243 ns again: within a round the resizer times a net that it
+has changed without wires (``EST-0027``, wire load models), so the buffer
+looked cheap. It was not adopted.
+
+P16: SIGNOFF PASS, 29 checks; setup +0.454 ns, hold +0.047 ns at slow and
++0.032 ns at fast, 82.933 mW. P16-E passed its stop rule after one round
+(-0.158 to +0.224 ns) and signed off: SIGNOFF PASS, 30 checks; setup
++0.224 ns, hold +0.069 and +0.040 ns, 84.618 mW.
+
+Top T13, 8 threads::
+
+    5_3_fillcell FAIL setup -0.029 ns (target 0.000), hold -0.039 ns, slew 137, capacitance 1, fanout 4, clock slew 17, route markers 0
+    5_4_eco FAIL setup 0.039 ns (target 0.000), hold 0.009 ns, slew 0, capacitance 0, fanout 3, clock slew 3, route markers 0
+    5_5_eco FAIL setup -0.114 ns (target 0.000), hold 0.030 ns, slew 0, capacitance 0, fanout 3, clock slew 3, route markers 0
+    5_6_eco FAIL setup -0.344 ns (target 0.000), hold 0.030 ns, slew 0, capacitance 0, fanout 1, clock slew 3, route markers 0
+
+``make top-round-paths`` on rounds 2 and 3 found the loss at the framers'
+link gate enables (``u_framer3/u_link_gate``, +0.373 to -0.114 to -0.344
+ns), on the branch of the link reset that feeds two framers. Liberty's
+fanout limit of 8 counts antenna diodes. The routing stage had hung one
+diode on ``net18335``, whose eight cell loads it took to 9. Round 1's
+resizer moved all eight loads behind a new drive-2 buffer beside the
+driver, which then drove about 800 um of wire, and the round's route
+hung a diode on that buffer's net. Rounds 2 and 3 did the same again::
+
+    place18336 -> fanout22049 -> fanout22100 -> fanout22118 -> 8 loads
+    each net before the last: the next buffer and one antenna diode
+
+Each buffer added 0.45 to 0.63 ns, which the resizer did not see when it
+placed it, since it timed the new net without wires. The rounds now move
+the far half of the cell loads of every net that its diodes take over a
+cell output's fanout limit behind a drive-4 buffer at their centre, so
+that both nets have room for the diodes of the next route
+(``flow/common/diode_fanout.tcl``, commit e10aa61). Nets driven by a
+partition's pins are left alone, since the timer finds no fanout miss on
+them. A first form of the change (commit 352ab94, trial T14) also removed
+the diodes, and the antenna repair after the round's route crashed
+(signal 11 in ``RepairAntennas::setDiodeLoc``), since the incremental
+global route, open while the round edits the netlist, most likely still
+held them (not traced).

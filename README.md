@@ -32,31 +32,41 @@ that judged each change, is in *Power recovery for release 1.1* and
 - the repair rounds keep the wires of nets whose pins did not change (a
   stage that the router left with markers is routed again whole), give
   clock buffers whose pins slew over 0.2 ns at the slow corner a larger
-  drive, split a clock net over eight pins by clones of its driver, and at
-  the partition hold the registers that capture input ports to 0.2 ns of
-  hold uncertainty, since the flow and sign-off choose the port budgets'
-  reference register apart.
+  drive, split a clock net over eight pins by clones of its driver, move
+  half the loads of a net that its antenna diodes take over the fanout
+  limit behind a buffer of their own, and at the partition hold the
+  registers that capture input ports to 0.2 ns of hold uncertainty, since
+  the flow and sign-off choose the port budgets' reference register apart.
 
-The record run of 1.1 (`make signoff`; runs P15, P15-E and T11) has not
-finished. The partition is signed off at both kit states, and the top's
-sign-off fails:
+No record run of 1.1 (`make signoff`) has finished yet. The first (runs
+P15, P15-E and T11) signed off the partition at both kit states, and the
+top's sign-off failed. The second, from a clean clone of commit 7f472e7
+(P16, P16-E and T13), signed off the partition at both kit states again
+and was stopped in the top's repair rounds, which took setup to -0.344 ns:
+each round had added one more buffer to a chain on the link reset, since
+the fanout limit counts antenna diodes. The rounds now split such nets
+(see *Repair rounds that keep unchanged paths*, section "Second record
+run"), and trial T15 runs T13's rounds again with that change.
 
-| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record run of 1.1 |
+| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record runs of 1.1 |
 |---|---|---|---|
-| Partition sign-off, frozen / ECO | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS (P15) / SIGNOFF PASS (P15-E) |
-| Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW (P12-E) | 82.829 mW (P15), 84.610 mW (P15-E) |
-| Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.4% (2.315 mW, P15), 4.6% (2.511 mW, P15-E) |
-| Partition setup / hold WNS at sign-off | 0 | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E) |
-| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns) |
+| Partition sign-off, frozen / ECO | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS (P15, P16) / SIGNOFF PASS (P15-E, P16-E) |
+| Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW (P12-E) | 82.829 mW (P15), 84.610 mW (P15-E); 82.933 mW (P16), 84.618 mW (P16-E) |
+| Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.4% (2.315 mW, P15), 4.6% (2.511 mW, P15-E); 4.6% (2.414 mW, P16), 4.6% (2.514 mW, P16-E) |
+| Partition setup / hold WNS at sign-off | 0, and 0.25 ns of setup kept by the frozen level | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E); +0.454 / +0.032 ns (P16), +0.224 / +0.040 ns (P16-E) |
+| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns); T13 not signed off (rounds at -0.344 ns) |
 | Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11), 378.72 mW (T12), frozen; ECO not run |
 | Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11), 11.9% (5.634 of 47.380 mW, T12), frozen |
-| Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E and T11 (`scripts/check_footprint.sh`) |
+| Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E, T11, P16 and P16-E (`scripts/check_footprint.sh`) |
 
 Of the project's own checks, the footprint, utilization (51.8%, 51.9% and
 49.4% outside the memories and partitions), hold-buffer share (0.80%,
 1.18% and 0.72%) and idle power checks were run on P15, P15-E and T11, and
-on T12, and pass; the scan shift, flat timing, clock report, TopMetal2 spacing and
-banned-cell checks were not run on them.
+on T12, and pass, and the footprint, utilization (51.9% and 52.0%),
+hold-buffer share (1.25% and 1.25%) and idle power checks on P16 and
+P16-E, and pass, as does the clock report's partition part on P16 and
+P16-E; the scan shift, flat timing, TopMetal2 spacing and banned-cell
+checks, and the clock report's top part, were not run on any of them.
 
 Open for release 1.1:
 
@@ -70,7 +80,11 @@ Open for release 1.1:
   partition's input ports.
 - the top ECO and the own checks on all four levels, then the release run
   itself (`make signoff`, commit of `runs/signoff.csv`, then `make release`
-  of the same commit).
+  of the same commit). The second record run took 1 h 35 min for the
+  partition (three of its four rounds routed every net again, for the
+  router's Metal5 shorts with a VSS strap) and 2 h 15 min for the frozen
+  top, and the top's ECO and its sign-off took 2 h 7 min in release 1.0's
+  run, so a whole run is expected to take close to 6 h on 15 cores.
 - the top's idle ratio: 12.0% at sign-off power against the target of 10%
   (13.5% in release 1.0). Three fixes were tried at the tree stage (slot
   manager gates, adopted; gates in the framers and a top tree of drive 4,
