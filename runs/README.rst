@@ -672,6 +672,28 @@ that decided something.
      - 0 (router)
      -
      - Repair rounds that keep unchanged paths
+   * - T14
+     - 352ab94 (diode nets split, their diodes removed)
+     - ``roi_top`` trial: T13's rounds again from its routed stage, on P16's views
+     - first repair round: the antenna repair after its route crashed (signal 11)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Repair rounds that keep unchanged paths
+   * - T15
+     - e10aa61 (diode nets split, their diodes kept)
+     - ``roi_top`` trial: T13's rounds again from its routed stage, on P16's views
+     - three repair rounds (stop rule fails only on three clock pins on drive-16 buffers); final stage and sign-off not finished
+     - +0.165 (stop rule)
+     -
+     - +0.030 (stop rule, both corners)
+     -
+     - 0 (router)
+     -
+     - Repair rounds that keep unchanged paths
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

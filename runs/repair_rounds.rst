@@ -444,3 +444,24 @@ the diodes, and the antenna repair after the round's route crashed
 (signal 11 in ``RepairAntennas::setDiodeLoc``), since the incremental
 global route, open while the round edits the netlist, most likely still
 held them (not traced).
+
+Trial T15 ran T13's three rounds again from its routed stage with commit
+e10aa61, on P16's views, at T13's thread count::
+
+    5_3_fillcell FAIL setup -0.029 ns (target 0.000), hold -0.039 ns, slew 137, capacitance 1, fanout 4, clock slew 17, route markers 0
+    5_4_eco FAIL setup 0.115 ns (target 0.000), hold 0.010 ns, slew 0, capacitance 0, fanout 1, clock slew 3, route markers 0
+    5_5_eco FAIL setup 0.168 ns (target 0.000), hold 0.028 ns, slew 0, capacitance 0, fanout 1, clock slew 3, route markers 0
+    5_6_eco FAIL setup 0.165 ns (target 0.000), hold 0.030 ns, slew 0, capacitance 0, fanout 0, clock slew 3, route markers 0
+
+Round 1 split five nets and rounds 2 and 3 one each. No round lost setup,
+where T13's rounds 2 and 3 lost 0.153 and 0.230 ns; the last round ends
+at +0.165 ns against T13's -0.344 ns. One fanout miss stood after rounds
+1 and 2, each on a buffer that the resizer's own fanout repair had given
+exactly eight loads (``fanout22056`` after round 1,
+``u_slot_manager/fanout22060`` after round 2), to which the round's route
+then added a diode. The split takes such a net one round later, so a last
+round can leave one, although T15's did not. Keeping a free pin on every
+net that the round's resizer creates would close that gap; it was not
+tried. The three clock pins over 0.2 ns at slow hang on drive-16 buffers,
+as in T11, so the stop rule did not pass. The final stage and sign-off of
+T15 had not finished when this record was written.
