@@ -47,8 +47,8 @@ each round had added one more buffer to a chain on the link reset, since
 the fanout limit counts antenna diodes. The rounds now split such nets
 (see *Repair rounds that keep unchanged paths*, section "Second record
 run"). Trial T15 ran T13's rounds again with that change: setup ended at
-+0.165 ns and hold at +0.030 ns by the stop rule, and its sign-off was
-not reached in this session.
++0.165 ns and hold at +0.030 ns by the stop rule, and its final stage and
+sign-off had not finished when this was written.
 
 | Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record runs of 1.1 |
 |---|---|---|---|
