@@ -686,13 +686,13 @@ that decided something.
    * - T15
      - e10aa61 (diode nets split, their diodes kept)
      - ``roi_top`` trial: T13's rounds again from its routed stage, on P16's views
-     - three repair rounds (stop rule fails only on three clock pins on drive-16 buffers); final stage and sign-off not finished
-     - +0.165 (stop rule)
-     -
-     - +0.030 (stop rule, both corners)
-     -
-     - 0 (router)
-     -
+     - sign-off SIGNOFF PASS, 30 checks; link clock port skew 0.325 ns; 378.49 mW; ECO not run
+     - +0.165
+     - 0
+     - +0.051 / +0.030
+     - 0
+     - 0
+     - 870,023
      - Repair rounds that keep unchanged paths
    * - T10-R
      - 76a412f

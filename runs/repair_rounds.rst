@@ -463,5 +463,8 @@ then added a diode. The split takes such a net one round later, so a last
 round can leave one, although T15's did not. Keeping a free pin on every
 net that the round's resizer creates would close that gap; it was not
 tried. The three clock pins over 0.2 ns at slow hang on drive-16 buffers,
-as in T11, so the stop rule did not pass. The final stage and sign-off of
-T15 had not finished when this record was written.
+as in T11, so the stop rule did not pass. Sign-off of T15's final
+database: SIGNOFF PASS, 30 checks; setup +0.165 ns at slow, hold +0.051
+ns at slow and +0.030 ns at fast, output hold +0.055 ns at fast, link
+clock port skew 0.325 ns at slow (0.483 ns in T12), 378.49 mW. T15 is a
+trial on T13's routed stage, and its ECO was not run.

@@ -46,9 +46,9 @@ and was stopped in the top's repair rounds, which took setup to -0.344 ns:
 each round had added one more buffer to a chain on the link reset, since
 the fanout limit counts antenna diodes. The rounds now split such nets
 (see *Repair rounds that keep unchanged paths*, section "Second record
-run"). Trial T15 ran T13's rounds again with that change: setup ended at
-+0.165 ns and hold at +0.030 ns by the stop rule, and its final stage and
-sign-off had not finished when this was written.
+run"). Trial T15 ran T13's rounds again with that change and passes
+sign-off: setup +0.165 ns, hold +0.030 ns, link clock port skew 0.325 ns,
+378.49 mW.
 
 | Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record runs of 1.1 |
 |---|---|---|---|
@@ -56,8 +56,8 @@ sign-off had not finished when this was written.
 | Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW (P12-E) | 82.829 mW (P15), 84.610 mW (P15-E); 82.933 mW (P16), 84.618 mW (P16-E) |
 | Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.4% (2.315 mW, P15), 4.6% (2.511 mW, P15-E); 4.6% (2.414 mW, P16), 4.6% (2.514 mW, P16-E) |
 | Partition setup / hold WNS at sign-off | 0, and 0.25 ns of setup kept by the frozen level | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E); +0.454 / +0.032 ns (P16), +0.224 / +0.040 ns (P16-E) |
-| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns); T13 not signed off (rounds at -0.344 ns); trial T15, T13's rounds again with diode splits, at +0.165 ns by the stop rule, not signed off |
-| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11), 378.72 mW (T12), frozen; ECO not run |
+| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns); T13 not signed off (rounds at -0.344 ns); SIGNOFF PASS in trial T15, T13's rounds again with diode splits (setup +0.165, hold +0.030 ns, output hold +0.055 ns, port skew 0.325 ns) |
+| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11), 378.72 mW (T12), 378.49 mW (T15), frozen; ECO not run |
 | Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11), 11.9% (5.634 of 47.380 mW, T12), frozen |
 | Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E, T11, P16 and P16-E (`scripts/check_footprint.sh`) |
 
