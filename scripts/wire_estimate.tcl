@@ -64,24 +64,23 @@ foreach layer [$tech getLayers] {
 puts "Wire estimate: layers $metals, cuts $cuts"
 
 # Outline the memories
-# The outline is taken 5 um inside each edge, so that a wire that only reaches a pin does not count as crossing.
+# A wire counts as crossing a memory where it runs over it for more than 10 um, so that the short wires into its
+# pins do not count.
 set memories {}
-set inset [expr {5 * [$block getDbUnitsPerMicron]}]
+set reach [expr {10 * [$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend memories [list [$inst getName] [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
-      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    lappend memories [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 puts "Wire estimate: [llength $memories] memories"
 
 # Measure each net's routed wires
-# Length is counted between the points of each path on its layer, and each via on its cut layer. A segment that
-# overlaps a memory's outline marks the net as crossing it.
+# Length is counted between the points of each path on its layer, and each via on its cut layer.
 set decoder [odb::dbWireDecoder]
 proc wire_measure {net} {
-  global memories decoder
+  global memories decoder reach
   set lengths [dict create]
   set vias [dict create]
   set over 0
@@ -117,7 +116,9 @@ proc wire_measure {net} {
           set yh [expr {max($y0, $y1)}]
           foreach memory $memories {
             lassign $memory name mxl myl mxh myh
-            if {$xh > $mxl && $xl < $mxh && $yh > $myl && $yl < $myh} {
+            set inside_x [expr {min($xh, $mxh) - max($xl, $mxl)}]
+            set inside_y [expr {min($yh, $myh) - max($yl, $myl)}]
+            if {$inside_x >= 0 && $inside_y >= 0 && max($inside_x, $inside_y) > $reach} {
               set over 1
               break
             }
@@ -453,7 +454,8 @@ foreach label $sources {
 }
 
 # Choose the nets to show
-# These are the nets over a limit under any extraction, and the twenty of most extracted capacitance.
+# These are the nets over a limit under any extraction, the twenty of most extracted capacitance, and the ten of
+# most capacitance among those that cross a memory.
 set reference [lindex [dict keys $extractions] end]
 set chosen {}
 dict for {label names} $missing {
@@ -467,6 +469,12 @@ set by_cap [lsort -real -decreasing -index 1 [lmap name $nets {
 }]]
 foreach entry [lrange $by_cap 0 19] {
   lappend chosen [lindex $entry 0]
+}
+set crossing 0
+foreach entry $by_cap {
+  if {[lindex [dict get $measured [lindex $entry 0]] 2] && [incr crossing] <= 10} {
+    lappend chosen [lindex $entry 0]
+  }
 }
 set chosen [lsort -unique $chosen]
 
@@ -669,7 +677,7 @@ set memory_nets [lsort -unique $memory_nets]
 # Find the nets between the memories' column and the logic east of it
 set column_east 0
 foreach memory $memories {
-  set column_east [expr {max($column_east, [lindex $memory 3] + $inset)}]
+  set column_east [expr {max($column_east, [lindex $memory 3])}]
 }
 set column_nets {}
 foreach name $nets {
