@@ -14,3 +14,16 @@ set_global_routing_layer_adjustment Metal5 0.05
 # With the scan chains stitched, channel B's mouth overflowed on Metal5 by one track in three routing cells, while
 # Metal3 stayed under half used, so Metal3 keeps 0.4 of its tracks for pin access in place of 0.5.
 set_global_routing_layer_adjustment Metal3 0.4
+
+# Keep signal wires off the memories on Metal5
+# Metal5 over a memory is clear of the memory's own obstructions but carries the grid's straps. In run W1 the detailed
+# router laid one net of channel A 350 um along bank 1 under the strap at its edge, where it could not leave without
+# crossing the strap, and three shorts stayed. The plan routes no signal over a memory.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
