@@ -694,6 +694,28 @@ that decided something.
      - 0
      - 870,023
      - Repair rounds that keep unchanged paths
+   * - W1
+     - c2a9745
+     - ``roi_quad`` with the partition's layer RC, from placement on release 1.0's floorplan
+     - detailed route before the repair rounds (stop rule, extracted); one repair round then left the same shorts
+     - -0.159
+     - -0.159
+     - +0.018 (both corners)
+     - 0
+     - 3 (router)
+     - 697,116 (global route)
+     - Wire estimate against extraction
+   * - W2
+     - c2a9745 with the change of 74bc81e (Metal5 kept off the memories)
+     - ``roi_quad`` as W1, from W1's tree
+     - detailed route before the repair rounds (stop rule, extracted)
+     - -0.158
+     - -0.158
+     - +0.017 (both corners)
+     - 0
+     - 0 (router)
+     - 697,116 (global route)
+     - Wire estimate against extraction
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

@@ -360,3 +360,122 @@ frozen partition), cell area 674,920 um2. The repair rounds now give such
 a buffer the next drive and count such pins in their stop rule (see
 *Repair rounds that keep unchanged paths*, section "Partition trial
 P14").
+
+Metal5 kept off the memories (W1, W2)
+-------------------------------------
+
+Run W1 took the partition of commit c2a9745 from placement through global
+and detailed routing with 4 threads (``make quad-route QUAD_CORES=4
+QUAD_ECO_ROUNDS=0``), on the synthesized and floorplanned databases of the
+rebuild, which the layer values do not change. Its stop rule on the routed
+stage, before any repair round::
+
+    Repair rounds: 5_3_fillcell FAIL setup -0.159 ns (target 0.250), hold 0.018 ns, slew 1, capacitance 3, fanout 6
+
+Detailed routing of W1 ended with three Metal5 shorts between one net and
+the VSS strap of the memories' grid that runs along bank 1's top edge::
+
+    violation type: Short
+        srcs: net:VSS net:u_slot_mem/net17465
+        bbox = (395.8000, 1263.7200) - (396.0000, 1265.3200) on Layer Metal5
+
+The net runs from a buffer that the global route's repair added in the logic
+column to a gate in channel A. The comparison finds it as the one net of W1
+that crosses a memory. Its guides ran along channel A on Metal3 and left the
+channel at its mouth, but the detailed router laid it 350 um along bank 1 on
+Metal5, south of the strap, where it could reach the channel only across the
+strap. The router stayed at 2 to 4 markers from its eighth pass on. The
+first repair round, which routes the whole block again, read setup -0.082
+ns, no slew miss and one load miss, and left the same shorts. No wire of P12
+crosses a memory. Metal5 over a memory is clear of the memory's own
+obstructions, so only the straps kept wires off it, while the plan routes no
+signal there. The routing stage now places a Metal5 obstruction over each
+memory before global routing (``flow/roi_quad/route_setup.tcl``, commit
+74bc81e). Run W2
+repeated W1's global and detailed routing with it, on W1's placement and
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P12
+     - W1
+     - W2
+   * - Placement repair
+     - 162 buffers in 157 nets
+     - 195 buffers in 181 nets
+     - W1's
+   * - Global route repair
+     - 68 buffers in 65 nets, 16 cells resized
+     - 155 buffers in 114 nets, 44 cells resized
+     - as W1
+   * - Global route, setup / hold slow (flow's estimate)
+     - +0.082 / +0.071 ns
+     - +0.063 / +0.071 ns
+     - +0.063 / +0.071 ns
+   * - Global route, cells and hold buffers
+     - 43,500 cells, 700,079 um2, 1.34% hold buffers
+     - 42,936 cells, 697,116 um2, 0.45% hold buffers
+     - as W1
+   * - Routed stage, setup WNS / TNS (extracted)
+     - -1.552 / -3.128 ns
+     - -0.159 / -0.159 ns
+     - -0.158 / -0.158 ns
+   * - Routed stage, hold
+     - -0.016 ns
+     - +0.018 ns
+     - +0.017 ns
+   * - Routed stage, slew / load / fanout misses
+     - 22 / 18 / 4
+     - 1 / 3 / 6
+     - 1 / 3 / 6
+   * - Router markers after detailed routing
+     - 0
+     - 3
+     - 0
+   * - Detailed routing time
+     - 18 minutes at 14 threads (the rebuild)
+     - 47 minutes at 4 threads
+     - 26 minutes at 4 threads
+
+The slew miss left is the pedestal memory's clock pin (0.66 ns against its
+own 0.60 ns), which P12 also missed. The load misses are three capture
+registers' outputs at 0.31 pF against 0.30 pF. The fanout misses are
+``test_mode`` and five cells over eight loads, which the stop rule counts
+with ``test_mode`` free (four in P12). The comparison on W2's routed
+database reads the extraction's per-layer values within 8% of P12's (Metal5
+0.222 fF/um at slow), and the partition's estimate from the global route
+within 2.3% of the extracted capacitance of the 3,106 nets over 200 um.
+Setup on the routed stage is 1.39 ns better than P12's.
+
+The three capture registers drive ``samples[201]``, ``samples[65]`` and
+``samples[140]``, which run 895 to 961 um on Metal3 beside the other read
+data bits. Their Metal3 extracts to 0.27 to 0.28 fF/um at slow, against
+0.176 in the estimate and near the rules' 0.30 for neighbours at minimum
+spacing on both sides. The estimate gave them 0.22 pF, under the 20% margin
+of the capacitance repair, so the repair left them. A per-layer value cannot
+tell a wire in a bundle from a lone wire, and such nets stay for the repair
+rounds on extracted wires. The global route's estimate of setup is now 0.22
+ns above the extraction's (+0.063 against -0.158 ns), where it was 1.63 ns
+above in P12.
+
+What W1 and W2 did not check
+----------------------------
+
+* Sign-off did not run on W1 or W2, which stop before the final stages.
+  The routed stage's figures are the stop rule's, on the flow's own
+  extraction, which equals sign-off's on the same database. Whether
+  sign-off's routing check accepts the Metal5 obstructions over the
+  memories, where the grid's own straps lie, is not shown.
+* The repair rounds and the final stages were not run to the end with the
+  fix, so the number of rounds that the partition now needs, its area and
+  its idle power at sign-off are not known.
+* The top keeps the platform's layer values, and its own wires were not
+  compared with their extraction.
+* The ECO's scaling of the partition's values by 1.15 was not run.
+* The global route of W1 and W2 needed 346 hold buffers against P12's
+  1,031, with the same 0.03 ns margin. Hold at sign-off with so few is not
+  shown.
+* Metal1 carries no routing in the partition, so its value rests on the
+  rules alone.
