@@ -7,18 +7,18 @@ roi_quad,bench_idle_end_ns,111200
 roi_quad,bench_idle_start_ns,106200
 roi_quad,bench_output_bits_pct,57.91
 roi_quad,bench_slot_release_cycles,2
-roi_quad,cell_area_um2,702964
+roi_quad,cell_area_um2,678016
 roi_quad,core_area_um2,2.64017e+06
 roi_quad,die_area_um2,2.66813e+06
 roi_quad,excepted_endpoints,0
 roi_quad,exceptions,4
-roi_quad,hold_slack_ns,0.024769
+roi_quad,hold_slack_ns,0.031087
 roi_quad,period_ns,8.333
-roi_quad,power_mw,92.1463
-roi_quad,setup_slack_ns,0.27282
+roi_quad,power_mw,82.9666
+roi_quad,setup_slack_ns,0.419194
 roi_quad,synth_cells,33960
 roi_quad,timed_endpoints,20734
-roi_quad,wire_length_um,2.78127e+06
+roi_quad,wire_length_um,2.74582e+06
 roi_quad-eco,bench_accepted_frame_rate_khz,465.14
 roi_quad-eco,bench_accepted_frames_lost,0
 roi_quad-eco,bench_full_load_end_ns,103211
@@ -27,18 +27,18 @@ roi_quad-eco,bench_idle_end_ns,111200
 roi_quad-eco,bench_idle_start_ns,106200
 roi_quad-eco,bench_output_bits_pct,57.91
 roi_quad-eco,bench_slot_release_cycles,2
-roi_quad-eco,cell_area_um2,703795
+roi_quad-eco,cell_area_um2,679658
 roi_quad-eco,core_area_um2,2.64017e+06
 roi_quad-eco,die_area_um2,2.66813e+06
 roi_quad-eco,excepted_endpoints,0
 roi_quad-eco,exceptions,4
-roi_quad-eco,hold_slack_ns,0.028084
+roi_quad-eco,hold_slack_ns,0.033215
 roi_quad-eco,period_ns,8.333
-roi_quad-eco,power_mw,93.8778
-roi_quad-eco,setup_slack_ns,0.073834
+roi_quad-eco,power_mw,84.6586
+roi_quad-eco,setup_slack_ns,0.414746
 roi_quad-eco,synth_cells,33960
 roi_quad-eco,timed_endpoints,20734
-roi_quad-eco,wire_length_um,2.77843e+06
+roi_quad-eco,wire_length_um,2.74215e+06
 roi_top,bench_accepted_frame_rate_khz,465.14
 roi_top,bench_accepted_frames_lost,0
 roi_top,bench_full_load_end_ns,103211
@@ -47,19 +47,19 @@ roi_top,bench_idle_end_ns,111200
 roi_top,bench_idle_start_ns,106200
 roi_top,bench_output_bits_pct,57.91
 roi_top,bench_slot_release_cycles,2
-roi_top,cell_area_um2,862972
+roi_top,cell_area_um2,871787
 roi_top,core_area_um2,1.24434e+07
 roi_top,die_area_um2,1.25343e+07
-roi_top,excepted_endpoints,1230
+roi_top,excepted_endpoints,1228
 roi_top,exceptions,15
-roi_top,hold_slack_ns,0.0238
+roi_top,hold_slack_ns,0.031641
 roi_top,max_delays_ns,6.666
 roi_top,period_ns,8.333
-roi_top,power_mw,416.364
-roi_top,setup_slack_ns,0.33586
-roi_top,synth_cells,32576
-roi_top,timed_endpoints,31367
-roi_top,wire_length_um,3.14622e+06
+roi_top,power_mw,378.975
+roi_top,setup_slack_ns,0.156658
+roi_top,synth_cells,32558
+roi_top,timed_endpoints,31394
+roi_top,wire_length_um,3.21141e+06
 roi_top-eco,bench_accepted_frame_rate_khz,465.14
 roi_top-eco,bench_accepted_frames_lost,0
 roi_top-eco,bench_full_load_end_ns,103211
@@ -68,16 +68,16 @@ roi_top-eco,bench_idle_end_ns,111200
 roi_top-eco,bench_idle_start_ns,106200
 roi_top-eco,bench_output_bits_pct,57.91
 roi_top-eco,bench_slot_release_cycles,2
-roi_top-eco,cell_area_um2,863440
+roi_top-eco,cell_area_um2,872146
 roi_top-eco,core_area_um2,1.24434e+07
 roi_top-eco,die_area_um2,1.25343e+07
-roi_top-eco,excepted_endpoints,1230
+roi_top-eco,excepted_endpoints,1228
 roi_top-eco,exceptions,15
-roi_top-eco,hold_slack_ns,0.025168
+roi_top-eco,hold_slack_ns,0.030693
 roi_top-eco,max_delays_ns,6.666
 roi_top-eco,period_ns,8.333
-roi_top-eco,power_mw,424.642
-roi_top-eco,setup_slack_ns,0.246647
-roi_top-eco,synth_cells,32576
-roi_top-eco,timed_endpoints,31367
-roi_top-eco,wire_length_um,3.14458e+06
+roi_top-eco,power_mw,387.295
+roi_top-eco,setup_slack_ns,0.163575
+roi_top-eco,synth_cells,32558
+roi_top-eco,timed_endpoints,31394
+roi_top-eco,wire_length_um,3.21094e+06

@@ -479,3 +479,40 @@ What W1 and W2 did not check
   shown.
 * Metal1 carries no routing in the partition, so its value rests on the
   rules alone.
+
+The obstruction in a record run (P17)
+-------------------------------------
+
+Run P17, the partition of the record run of release 1.1 at commit 74bc81e
+(see *Release runs*, section "Release 1.1 record run"), routed with the
+Metal5 obstructions over the memories, on the same placement and clock tree
+as P16 (the stages up to the tree have the same inputs in both), at 14
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P16 (no obstruction)
+     - P17 (obstruction)
+   * - Detailed routing stage
+     - 21 minutes, three Metal5 shorts of ``samples[107]`` with the VSS
+       strap along bank 1's top edge
+     - 13 minutes, no marker
+   * - Stop rule on the routed stage (extracted)
+     - setup +0.333 ns, hold -0.122 ns, 3 slew, 4 load, 3 fanout misses
+     - setup +0.337 ns, hold -0.123 ns, 3 slew, 4 load, 3 fanout misses
+   * - Repair rounds
+     - four, the first three routing every net again for the shorts
+     - three, each keeping the wires of unchanged nets
+   * - From the clock tree to the written views
+     - 1 hour 24 minutes
+     - 48 minutes
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks, setup +0.454 ns
+     - SIGNOFF PASS, 29 checks, setup +0.419 ns
+
+The shorted net of P16 ran along bank 1 on Metal5 as W1's did, from a
+capture register in channel A towards the logic column. Sign-off's
+``routing``, ``lvs`` and ``grid`` checks pass on P17 and on its ECO P17-E
+with the obstructions in place.
