@@ -716,6 +716,50 @@ that decided something.
      - 0 (router)
      - 697,116 (global route)
      - Wire estimate against extraction
+   * - P17
+     - 74bc81e
+     - ``roi_quad``, record run of 1.1 (``make signoff``; synthesis to the tree taken from P16)
+     - sign-off SIGNOFF PASS, 29 checks; three rounds, none routing every net; 82.967 mW
+     - +0.419
+     - 0
+     - +0.082 / +0.031
+     - 0
+     - 0
+     - 678,016
+     - Release runs
+   * - T16
+     - 74bc81e
+     - ``roi_top`` on P17's views, record run of 1.1
+     - sign-off SIGNOFF PASS, 30 checks; three rounds; 378.98 mW
+     - +0.157
+     - 0
+     - +0.135 / +0.032
+     - 0
+     - 0
+     - 871,787
+     - Release runs
+   * - P17-E
+     - 74bc81e
+     - ``roi_quad`` after the late kit update, record run of 1.1
+     - sign-off SIGNOFF PASS, 30 checks; four rounds; 84.659 mW
+     - +0.415
+     - 0
+     - +0.088 / +0.033
+     - 0
+     - 0
+     - 679,658
+     - Release runs
+   * - T16-E
+     - 74bc81e
+     - ``roi_top`` after the late kit update, on P17-E's views, record run of 1.1
+     - sign-off SIGNOFF PASS, 31 checks; three rounds; 387.29 mW
+     - +0.164
+     - 0
+     - +0.142 / +0.031
+     - 0
+     - 0
+     - 872,146
+     - Release runs
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

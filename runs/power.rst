@@ -376,3 +376,47 @@ reaches 10%. Changes that could, none of them tried: gating the trunk to
 the partitions while no frame is open, or stopping the pixel bus's buffers
 while the bus is idle, each a change of the architecture's clocking or of
 the block's interface.
+
+Record run at 74bc81e (P17, T16, P17-E and T16-E)
+-------------------------------------------------
+
+The third record run (see *Release runs*, section "Release 1.1 record
+run") signed off all four levels. Its power figures, from sign-off's power
+check (full load) and the idle power check on the same databases with
+sign-off's typical parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Frozen (P17, T16)
+     - ECO (P17-E, T16-E)
+     - Target of 1.1
+   * - Partition: sign-off power
+     - 92.146 mW (P12), 93.878 mW (P12-E)
+     - 82.967 mW, -10.0%
+     - 84.659 mW, -9.8%
+     - ECO at most 89.2 mW: met
+   * - Partition: idle standard-cell power
+     - 3.043 of 63.909 mW, 4.8% (P12-E)
+     - 2.412 of 52.963 mW, 4.6%
+     - 2.588 of 54.638 mW, 4.7%
+     - at most 15%, and at most 3.043 mW: met
+   * - Top: sign-off power, partitions included
+     - 416.4 mW (T10), 424.6 mW (T10-E)
+     - 378.98 mW, -9.0%
+     - 387.29 mW, -8.8%
+     - ECO at most 403.4 mW: met
+   * - Top: idle standard-cell power
+     - 6.610 of 49.105 mW, 13.5% (T10-E)
+     - 5.518 of 47.083 mW, 11.7%
+     - 5.893 of 48.634 mW, 12.1%
+     - at most 10%: missed
+
+The idle check's split of the top's idle power on T16-E: clock 3.926 mW,
+sequential 0.766 mW and combinational 1.200 mW (T16: 3.595, 0.766 and
+1.156 mW). The clock share rises by 0.33 mW, most likely with the late update's
+wire capacitance, which the update raises; the
+cause named above, the level's own clock network that runs whatever the
+load, stands, and the target stays in the pending list.

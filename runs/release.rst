@@ -4,7 +4,207 @@ Release runs
 Two release runs are on record. The second, from a clean checkout in one
 make, is release 1.0. The first signed off every level but did not run the
 scan shift and was resumed and finished outside its make; its record
-follows the second.
+follows the second. Ahead of both stands the record run of release 1.1,
+whose figures ``runs/signoff.csv`` holds for the release run of 1.1 to
+compare with.
+
+Release 1.1 record run
+----------------------
+
+``make signoff`` ran once in a fresh clone at 74bc81e, with the locked
+limits beside it, and finished without a stop. The runs are P17
+(partition), T16 (top on P17's views), P17-E and T16-E (their ECOs of the
+kit's late update). The build folder was not empty: it held the
+partition's stages from synthesis to the clock tree of P16 (the second
+record run, a clean clone of 7f472e7), whose inputs are unchanged at
+74bc81e, with every later result, log and report of the partition removed.
+Everything from the partition's global route on, the top from its
+synthesis, both ECOs, the four sign-offs and the own checks ran in the
+make. Commits after 74bc81e change only the run records, this run's
+figures in ``runs/signoff.csv``, and the reason text of the pending row.
+
+1. Setup after routing and after each repair round, from the rounds' stop
+   rule on extracted wires (target 0.25 ns at the frozen partition, 0 ns
+   elsewhere; the rule also counts clock buffers whose pins slew over
+   0.2 ns at slow, which sign-off does not bound so tightly):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Level
+        - Setup after routing, then after each round (ns)
+        - Hold at the stop (ns)
+        - Stop rule at the last round
+      * - P17
+        - +0.337, +0.396, +0.209, +0.419
+        - +0.030
+        - pass
+      * - T16
+        - -0.869, +0.159, +0.134, +0.157
+        - +0.030
+        - five clock buffer pins over 0.2 ns
+      * - P17-E
+        - -0.283, +0.163, +0.092, +0.364, +0.364
+        - +0.031
+        - one clock buffer pin over 0.2 ns
+      * - T16-E
+        - -0.186, +0.129, +0.163, +0.164
+        - +0.031
+        - five clock buffer pins over 0.2 ns
+
+   T16's routed stage had 141 slew misses, which its first round cleared.
+   Where setup fell between rounds (P17's second, T16's second, P17-E's
+   third), the next round took it back; see item 7 for the paths of T16's
+   second round.
+
+2. Every level said SIGNOFF PASS (``record`` wrote the figures to
+   ``runs/signoff.csv``):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Level
+        - Checks
+        - Setup (ns)
+        - Hold slow / fast (ns)
+        - Output hold, fast (ns)
+        - IR drop
+        - Power at full load
+        - Cell area (um2)
+      * - P17
+        - SIGNOFF PASS, 29
+        - +0.419
+        - +0.082 / +0.031
+        - +0.138
+        - 0.074%
+        - 82.97 mW
+        - 678,016
+      * - T16 on P17
+        - SIGNOFF PASS, 30
+        - +0.157
+        - +0.135 / +0.032
+        - +0.099
+        - 0.819%
+        - 378.98 mW
+        - 871,787
+      * - P17-E
+        - SIGNOFF PASS, 30
+        - +0.415
+        - +0.088 / +0.033
+        - +0.142
+        - 0.081%
+        - 84.66 mW
+        - 679,658
+      * - T16-E on P17-E
+        - SIGNOFF PASS, 31
+        - +0.164
+        - +0.142 / +0.031
+        - +0.090
+        - 0.847%
+        - 387.29 mW
+        - 872,146
+
+   The ECO levels' ``[frozen]`` table counts 146 cells added, 12 resized
+   and 21 moved in P17-E against P17, and 24 added, 7 resized and 2 moved
+   in T16-E against T16, none removed, with the outline, ports, pins and
+   pin order unchanged. The top's port skew at slow is 0.172 ns on
+   ``core_clk`` and 0.233 ns on ``link_clk`` (T16), 0.181 and 0.242 ns
+   (T16-E).
+
+3. The own checks ran through their make targets on all four levels and
+   all passed:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Check
+        - P17 and T16
+        - P17-E and T16-E
+      * - Four-state reset simulation (RTL)
+        - pass: 4 of 4 quadrants, 6,016 checks of control outputs, none
+          unknown
+        - the same RTL
+      * - Scan shift, routed delays at slow and fast
+        - pass: all 20 chains at slow and fast, and in the zero-delay run
+          (133 minutes)
+        - pass: all 20 chains at slow and fast, and in the zero-delay run
+          (149 minutes)
+      * - Flat timing, func and shift at slow and fast
+        - setup +0.157 ns, hold +0.082 / +0.031 ns
+        - setup +0.164 ns, hold +0.088 / +0.031 ns
+      * - Clock report, both levels and modes at slow and fast
+        - pass
+        - pass
+      * - Utilization
+        - 51.95%; top cell fill 49.23%
+        - 52.01%; top cell fill 49.25%
+      * - Hold buffers
+        - 1.24% / 0.43%
+        - 1.40% / 0.44%
+      * - Idle against full-load standard-cell power
+        - 4.6% (2.412 of 52.963 mW) / 11.7% (5.518 of 47.083 mW)
+        - 4.7% (2.588 of 54.638 mW) / 12.1% (5.893 of 48.634 mW)
+      * - TopMetal2 spacing (TM2.bR)
+        - pass
+        - pass
+      * - Banned cells
+        - none
+        - none
+      * - Footprint equal to release 1.0's
+        - pass: 354 pin shapes and 5 macros / 918 pin shapes and 4
+          macros, outline and edge order
+        - the same
+
+   The idle check's limit is the specification's 15%; the top's 12.1% on
+   T16-E misses release 1.1's target of 10%, which stays in the pending
+   list (*Power recovery for release 1.1*).
+
+4. Against release 1.0's ECO levels: the partition's power falls from
+   93.88 mW (P12-E) to 84.66 mW (P17-E, 9.8% lower, target at most
+   89.2 mW) with its idle power from 3.043 to 2.588 mW, and the top's from
+   424.6 mW (T10-E) to 387.3 mW (T16-E, 8.8% lower, target at most
+   403.4 mW).
+
+5. Times from the start of the make: P17's GDS at 47 minutes and its
+   sign-off at 69; the top's synthesis at 50, T16's GDS at 3 hours 28
+   minutes (its detailed route took 63 minutes, in repeated antenna
+   repair passes) and its sign-off at 3 hours 49 minutes; P17-E's GDS at
+   2 hours 33 minutes and its sign-off at 2 hours 59 minutes; T16-E's GDS
+   at 4 hours 5 minutes and its sign-off at 4 hours 25 minutes; the frozen
+   scan shift ended at 6 hours 2 minutes and the ECO's at 6 hours 53
+   minutes, which ended the make. The partition's stages up to the clock
+   tree, which this run took from P16, took about 11 minutes there, so a
+   run from an empty build folder is expected to take about 7 hours 5
+   minutes.
+
+6. The scan shift is now the longest tail of the run. Each timed
+   simulation runs on one thread, and its time per 1,000 shift cycles grew
+   from 2 minutes at the start to 22 minutes at the end, as the chains
+   fill with the bench's pseudo-random and single-one phases and the
+   functional logic behind every register switches with them; the frozen
+   one also shared the machine with T16-E's rounds and sign-off. A
+   bounded queue was ruled out as a cause: Icarus indexes the bench's
+   queue of sent bits in constant time. The bench is locked, so a shorter
+   run would have to come from the simulation netlist, which this record
+   does not try.
+
+7. Paths of T16's second round, where setup fell from +0.159 to
+   +0.134 ns: ``make top-round-paths ROUND_BEFORE=5_4_eco
+   ROUND_AFTER=5_5_eco``, run on the record run's databases after the
+   make. Of the 590 endpoints within 2 ns of setup slack in both stages,
+   589 lie on paths whose cells and pins the round did not change; they
+   moved by -0.035 to +0.015 ns (mean -0.0004 ns), and 13 lost over 10 ps.
+   The worst, the slot manager's ``g_slot[5]`` gate enable (+0.170 to
+   +0.134 ns), lost its 35 ps in steps of 3 to 10 ps at eight cells whose
+   nets kept their wires and gained coupled capacitance (for example
+   ``u_slot_manager/_0787_``, 0.3 to 2.5 fF coupled), from neighbours that
+   the round routed again. 46,244 nets kept their pins and 25 were new or
+   changed. In release 1.0's T10 the first round lost 0.328 ns at seven gate
+   enables, since every net was routed again.
+
+After the make, in the same clone, ``make pictures`` wrote the layout
+pictures of P17 and T16. Not run: ``make handoff``, which is part of
+``make release``, not of ``make signoff``.
 
 Release 1.0 (P12, T10, P12-E and T10-E)
 ---------------------------------------

@@ -9,10 +9,12 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P10, in the run table; P12 of release 1.0 is
-the same layout): the five memories stand against the west edge with their
-pins facing the two channels, and the logic column runs east of them. The
-routed top (run T10) is in `runs/roi_top_routed.png`.
+The routed partition (run P17, of the record run of release 1.1): the five
+memories stand against the west edge with their pins facing the two
+channels, the logic column runs east of them, and no signal wire crosses
+a memory on Metal5. The routed top (run T16) is in
+`runs/roi_top_routed.png`. `make pictures` wrote both from that run's
+databases.
 
 ## Status
 
@@ -28,7 +30,8 @@ that judged each change, is in *Power recovery for release 1.1* and
 - the slot manager's registers that were clocked in every cycle now sit
   behind clock gates;
 - the partition estimates its wires with layer values fitted to the kit's
-  extraction (*Wire estimate against extraction*);
+  extraction, and keeps its signal wires off the memories on Metal5
+  (*Wire estimate against extraction*);
 - the repair rounds keep the wires of nets whose pins did not change (a
   stage that the router left with markers is routed again whole), give
   clock buffers whose pins slew over 0.2 ns at the slow corner a larger
@@ -38,67 +41,63 @@ that judged each change, is in *Power recovery for release 1.1* and
   registers that capture input ports to 0.2 ns of hold uncertainty, since
   the flow and sign-off choose the port budgets' reference register apart.
 
-No record run of 1.1 (`make signoff`) has finished yet. The first (runs
-P15, P15-E and T11) signed off the partition at both kit states, and the
-top's sign-off failed. The second, from a clean clone of commit 7f472e7
-(P16, P16-E and T13), signed off the partition at both kit states again
-and was stopped in the top's repair rounds, which took setup to -0.344 ns:
-each round had added one more buffer to a chain on the link reset, since
-the fanout limit counts antenna diodes. The rounds now split such nets
-(see *Repair rounds that keep unchanged paths*, section "Second record
-run"). Trial T15 ran T13's rounds again with that change and passes
-sign-off: setup +0.165 ns, hold +0.030 ns, link clock port skew 0.325 ns,
-378.49 mW.
+The record run of 1.1 is made: one `make signoff` in a fresh clone of
+commit 74bc81e (runs P17, T16, P17-E and T16-E) signed off all four levels
+and passed every own check on all four, and `runs/signoff.csv` holds its
+figures. Its build folder held the partition's stages up to the clock tree
+from the run before (same inputs), so it is not a run from an empty
+folder; its record is *Release runs*, section "Release 1.1 record run".
+Release 1.1 itself, one `make release` from a clean checkout of the same
+design, is not on record yet.
 
-| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record runs of 1.1 |
-|---|---|---|---|
-| Partition sign-off, frozen / ECO | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | SIGNOFF PASS (P15, P16) / SIGNOFF PASS (P15-E, P16-E) |
-| Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW (P12-E) | 82.829 mW (P15), 84.610 mW (P15-E); 82.933 mW (P16), 84.618 mW (P16-E) |
-| Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.4% (2.315 mW, P15), 4.6% (2.511 mW, P15-E); 4.6% (2.414 mW, P16), 4.6% (2.514 mW, P16-E) |
-| Partition setup / hold WNS at sign-off | 0, and 0.25 ns of setup kept by the frozen level | +0.074 / +0.028 ns | +0.379 / +0.025 ns (P15), +0.039 / +0.038 ns (P15-E); +0.454 / +0.032 ns (P16), +0.224 / +0.040 ns (P16-E) |
-| Top sign-off, frozen | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (T11): output hold -0.010 ns at 14 lane outputs at fast, link clock port skew 0.579 ns against 0.5 at slow; SIGNOFF PASS in trial T12, T11's rounds again with clone splits (setup +0.100, hold +0.029 ns, port skew 0.483 ns); T13 not signed off (rounds at -0.344 ns); SIGNOFF PASS in trial T15, T13's rounds again with diode splits (setup +0.165, hold +0.030 ns, output hold +0.055 ns, port skew 0.325 ns) |
-| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW (T10-E) | 378.79 mW (T11), 378.72 mW (T12), 378.49 mW (T15), frozen; ECO not run |
-| Top idle against full load | ECO at most 10% | 13.5% (T10-E) | 12.0% (5.672 of 47.450 mW, T11), 11.9% (5.634 of 47.380 mW, T12), frozen |
-| Outline, pins, memories and feeds equal to 1.0's | equal | - | equal at P15, P15-E, T11, P16 and P16-E (`scripts/check_footprint.sh`) |
+| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record run of 1.1, frozen (P17, T16) | Record run of 1.1, ECO (P17-E, T16-E) |
+|---|---|---|---|---|
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW | 82.967 mW | 84.659 mW (9.8% below 1.0) |
+| Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.6% (2.412 of 52.963 mW) | 4.7% (2.588 of 54.638 mW) |
+| Partition setup / hold WNS at sign-off (hold slow / fast) | 0, and 0.25 ns of setup kept by the frozen level | +0.074 / +0.086 / +0.028 ns | +0.419 / +0.082 / +0.031 ns | +0.415 / +0.088 / +0.033 ns |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW | 378.98 mW | 387.29 mW (8.8% below 1.0) |
+| Top idle against full load | ECO at most 10% | 13.5% (6.610 of 49.105 mW) | 11.7% (5.518 of 47.083 mW) | 12.1% (5.893 of 48.634 mW): missed, pending |
+| Top setup / hold WNS at sign-off (hold slow / fast) | 0 | +0.247 / +0.112 / +0.025 ns | +0.157 / +0.135 / +0.032 ns | +0.164 / +0.142 / +0.031 ns |
+| Top output hold at fast, link clock port skew at slow | 0, at most 0.5 ns | - | +0.099 ns, 0.233 ns | +0.090 ns, 0.242 ns |
+| Outline, pins, memories and feeds equal to 1.0's | equal | - | equal (`scripts/check_footprint.sh`) | equal |
+| Own checks | pass | pass on all four levels | pass | pass |
 
-Of the project's own checks, the footprint, utilization (51.8%, 51.9% and
-49.4% outside the memories and partitions), hold-buffer share (0.80%,
-1.18% and 0.72%) and idle power checks were run on P15, P15-E and T11, and
-on T12, and pass, and the footprint, utilization (51.9% and 52.0%),
-hold-buffer share (1.25% and 1.25%) and idle power checks on P16 and
-P16-E, and pass, as does the clock report's partition part on P16 and
-P16-E; the scan shift, flat timing, TopMetal2 spacing and banned-cell
-checks, and the clock report's top part, were not run on any of them.
+The own checks on the record run: scan shift (all 20 chains at slow and
+fast), flat timing, clock report, utilization (51.95% and 52.01%; top cell
+fill 49.23% and 49.25%), hold buffers (1.24%, 1.40%, 0.43% and 0.44% of
+cell area), idle power, TopMetal2 spacing, banned cells and footprint
+pass on all four levels, and the four-state reset simulation on the RTL.
 
 Open for release 1.1:
 
-- the top in a whole run, with the diode splits of T15. A net that a
-  round's own fanout repair leaves at eight loads can still take a diode
-  in the round's route and miss the limit after a last round. The link
-  clock's port skew of T11 came from
-  antenna diodes that a repair round's route added to a `link_clk` branch
-  (12 pins), which the next round split by a new buffer level; the rounds
-  now split by clones, and trial T12, which ran T11's rounds again so,
-  passes sign-off. T11's output hold misses did not recur in T12, and the
-  port budgets' reference register, which the flow chooses with both
-  corners loaded and sign-off with one, still has an allowance only at the
+- the release run itself: `make release` in a fresh clone with an empty
+  `build/`, at a commit whose design equals the record run's.
+- the top's idle ratio: 12.1% at sign-off power on T16-E against the
+  target of 10% (13.5% in release 1.0). Three fixes were tried at the tree
+  stage (slot manager gates, adopted; gates in the framers and a top tree
+  of drive 4, both rejected). What is left is mostly the level's own clock
+  network, which runs whatever the load (3.93 of 5.89 mW on T16-E), and the
+  pixel bus's input and hold buffers, which switch with the bus; the
+  record names the changes of clocking or interface that could reach 10%,
+  none of them tried (*Power recovery for release 1.1*, section "Release
+  1.1 record run"). The item stays in the pending list.
+- the repair rounds' stop rule did not pass at the top's last round (five
+  clock buffer pins over 0.2 ns at slow, on drive-16 buffers, in T16 and
+  T16-E) nor at P17-E's (one); sign-off's clock slew check passes on all
+  four levels.
+- a net that a round's own fanout repair leaves at eight loads can still
+  take an antenna diode in the round's route and miss the fanout limit
+  after a last round (not seen in the record run).
+- the port budgets' reference register, which the flow chooses with both
+  corners loaded and sign-off with one, has an allowance only at the
   partition's input ports.
-- the top ECO and the own checks on all four levels, then the release run
-  itself (`make signoff`, commit of `runs/signoff.csv`, then `make release`
-  of the same commit). The second record run took 1 h 35 min for the
-  partition (three of its four rounds routed every net again, for the
-  router's Metal5 shorts with a VSS strap) and 2 h 15 min for the frozen
-  top, and the top's ECO and its sign-off took 2 h 7 min in release 1.0's
-  run, so a whole run is expected to take close to 6 h on 15 cores.
-- the top's idle ratio: 12.0% at sign-off power against the target of 10%
-  (13.5% in release 1.0). Three fixes were tried at the tree stage (slot
-  manager gates, adopted; gates in the framers and a top tree of drive 4,
-  both rejected). What is left is mostly the level's own clock network,
-  which runs whatever the load (3.50 of 5.67 mW), and the pixel bus's input
-  and hold buffers (1.32 mW), which switch with the bus; the record names
-  the changes of clocking or interface that could reach 10%, none of them
-  tried (`runs/`, *Power recovery for release 1.1*, section "Release 1.1
-  record run").
+- the top's detailed route took 63 minutes in T16, in repeated antenna
+  repair passes, and the scan shift's timed simulations take 2 h 15 min to
+  2 h 30 min after the last sign-off, so a release run from an empty
+  folder is expected to take about 7 h 5 min on 15 cores (*Release
+  runs*, section "Release 1.1 record run").
 - clock gates inferred in the partition's units (a further 5.5 mW at the
   tree stage, but the channel B mouth overflowed in global routing), and
   the breakdown from sign-off's power of the top after the late update of
