@@ -182,8 +182,8 @@ protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
-| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. |
-| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min. |
+| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. In 1.1's record run it took 6 h 53 min with the partition's stages up to the clock tree already built (about 7 h 5 min expected from an empty `build/`), of which the scan shift's timed simulations after the last sign-off take about 2 h 30 min. |
+| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min; 1.1's is expected to take about 7 h 15 min, the record run's time and the hand-off. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
 | `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
