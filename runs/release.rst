@@ -185,8 +185,7 @@ figures in ``runs/signoff.csv``, and the reason text of the pending row.
    one also shared the machine with T16-E's rounds and sign-off. A
    bounded queue was ruled out as a cause: Icarus indexes the bench's
    queue of sent bits in constant time. The bench is locked, so a shorter
-   run would have to come from the simulation netlist, which this record
-   does not try.
+   run has to come from the simulation netlist: see the next section.
 
 7. Paths of T16's second round, where setup fell from +0.159 to
    +0.134 ns: ``make top-round-paths ROUND_BEFORE=5_4_eco
@@ -205,6 +204,58 @@ figures in ``runs/signoff.csv``, and the reason text of the pending row.
 After the make, in the same clone, ``make pictures`` wrote the layout
 pictures of P17 and T16. Not run: ``make handoff``, which is part of
 ``make release``, not of ``make signoff``.
+
+Scan shift on the logic that can reach a shift
+----------------------------------------------
+
+After the record run, ``scripts/scan_shift_views.tcl`` leaves out of the
+simulation netlist every cell that cannot change what the chains hold.
+With ``scan_en`` high a scan register does not read its data input, so
+the views keep only the backward cone, through any cell but a register
+or a partition, of every register input except a scan register's data
+input, of every input of the clock network and of the scan paths, of
+every partition input and of each ``scan_out`` port; every register and
+partition stays. The data inputs whose logic goes have no driver in the
+simulation, so a register that does not take its scan input catches an
+unknown value, which the bench counts as a mismatch. The SDF is written
+from the whole netlist before the cells go, so each kept cell and wire
+keeps the delay of its full load; the wires into the memories' clock pins
+go with the memories. The self-test has a fourth fault, one register's
+scan enable tied low, and catches it (650 mismatches on chain 1).
+
+Runs on the record run's frozen databases, with their sign-off
+parasitics, at commit 2f785a5 with the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Whole netlist (record run)
+     - Logic that can reach a shift
+   * - Cells in the partition's netlist
+     - 43,655
+     - 11,452
+   * - Cells in the top's own netlist
+     - 46,917
+     - 20,750
+   * - P17 alone, slow and fast
+     - pass, 4 chains; outputs change 3.508 to 4.080 ns (slow) and 1.434
+       to 1.620 ns (fast) after the clock edge; 574 s
+     - pass, 4 chains; the same output times
+   * - P17 alone, self-test
+     - -
+     - the link, bypass, race and enable faults caught; 551 s
+   * - T16 on P17, slow, fast and zero-delay
+     - pass, 20 chains; outputs change 3.459 to 6.371 ns (slow) and
+       1.472 to 2.537 ns (fast) after the clock edge; 7,978 s
+     - pass, 20 chains; the same output times; 1,978 s
+
+The top's run took a quarter of the time, with the release run's flow
+beside it on the machine as in the record run. The SDF annotation fell
+from about 10 to 4 minutes, since Icarus searches smaller scopes, and the
+shift from 2 to 22 minutes per 1,000 cycles to 2 to 4. Not run
+with the change: the ECO levels (P17-E and T16-E), whose views take the
+same steps with the frozen levels' chain lists.
 
 Release 1.0 (P12, T10, P12-E and T10-E)
 ---------------------------------------

@@ -93,6 +93,14 @@ if {$::env(VIEW_FAULT) eq "link"} {
   puts "Scan fault: [$inst getName] skips [$previous getName]"
 }
 
+# Hold one register of a chain out of shift
+# Its data input loses its driver with the logic that cannot reach a shift, so the register must catch an unknown value.
+if {$::env(VIEW_FAULT) eq "enable"} {
+  lassign [first_link] inst previous
+  tie_low [$inst findITerm SCE]
+  puts "Scan fault: [$inst getName] has its scan enable tied low"
+}
+
 # Clock one register of a chain late through its SDF
 set late "NULL"
 if {$::env(VIEW_FAULT) eq "race"} {
@@ -155,12 +163,6 @@ foreach inst [$block getInsts] {
 }
 close $map
 puts "Scan views: $renamed instances renamed, map in $::env(VIEW_MAP)"
-
-# Write the netlist
-if {$::env(VIEW_NETLIST) ne ""} {
-  write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_NETLIST)
-  puts "Scan views: wrote $::env(VIEW_NETLIST)"
-}
 
 # Find the pins and cells that take part in a shift
 # With scan_en high every register takes its scan input, so only the clock network and the scan paths can change
@@ -226,15 +228,20 @@ foreach inst [$block getInsts] {
 
 # Start each scan output at its driver
 # Icarus cannot delay a wire into an output port, so the port is no load. The bench samples it half a period later.
-foreach bterm [$block getBTerms] {
-  if {[string match scan_out* [$bterm getName]]} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend pending $iterm
+proc scan_out_drivers {} {
+  set drivers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        }
       }
     }
   }
+  return $drivers
 }
+lappend pending {*}[scan_out_drivers]
 for {set i 0} {$i < [llength $pending]} {incr i} {
   set iterm [lindex $pending $i]
   set inst [$iterm getInst]
@@ -259,6 +266,68 @@ for {set i 0} {$i < [llength $pending]} {incr i} {
 }
 puts "Scan views: $clock_loads clock pins, [expr {[dict size $loads] - $clock_loads}] scan path pins and\
   [dict size $cells] cells take part in a shift"
+
+# Find the cells that can reach a shift at all
+# With scan_en high a scan register does not read its data input, so a cell whose outputs reach only data inputs,
+# memories and output ports other than scan_out cannot change what the chains hold. Everything else is kept: the
+# backward cone, through any cell but a register or a partition, of every register input but a scan register's data
+# input, of every input of the clock network and the scan paths, of every input of a partition and of each scan_out
+# port. A data input then has no driver in the simulation, so a register that does not take its scan input during the
+# shift catches an unknown value and the chain fails. The delays are written before the cells go, from the whole
+# netlist, so each kept cell and wire keeps the delay that its full load gives.
+proc is_partition {inst} {
+  expr {[[$inst getMaster] isBlock] && [$inst findITerm scan_en] ne "NULL"}
+}
+set keep [dict create]
+set seeds {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set scan_register [expr {[is_register $inst] && [$inst findITerm SCD] ne "NULL"}]
+  if {![is_register $inst] && ![is_partition $inst] && ![dict exists $cells $name]} {
+    continue
+  }
+  dict set keep $name 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && !($scan_register && [[$iterm getMTerm] getName] eq "D")} {
+      lappend seeds $iterm
+    }
+  }
+}
+lappend seeds {*}[scan_out_drivers]
+for {set i 0} {$i < [llength $seeds]} {incr i} {
+  set iterm [lindex $seeds $i]
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal]} {
+    if {[$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend seeds $driver
+        }
+      }
+    }
+  } elseif {![dict exists $keep [$inst getName]]} {
+    dict set keep [$inst getName] 1
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend seeds $pin
+      }
+    }
+  }
+}
+set left_out {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $keep [$inst getName]] && ![string match sg13g2_fill_* $master] &&
+      ![string match sg13g2_decap_* $master]} {
+    lappend left_out $inst
+  }
+}
+foreach load [dict keys $loads] {
+  if {![dict exists $keep [lindex [split $load .] 0]]} {
+    dict unset loads $load
+  }
+}
+puts "Scan views: [dict size $keep] instances can reach a shift, [llength $left_out] are left out of the netlist"
 
 # Write the delays
 set sdf $::env(VIEW_SDF)
@@ -345,4 +414,15 @@ foreach name [dict keys $cells] {
     set inst [$block findInst $name]
     puts "Scan views: no delays for $name ([[$inst getMaster] getName])"
   }
+}
+
+# Write the netlist without the cells that cannot reach a shift
+# An ECO database holds cells marked don't-touch (ODB-0362 on destroy): the mark goes in this copy in memory only.
+foreach inst $left_out {
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+if {$::env(VIEW_NETLIST) ne ""} {
+  write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $::env(VIEW_NETLIST)
+  puts "Scan views: wrote $::env(VIEW_NETLIST)"
 }

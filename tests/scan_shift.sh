@@ -211,7 +211,8 @@ wait_jobs() {
 # The link fault feeds one register from its predecessor's scan input, so that the chain skips the predecessor. The
 # bypass fault ties the test_mode input of the partition's reset bypass low, so that its reset register drives the
 # resets during shift. The race fault gives the wire into one register's clock pin 2 ns in the SDF, so that the
-# register takes its predecessor's new value.
+# register takes its predecessor's new value. The enable fault ties one register's scan enable low, so that it takes
+# its data input, which the netlist leaves without a driver since no logic behind it can reach a shift.
 write_views() {
   local level=$1 corner=$2 fault=$3 folder=$4
   local log=$folder/$level.$corner.views.log
@@ -388,21 +389,21 @@ zero_verdict=$(verdict "$good/zero_delay/run.log")
 echo "Scan shift: slow $slow_verdict, fast $fast_verdict, zero-delay $zero_verdict (for information only)"
 [ "$slow_verdict" = PASS ] && [ "$fast_verdict" = PASS ] || fail "shift failed with the routed delays"
 
-# Check that the simulation catches a broken chain, a missing reset bypass and a hold race
+# Check that the simulation catches a broken chain, a missing reset bypass, a hold race and a register out of shift
 # The faults go into the partition, which is simulated alone at the slow corner.
 if [ $self_test -eq 1 ]; then
   saved_top=$top
   top=
-  for fault in link bypass race; do
+  for fault in link bypass race enable; do
     start_job views_$fault none write_views roi_quad slow $fault "$work/scan_$fault"
   done
   wait_jobs || fail "the faulty views could not be written"
-  for fault in link bypass race; do
+  for fault in link bypass race enable; do
     compile_timed "$work/scan_$fault" roi_quad
     start_job $fault "$work/scan_$fault/slow/run.log" run_timed "$work/scan_$fault" roi_quad slow
   done
   wait_jobs || fail "a faulty simulation could not run"
-  for fault in link bypass race; do
+  for fault in link bypass race enable; do
     [ "$(verdict "$work/scan_$fault/slow/run.log")" = FAIL ] || fail "the simulation did not catch the $fault fault"
     echo "Scan shift: the $fault fault was caught"
   done

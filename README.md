@@ -94,10 +94,13 @@ Open for release 1.1:
   corners loaded and sign-off with one, has an allowance only at the
   partition's input ports.
 - the top's detailed route took 63 minutes in T16, in repeated antenna
-  repair passes, and the scan shift's timed simulations take 2 h 15 min to
-  2 h 30 min after the last sign-off, so a release run from an empty
-  folder is expected to take about 7 h 5 min on 15 cores (*Release
-  runs*, section "Release 1.1 record run").
+  repair passes. The scan shift's timed simulations took 2 h 15 min to
+  2 h 30 min after the last sign-off in the record run; they now simulate
+  only the logic that can reach a shift, which took 33 minutes on the
+  record run's frozen levels, so a release run from an empty `build/` is
+  expected to take about 5 h 20 min on 15 cores (*Release runs*, sections
+  "Release 1.1 record run" and "Scan shift on the logic that can reach a
+  shift").
 - clock gates inferred in the partition's units (a further 5.5 mW at the
   tree stage, but the channel B mouth overflowed in global routing), and
   the breakdown from sign-off's power of the top after the late update of
@@ -182,8 +185,8 @@ protocol models.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
-| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. In 1.1's record run it took 6 h 53 min with the partition's stages up to the clock tree already built (about 7 h 5 min expected from an empty `build/`), of which the scan shift's timed simulations after the last sign-off take about 2 h 30 min. |
-| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min; 1.1's is expected to take about 7 h 15 min, the record run's time and the hand-off. |
+| `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. In 1.1's record run it took 6 h 53 min with the partition's stages up to the clock tree already built (about 7 h 5 min expected from an empty `build/`), of which the scan shift's timed simulations after the last sign-off took about 2 h 30 min; with the scan shift on the logic that can reach a shift they took 33 minutes on that run's frozen levels. |
+| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min; 1.1's is expected to take about 5 h 20 min with the shorter scan shift. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
 | `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
@@ -203,7 +206,7 @@ each has been seen to fail on a bad input:
 | Check | Script | Bad input |
 |---|---|---|
 | Four-state reset simulation (Icarus) | `scripts/check_reset_x.sh` | a lane reset removed (`--self-test`) |
-| Scan shift through every chain, with the routed delays at slow and fast | `tests/scan_shift.sh` | a skipped register, a removed reset bypass and a 2 ns wire into one register's clock pin (`--self-test`) |
+| Scan shift through every chain, with the routed delays at slow and fast | `tests/scan_shift.sh` | a skipped register, a removed reset bypass, a 2 ns wire into one register's clock pin and one register's scan enable tied low (`--self-test`, run outside CI on a final database) |
 | Flat timing across the hierarchy | `scripts/flat_timing.sh` | a missing or cut partition SPEF (`tests/flat_timing.sh`) |
 | Utilization and aspect of each level | `scripts/check_utilization.tcl` | memories removed (`tests/check_cases.sh`) |
 | Hold-buffer share of cell area | `scripts/check_hold_buffers.tcl` | added hold buffers (`tests/check_cases.sh`) |
