@@ -249,13 +249,19 @@ parasitics, at commit 2f785a5 with the change:
      - pass, 20 chains; outputs change 3.459 to 6.371 ns (slow) and
        1.472 to 2.537 ns (fast) after the clock edge; 7,978 s
      - pass, 20 chains; the same output times; 1,978 s
+   * - T16-E on P17-E, slow, fast and zero-delay
+     - pass, 20 chains; outputs change 3.601 to 6.774 ns (slow) and
+       1.527 to 2.656 ns (fast) after the clock edge; 8,917 s
+     - pass, 20 chains; the same output times; 2,199 s
 
-The top's run took a quarter of the time, with the release run's flow
+The top's runs took a quarter of the time, with the release run's flow
 beside it on the machine as in the record run. The SDF annotation fell
-from about 10 to 4 minutes, since Icarus searches smaller scopes, and the
-shift from 2 to 22 minutes per 1,000 cycles to 2 to 4. Not run
-with the change: the ECO levels (P17-E and T16-E), whose views take the
-same steps with the frozen levels' chain lists.
+from about 10 to 4 minutes, most likely since Icarus searches smaller
+scopes, and the shift from 2 to 22 minutes per 1,000 cycles to 2 to 4.
+The first try on
+the ECO levels stopped with ODB-0362: the ECO marks the buffers that it
+puts beside memory outputs don't-touch, so the views now clear that mark
+in memory before they leave a cell out.
 
 Release 1.0 (P12, T10, P12-E and T10-E)
 ---------------------------------------
