@@ -760,6 +760,50 @@ that decided something.
      - 0
      - 872,146
      - Release runs
+   * - P18
+     - 4094576
+     - ``roi_quad``, release run of 1.1 (``make release`` from an empty build folder)
+     - sign-off SIGNOFF PASS under ``--release``, 30 checks; database byte for byte P17's
+     - +0.419
+     - 0
+     - +0.082 / +0.031
+     - 0
+     - 0
+     - 678,016
+     - Release runs
+   * - T17
+     - 4094576
+     - ``roi_top`` on P18's views, release run of 1.1
+     - sign-off SIGNOFF PASS under ``--release``, 31 checks; database byte for byte T16's
+     - +0.157
+     - 0
+     - +0.135 / +0.032
+     - 0
+     - 0
+     - 871,787
+     - Release runs
+   * - P18-E
+     - 4094576
+     - ``roi_quad`` after the late kit update, release run of 1.1
+     - sign-off SIGNOFF PASS under ``--release``, 31 checks; database byte for byte P17-E's
+     - +0.415
+     - 0
+     - +0.088 / +0.033
+     - 0
+     - 0
+     - 679,658
+     - Release runs
+   * - T17-E
+     - 4094576
+     - ``roi_top`` after the late kit update, release run of 1.1
+     - sign-off SIGNOFF PASS under ``--release``, 32 checks; database byte for byte T16-E's
+     - +0.164
+     - 0
+     - +0.142 / +0.031
+     - 0
+     - 0
+     - 872,146
+     - Release runs
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

@@ -4,9 +4,44 @@ Release runs
 Two release runs are on record. The second, from a clean checkout in one
 make, is release 1.0. The first signed off every level but did not run the
 scan shift and was resumed and finished outside its make; its record
-follows the second. Ahead of both stands the record run of release 1.1,
-whose figures ``runs/signoff.csv`` holds for the release run of 1.1 to
-compare with.
+follows the second. Ahead of both stand the release run of 1.1, whose
+record is not complete, and the record run of release 1.1, whose figures
+``runs/signoff.csv`` holds for the release run of 1.1 to compare with.
+
+Release run of 1.1 (P18, T17, P18-E and T17-E)
+----------------------------------------------
+
+``make release`` runs in a fresh clone at 4094576, with an empty build
+folder and the locked limits beside it. The commits after 4094576 change
+only run records, the README and the scan shift's own check, none of
+them the design or the flow. This record was written 4 hours 30 minutes
+after its start, while the scan shift of both states and the hand-off
+were still running, so it states what had ended by then:
+
+1. Each level's final database is byte for byte that of the record run
+   (equal SHA-256): P18 is P17, T17 is T16, P18-E is P17-E and T17-E is
+   T16-E, after the same repair rounds.
+2. Every level said SIGNOFF PASS under ``--release``, ``record`` among its
+   checks (each figure within 2% of ``runs/signoff.csv``): P18 with 30
+   checks, P18-E with 31, T17 with 31 and T17-E with 32. Every figure of
+   their reports equals the record run's (see the next section), but for
+   the bench's simulation time.
+3. Every own check but the scan shift passed on all four levels, with
+   the record run's figures: four-state reset, footprint, utilization,
+   hold buffers, banned cells, TopMetal2 spacing, clock report, idle
+   power (top 11.7% on T17 and 12.1% on T17-E) and flat timing.
+4. Times from the start: the partition's synthesis to its clock tree
+   took 6 minutes; P18's GDS at 52 minutes and its sign-off at 72; T17's
+   GDS at 3 hours 9 minutes and its sign-off at 3 hours 29 minutes;
+   P18-E's GDS at 2 hours 20 minutes and its sign-off at 2 hours 42
+   minutes; T17-E's GDS at 3 hours 46 minutes and its sign-off at 4 hours
+   15 minutes.
+
+Not yet on record: the scan shift of both states, which this commit runs
+with its whole netlists (expected to end about 6 hours 40 minutes after
+the start), and ``make handoff``. With the scan shift on the logic that can
+reach a shift (see the section of that name), the same make would end
+about 5 hours after its start.
 
 Release 1.1 record run
 ----------------------

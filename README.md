@@ -48,7 +48,12 @@ figures. Its build folder held the partition's stages up to the clock tree
 from the run before (same inputs), so it is not a run from an empty
 folder; its record is *Release runs*, section "Release 1.1 record run".
 Release 1.1 itself, one `make release` from a clean checkout of the same
-design, is not on record yet.
+design, is not on record yet. Its run, in a fresh clone of commit 4094576
+with an empty `build/` (runs P18, T17, P18-E and T17-E), signed off all
+four levels under `signoff run --release`, with databases byte for byte
+those of the record run, and passed every own check but the scan shift on
+all four; its scan shift and `make handoff` had not ended when this was
+written (*Release runs*, section "Release run of 1.1").
 
 | Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record run of 1.1, frozen (P17, T16) | Record run of 1.1, ECO (P17-E, T16-E) |
 |---|---|---|---|---|
@@ -72,8 +77,9 @@ pass on all four levels, and the four-state reset simulation on the RTL.
 
 Open for release 1.1:
 
-- the release run itself: `make release` in a fresh clone with an empty
-  `build/`, at a commit whose design equals the record run's.
+- the end of the release run (scan shift of both states and `make
+  handoff`), then the tag `v1.1` and the README's statement of the
+  release.
 - the top's idle ratio: 12.1% at sign-off power on T16-E against the
   target of 10% (13.5% in release 1.0). Three fixes were tried at the tree
   stage (slot manager gates, adopted; gates in the framers and a top tree
