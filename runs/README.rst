@@ -762,7 +762,7 @@ that decided something.
      - Release runs
    * - P18
      - 4094576
-     - ``roi_quad``, release run of 1.1 (``make release`` from an empty build folder)
+     - ``roi_quad``, release run of 1.1 (``make release`` from an empty build folder, started again once after a stop in its scan shift); release 1.1
      - sign-off SIGNOFF PASS under ``--release``, 30 checks; database byte for byte P17's
      - +0.419
      - 0

@@ -1,22 +1,28 @@
 Release runs
 ============
 
-Two release runs are on record. The second, from a clean checkout in one
-make, is release 1.0. The first signed off every level but did not run the
-scan shift and was resumed and finished outside its make; its record
-follows the second. Ahead of both stand the release run of 1.1, whose
-record is not complete, and the record run of release 1.1, whose figures
-``runs/signoff.csv`` holds for the release run of 1.1 to compare with.
+Three release runs are on record. The last, in one make from a clean
+checkout at 4094576 and resumed once after a stop, is release 1.1; the
+record run of release 1.1, whose figures ``runs/signoff.csv`` holds for it
+to compare with, follows it. Of the two runs of release 1.0 the second,
+from a clean checkout in one make, is release 1.0. The first signed off
+every level but did not run the scan shift and was resumed and finished
+outside its make; its record follows the second.
 
 Release run of 1.1 (P18, T17, P18-E and T17-E)
 ----------------------------------------------
 
-``make release`` runs in a fresh clone at 4094576, with an empty build
+``make release`` ran in a fresh clone at 4094576, with an empty build
 folder and the locked limits beside it. The commits after 4094576 change
-only run records, the README and the scan shift's own check, none of
-them the design or the flow. This record was written 4 hours 30 minutes
-after its start, while the scan shift of both states and the hand-off
-were still running, so it states what had ended by then:
+only run records, the README and the scan shift's own check, none of them
+the design or the flow. The machine stopped every job 4 hours 30 minutes
+after the start, while the scan shift of both states was running; the
+same ``make release`` was started again in the same clone 15 minutes
+later and ended without an error 1 hour 51 minutes after that. The second
+make found every database, view and sign-off report newer than its inputs
+and built none of them again (the rounds and sign-offs only printed their
+stored results); it ran the project's own checks again, the scan shift
+from its start, and ``make handoff``.
 
 1. Each level's final database is byte for byte that of the record run
    (equal SHA-256): P18 is P17, T17 is T16, P18-E is P17-E and T17-E is
@@ -26,22 +32,30 @@ were still running, so it states what had ended by then:
    checks, P18-E with 31, T17 with 31 and T17-E with 32. Every figure of
    their reports equals the record run's (see the next section), but for
    the bench's simulation time.
-3. Every own check but the scan shift passed on all four levels, with
-   the record run's figures: four-state reset, footprint, utilization,
-   hold buffers, banned cells, TopMetal2 spacing, clock report, idle
-   power (top 11.7% on T17 and 12.1% on T17-E) and flat timing.
-4. Times from the start: the partition's synthesis to its clock tree
+3. Every own check passed on all four levels, with the record run's
+   figures: four-state reset, footprint, utilization, hold buffers, banned
+   cells, TopMetal2 spacing, clock report, idle power (top 11.7% on T17 and
+   12.1% on T17-E), flat timing, and the scan shift on the whole netlists,
+   which this commit still simulates: all 20 chains at slow, fast and zero
+   delay on both states, scan outputs changing 3.459 to 6.371 ns (slow) and
+   1.472 to 2.537 ns (fast) after the clock edge on T17, 3.601 to 6.774 ns
+   and 1.527 to 2.656 ns on T17-E, as in the record run. The two states'
+   scan shifts ran side by side and took 6,247 s and 6,282 s.
+4. ``make handoff`` wrote the views of all four levels and read every one
+   back: each level's abstract, netlist, GDS and Liberty views, and its
+   timing with each corner's resolved constraints in ``func`` and
+   ``shift`` at slow, typical and fast, within 5 ps of sign-off (every
+   difference printed was 0.000 ns). It took 6 minutes.
+5. Times from the start: the partition's synthesis to its clock tree
    took 6 minutes; P18's GDS at 52 minutes and its sign-off at 72; T17's
    GDS at 3 hours 9 minutes and its sign-off at 3 hours 29 minutes;
    P18-E's GDS at 2 hours 20 minutes and its sign-off at 2 hours 42
    minutes; T17-E's GDS at 3 hours 46 minutes and its sign-off at 4 hours
-   15 minutes.
-
-Not yet on record: the scan shift of both states, which this commit runs
-with its whole netlists (expected to end about 6 hours 40 minutes after
-the start), and ``make handoff``. With the scan shift on the logic that can
-reach a shift (see the section of that name), the same make would end
-about 5 hours after its start.
+   15 minutes. Counted without the stop, the run took 6 hours 21 minutes,
+   of which the second make took 1 hour 51 minutes; with the scan shift on
+   the logic that can reach a shift (see the section of that name), which
+   took 2,199 s on T16-E against 8,917 s, the same make is expected to end
+   about 5 hours 20 minutes after its start.
 
 Release 1.1 record run
 ----------------------
