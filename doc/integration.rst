@@ -373,18 +373,18 @@ Configuration master
 Open items
 ----------
 
-Release 1.0 is made: one ``make release`` from a clean checkout signed
-off the partition P12, the top T10 on its views and both ECOs for the
-late kit update, P12-E and T10-E, under ``--release``, passed every own
+Release 1.1 is made: one ``make release`` from a clean checkout signed
+off the partition P18, the top T17 on its views and both ECOs for the
+late kit update, P18-E and T17-E, under ``--release``, passed every own
 check of the project on all four, and wrote and read back every view
-described here (see *Release runs*, section "Release 1.0"). These items
-are still open; none of them changes a view.
+described here (see *Release runs*, section "Release run of 1.1"). Its
+outline, pins with their shapes and edge order, supply feed points and
+macro placement equal release 1.0's at both levels, so its views drop in
+for 1.0's. These items are still open; none of them changes a view.
 
-* The frozen top's setup drop in its first repair round (-0.274 ns at
-  the slot manager's clock gate enables, closed by the second round) came
-  from the round routing every net again. The rounds now keep the wires of
-  unchanged nets (see *Repair rounds that keep unchanged paths*), and no
-  whole run has used them yet.
+* The top's idle standard-cell power is 12.1% of its full load on T17-E,
+  against the 10% that release 1.1 aimed at; the specification's 15%
+  holds.
 * The repair rounds' own check reads one cloned clock gate of the
   configuration decoder without parasitics; the clock report, which
   escapes names first, reads it whole.
@@ -395,11 +395,11 @@ are still open; none of them changes a view.
 Figures
 -------
 
-The figures come from release 1.0: P12 is the signed-off partition, T10 the
-top built on its views, and P12-E and T10-E their ECOs on the updated kit.
-P12 is byte for byte the database of P10 (one ``make signoff`` in a fresh
-clone), so rows measured on P10 hold for P12 unchanged. One row comes from
-the earlier run T7, and one from T8, whose floorplan T10 keeps.
+The figures come from release 1.1: P18 is the signed-off partition, T17 the
+top built on its views, and P18-E and T17-E their ECOs on the updated kit.
+Each of them is byte for byte the database of the record run of 1.1 (P17,
+T16, P17-E and T16-E). One row comes from the earlier run T7, and one from
+T8, whose floorplan and supply grid T17 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -409,140 +409,151 @@ the earlier run T7, and one from T8, whose floorplan T10 keeps.
      - Run
    * - Outline of ``roi_top``
      - 6,686.88 x 1,874.46 um
-     - T10
+     - T17
    * - Outline of ``roi_quad``
      - 1,633.92 x 1,632.96 um
-     - P12
+     - P18
    * - Lower left corner of partition q (R0)
      - (30.24 + 1,664.16 q, 211.68) um
-     - T10
+     - T17
    * - TopMetal2 supply straps
      - 46 pairs, 10 um wide at a 40.49 um pitch, VSS from y = 21.52 um,
        and each VDD strap 5.2 um clear of the VSS strap below it
-     - T8 (T10 has the same floorplan, 92 wide TopMetal2 lines)
+     - T8 (T17 has the same floorplan and grid)
    * - Supply pin shapes
      - The last 10 um of each strap at the west and east edges, 92 shapes
        for each net
-     - T10
+     - T17
    * - Static IR drop, partition
-     - 0.071% on VDD (0.86 mV), 0.057% on VSS
-     - P10, P12
+     - 0.071% on VDD (0.85 mV), 0.074% on VSS (0.89 mV)
+     - P18
    * - Static IR drop, top, fed at the west and east strap ends
-     - 0.70% on VDD (8.42 mV), 0.83% on VSS (9.98 mV)
-     - T10
+     - 0.68% on VDD (8.17 mV), 0.82% on VSS (9.83 mV)
+     - T17
    * - ``core_clk`` to the top's registers, min / mean / max
-     - 4.131 / 4.308 / 4.780 ns slow, 1.696 / 1.763 / 1.950 ns fast
-     - T10, clock report
+     - 4.401 / 4.561 / 4.879 ns slow, 1.788 / 1.872 / 2.013 ns fast
+     - T17, clock report
    * - ``link_clk`` to the top's registers, min / mean / max
-     - 2.543 / 2.764 / 3.144 ns slow, 1.066 / 1.138 / 1.255 ns fast
-     - T10, clock report
+     - 2.327 / 2.515 / 2.749 ns slow, 1.004 / 1.063 / 1.133 ns fast
+     - T17, clock report
    * - ``core_clk`` to the partitions' clock pins
-     - 1.773 to 1.952 ns slow, 0.711 to 0.770 ns fast
-     - T10, clock report
+     - 2.026 to 2.093 ns slow, 0.818 to 0.843 ns fast
+     - T17, clock report
    * - Partition clock pin to its registers, min / mean / max
-     - 2.497 / 2.713 / 2.978 ns slow, 1.107 / 1.196 / 1.282 ns fast
-     - P12, clock report
+     - 2.473 / 2.718 / 3.061 ns slow, 1.036 / 1.128 / 1.265 ns fast
+     - P18, clock report
    * - Partition clock pin to its SRAM clock pins
-     - 1.692 to 1.825 ns slow, 0.740 to 0.805 ns fast
-     - P12, clock report
+     - 1.694 to 2.011 ns slow, 0.694 to 0.823 ns fast
+     - P18, clock report
    * - Mean arrival that the port budgets count from, ``core_clk``
-     - 4.308 ns slow, 2.670 ns typical, 1.763 ns fast
-     - T10
+     - 4.561 ns slow, 2.828 ns typical, 1.872 ns fast
+     - T17
    * - Mean arrival that the port budgets count from, ``link_clk``
-     - 2.764 ns slow, 1.712 ns typical, 1.138 ns fast
-     - T10
+     - 2.515 ns slow, 1.580 ns typical, 1.063 ns fast
+     - T17
    * - Mean arrival at each partition's registers against the top's, flat
        timing
-     - -0.152 to +0.027 ns slow, +0.048 to +0.107 ns fast
-     - T10 on P12
+     - -0.147 to -0.081 ns slow, -0.021 to +0.005 ns fast
+     - T17 on P18
    * - Clock tree path in the top's Liberty views, ``core_clk``
-     - 1.674 to 4.703 ns slow, 1.040 to 2.938 ns typical, 0.682 to 0.743 ns
+     - 1.949 to 4.801 ns slow, 1.205 to 2.983 ns typical, 0.790 to 1.985 ns
        fast
-     - T10
+     - T17
    * - Clock tree path in the top's Liberty views, ``link_clk``
-     - 2.429 to 3.084 ns slow, 1.536 to 1.915 ns typical, 1.028 to 1.250 ns
+     - 2.188 to 2.610 ns slow, 1.402 to 1.621 ns typical, 0.959 to 1.087 ns
        fast
-     - T10
+     - T17
    * - Clock tree path in the partition's Liberty views
-     - 1.341 to 2.726 ns slow, 0.897 to 1.788 ns typical, 0.634 to 1.232 ns
+     - 1.353 to 2.719 ns slow, 0.881 to 1.723 ns typical, 0.597 to 1.168 ns
        fast
-     - P12
+     - P18
    * - Mean register arrival written beside the partition's views, which the
        top's tree was balanced to
-     - 2.375 ns slow, 1.558 ns typical, 1.098 ns fast
-     - P12
+     - 2.377 ns slow, 1.515 ns typical, 1.031 ns fast
+     - P18
    * - Worst setup and hold slack, partition
-     - Setup +0.273 ns slow, hold +0.025 ns fast
-     - P12
+     - Setup +0.419 ns slow, hold +0.082 ns slow and +0.031 ns fast
+     - P18
    * - Worst setup and hold slack, top (sign-off, partitions timed by their
        views)
-     - Setup +0.336 ns slow from a FIFO read pointer of lane 3, hold
-       +0.099 ns slow and +0.024 ns fast
-     - T10
+     - Setup +0.157 ns slow from the slot manager's write slot register to
+       a slot's clock gate, hold +0.135 ns slow and +0.032 ns fast
+     - T17
+   * - Output hold slack at the top's lane ports, fast
+     - +0.099 ns
+     - T17
    * - Largest load at slow, top (limit 600 fF)
-     - 509.9 fF, and no pin over the limit
-     - T10
+     - 534.3 fF, and no pin over the limit
+     - T17
    * - Flat timing across the levels in ``func``
-     - Setup +0.273 ns slow, in a partition, hold +0.099 ns slow and
-       +0.016 ns fast
-     - T10 on P12
+     - Setup +0.157 ns slow, at the same slot manager path, hold +0.082 ns
+       slow and +0.031 ns fast
+     - T17 on P18
    * - Flat hold at the partitions' inputs
-     - +0.228 ns slow, +0.059 ns fast, both on ``pix_data``
-     - T10 on P12
+     - +0.187 ns slow, +0.049 ns fast, both on ``pix_data``
+     - T17 on P18
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, partition
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - P12, P12-E
+     - P18, P18-E
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, top
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - T10, T10-E
+     - T17, T17-E
    * - Setup slack at typical with the slow corner's resolved constraints,
        top
      - 1.575 ns against sign-off's 1.636 ns in ``func``
      - T7
    * - Standard-cell power of one partition at the typical corner, full
        load in sign-off's power check
-     - 62.86 mW
-     - P10, P12
+     - 53.68 mW (82.97 mW with its SRAMs)
+     - P18
    * - Idle standard-cell power of one partition against full load, idle
        power check
-     - 4.7% (2.932 of 62.194 mW)
-     - P12
+     - 4.6% (2.412 of 52.963 mW)
+     - P18
    * - Standard-cell power of the top's own cells at the typical corner,
        full load in sign-off's power check
-     - 47.78 mW
-     - T10
+     - 47.11 mW
+     - T17
    * - Idle standard-cell power of the top's own cells against full load,
        idle power check
-     - 13.5% (6.425 of 47.754 mW)
-     - T10
+     - 11.7% (5.518 of 47.083 mW)
+     - T17
    * - Power of the whole block at full load, SRAMs included
-     - 416.4 mW at the typical corner
-     - T10 on P12
+     - 378.98 mW at the typical corner
+     - T17 on P18
    * - Scan chain lengths
      - 1,148, 1,148, 1,148 and 1,149 registers in each partition, 2,038,
        2,039 and 2,039 on chains 16 to 18, and 629 on chain 19
-     - P12, T10
+     - P18, T17
    * - Sign-off verdict, ``--release``
      - PASS for the partition and for the top
-     - P12, T10
+     - P18, T17
    * - Sign-off of the partition's ECO on the updated kit
-     - PASS under ``--release``, with setup +0.074 ns slow and hold
-       +0.086 ns slow and +0.028 ns fast
-     - P12-E
+     - PASS under ``--release``, with setup +0.415 ns slow and hold
+       +0.088 ns slow and +0.033 ns fast
+     - P18-E
+   * - Power of one partition at full load on the updated kit, SRAMs
+       included
+     - 84.66 mW; idle standard-cell power 4.7% (2.588 of 54.638 mW)
+     - P18-E
    * - Sign-off of the top's ECO on the updated kit
-     - PASS under ``--release``, with setup +0.247 ns slow and hold
-       +0.112 ns slow and +0.025 ns fast
-     - T10-E on P12-E
+     - PASS under ``--release``, with setup +0.164 ns slow and hold
+       +0.142 ns slow and +0.031 ns fast
+     - T17-E on P18-E
    * - Mean arrival that the port budgets count from, ``core_clk``, ECO top
-     - 4.451 ns slow, 2.755 ns typical, 1.812 ns fast
-     - T10-E
+     - 4.722 ns slow, 2.923 ns typical, 1.928 ns fast
+     - T17-E
    * - Static IR drop, ECO top, fed at the west and east strap ends
-     - 0.855% (10.26 mV)
-     - T10-E
+     - 0.847% on VSS (10.16 mV), 0.70% on VDD (8.41 mV)
+     - T17-E
+   * - Power of the whole block at full load on the updated kit, SRAMs
+       included
+     - 387.29 mW at the typical corner
+     - T17-E on P18-E
    * - Idle standard-cell power of the ECO top's own cells against full load
-     - 13.5% (6.610 of 49.105 mW)
-     - T10-E
+     - 12.1% (5.893 of 48.634 mW)
+     - T17-E
