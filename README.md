@@ -9,21 +9,22 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition (run P17, of the record run of release 1.1): the five
+The routed partition of release 1.1 (run P18, whose database is byte for
+byte that of P17, from which the picture was drawn): the five
 memories stand against the west edge with their pins facing the two
 channels, the logic column runs east of them, and no signal wire crosses
-a memory on Metal5. The routed top (run T16) is in
-`runs/roi_top_routed.png`. `make pictures` wrote both from that run's
-databases.
+a memory on Metal5. The routed top (run T17, drawn from T16) is in
+`runs/roi_top_routed.png`. `make pictures` wrote both from the record
+run's databases.
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. The main branch holds the work towards
-release 1.1, which recovers power at release 1.0's outlines, pins, memories
-and supply feeds; release 1.1 is not made yet, and the table at the end of
-this section gives release 1.0's figures. What 1.1 changes, with the trials
-that judged each change, is in *Power recovery for release 1.1* and
-*Repair rounds that keep unchanged paths* among the run records in `runs/`:
+Release 1.1 is made and tagged `v1.1`; release 1.0 is tagged `v1.0`.
+Release 1.1 recovers power at release 1.0's outlines, pins, memories and
+supply feeds, so that its views drop in for 1.0's. What it changes, with
+the trials that judged each change, is in *Power recovery for release 1.1*
+and *Repair rounds that keep unchanged paths* among the run records in
+`runs/`:
 
 - the partition's clock tree takes buffers of drive 8 at most, in place of
   the tree builder's 1,131 drive-16 buffers;
@@ -41,72 +42,77 @@ that judged each change, is in *Power recovery for release 1.1* and
   registers that capture input ports to 0.2 ns of hold uncertainty, since
   the flow and sign-off choose the port budgets' reference register apart.
 
-The record run of 1.1 is made: one `make signoff` in a fresh clone of
-commit 74bc81e (runs P17, T16, P17-E and T16-E) signed off all four levels
-and passed every own check on all four, and `runs/signoff.csv` holds its
-figures. Its build folder held the partition's stages up to the clock tree
-from the run before (same inputs), so it is not a run from an empty
-folder; its record is *Release runs*, section "Release 1.1 record run".
-Release 1.1 itself, one `make release` from a clean checkout of the same
-design, is not on record yet. Its run, in a fresh clone of commit 4094576
-with an empty `build/` (runs P18, T17, P18-E and T17-E), signed off all
-four levels under `signoff run --release`, with databases byte for byte
-those of the record run, and passed every own check but the scan shift on
-all four; its scan shift and `make handoff` had not ended when this was
-written (*Release runs*, section "Release run of 1.1").
+Release 1.1 was made by one `make release` in a fresh clone of commit
+4094576 with an empty `build/` (runs P18, T17, P18-E and T17-E). It built
+both levels, took the kit's late update as an ECO on both, and passed:
+every level, frozen and ECO, says SIGNOFF PASS under `signoff run
+--release`, every one of the project's own checks passes on all four
+levels, and `make handoff` wrote and read back every view. The machine
+stopped the make once, in its scan shift; the same `make release` in the
+same clone then found every database and sign-off report up to date, ran
+the own checks and the scan shift again from their start, and wrote the
+hand-off. Each database is byte for byte that of the record run of 1.1
+(one `make signoff` at commit 74bc81e: P17, T16, P17-E and T16-E), whose
+figures `runs/signoff.csv` holds. The commits from 4094576 to the tag
+change only run records, this README and the scan shift's own check (see
+"Left open" below). The record is *Release runs*, section "Release run of
+1.1".
 
-| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Record run of 1.1, frozen (P17, T16) | Record run of 1.1, ECO (P17-E, T16-E) |
+| Figure | Target of 1.1 | Release 1.0 (ECO: P12-E, T10-E) | Release 1.1, frozen (P18, T17) | Release 1.1, ECO (P18-E, T17-E) |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Partition sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
 | Partition power, sign-off | ECO at most 89.2 mW | 93.878 mW | 82.967 mW | 84.659 mW (9.8% below 1.0) |
 | Partition idle against full load | at most 15%, at most 3.043 mW | 4.8% (3.043 of 63.909 mW) | 4.6% (2.412 of 52.963 mW) | 4.7% (2.588 of 54.638 mW) |
 | Partition setup / hold WNS at sign-off (hold slow / fast) | 0, and 0.25 ns of setup kept by the frozen level | +0.074 / +0.086 / +0.028 ns | +0.419 / +0.082 / +0.031 ns | +0.415 / +0.088 / +0.033 ns |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| Top sign-off, `--release` | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
 | Top power, sign-off, partitions included | ECO at most 403.4 mW | 424.6 mW | 378.98 mW | 387.29 mW (8.8% below 1.0) |
 | Top idle against full load | ECO at most 10% | 13.5% (6.610 of 49.105 mW) | 11.7% (5.518 of 47.083 mW) | 12.1% (5.893 of 48.634 mW): missed, pending |
 | Top setup / hold WNS at sign-off (hold slow / fast) | 0 | +0.247 / +0.112 / +0.025 ns | +0.157 / +0.135 / +0.032 ns | +0.164 / +0.142 / +0.031 ns |
 | Top output hold at fast, link clock port skew at slow | 0, at most 0.5 ns | - | +0.099 ns, 0.233 ns | +0.090 ns, 0.242 ns |
 | Outline, pins, memories and feeds equal to 1.0's | equal | - | equal (`scripts/check_footprint.sh`) | equal |
 | Own checks | pass | pass on all four levels | pass | pass |
+| Hand-off views, each read back (`make handoff`) | every view | written and read back | written and read back, timing equal to sign-off | written and read back, timing equal to sign-off |
 
-The own checks on the record run: scan shift (all 20 chains at slow and
+The own checks of the release run: scan shift (all 20 chains at slow and
 fast), flat timing, clock report, utilization (51.95% and 52.01%; top cell
 fill 49.23% and 49.25%), hold buffers (1.24%, 1.40%, 0.43% and 0.44% of
 cell area), idle power, TopMetal2 spacing, banned cells and footprint
 pass on all four levels, and the four-state reset simulation on the RTL.
+The other targets in release 1.0's table below are judged by the same
+sign-off checks under `--release` and the same own checks, which pass on
+all four levels of release 1.1.
 
-Open for release 1.1:
+Left open in release 1.1:
 
-- the end of the release run (scan shift of both states and `make
-  handoff`), then the tag `v1.1` and the README's statement of the
-  release.
-- the top's idle ratio: 12.1% at sign-off power on T16-E against the
-  target of 10% (13.5% in release 1.0). Three fixes were tried at the tree
-  stage (slot manager gates, adopted; gates in the framers and a top tree
-  of drive 4, both rejected). What is left is mostly the level's own clock
-  network, which runs whatever the load (3.93 of 5.89 mW on T16-E), and the
-  pixel bus's input and hold buffers, which switch with the bus; the
-  record names the changes of clocking or interface that could reach 10%,
-  none of them tried (*Power recovery for release 1.1*, section "Release
-  1.1 record run"). The item stays in the pending list.
+- the top's idle ratio: 12.1% at sign-off power on T17-E against the
+  target of 10% (13.5% in release 1.0), the one target of 1.1 that is
+  missed. Three fixes were tried at the tree stage (slot manager gates,
+  adopted; gates in the framers and a top tree of drive 4, both rejected).
+  What is left is mostly the level's own clock network, which runs
+  whatever the load (3.93 of 5.89 mW on T17-E), and the pixel bus's input
+  and hold buffers, which switch with the bus; the record names the
+  changes of clocking or interface that could reach 10%, none of them
+  tried (*Power recovery for release 1.1*, section "Release 1.1 record
+  run"). The item stays in the pending list.
 - the repair rounds' stop rule did not pass at the top's last round (five
-  clock buffer pins over 0.2 ns at slow, on drive-16 buffers, in T16 and
-  T16-E) nor at P17-E's (one); sign-off's clock slew check passes on all
+  clock buffer pins over 0.2 ns at slow, on drive-16 buffers, in T17 and
+  T17-E) nor at P18-E's (one); sign-off's clock slew check passes on all
   four levels.
 - a net that a round's own fanout repair leaves at eight loads can still
   take an antenna diode in the round's route and miss the fanout limit
-  after a last round (not seen in the record run).
+  after a last round (not seen in the release run).
 - the port budgets' reference register, which the flow chooses with both
   corners loaded and sign-off with one, has an allowance only at the
   partition's input ports.
 - the top's detailed route took 63 minutes in T16, in repeated antenna
-  repair passes. The scan shift's timed simulations took 2 h 15 min to
-  2 h 30 min after the last sign-off in the record run; they now simulate
-  only the logic that can reach a shift, which took 33 minutes on the
-  record run's frozen levels, so a release run from an empty `build/` is
-  expected to take about 5 h 20 min on 15 cores (*Release runs*, sections
-  "Release 1.1 record run" and "Scan shift on the logic that can reach a
-  shift").
+  repair passes.
+- the scan shift of 4094576 simulates the whole netlists, 6,247 s and
+  6,282 s in the release run. From the next commit on it simulates only the
+  logic that can reach a shift, with the same verdicts and scan output
+  times on the record run's databases in a quarter of the time, so a
+  `make release` from an empty `build/` at the tag is expected to take
+  about 5 h 20 min on 15 cores (*Release runs*, sections "Release run of
+  1.1" and "Scan shift on the logic that can reach a shift").
 - a level's sign-off runs again only when its GDS, its configuration or
   the pending list is newer than its report, not when `SIGNOFF_ARGS`
   change: `make release` in a build where `make signoff` has finished
@@ -116,6 +122,9 @@ Open for release 1.1:
   tree stage, but the channel B mouth overflowed in global routing), and
   the breakdown from sign-off's power of the top after the late update of
   release 1.0 (T10r-E).
+
+To rebuild release 1.1: `git checkout v1.1`, then `make release` in a
+clone with an empty `build/` (the Makefile sets its own parallelism).
 
 To rebuild release 1.0: `git checkout v1.0`, then `make -j6 release` in a
 clone with an empty `build/` (about 5 h 20 min on 15 cores; that tag's
@@ -197,7 +206,7 @@ protocol models.
 |---|---|
 | `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. In 1.1's record run it took 6 h 53 min with the partition's stages up to the clock tree already built (about 7 h 5 min expected from an empty `build/`), of which the scan shift's timed simulations after the last sign-off took about 2 h 30 min; with the scan shift on the logic that can reach a shift they took 33 minutes on that run's frozen levels. |
-| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min; 1.1's is expected to take about 5 h 20 min with the shorter scan shift. |
+| `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min. Release 1.1's took 6 h 21 min without its stop, with the whole-netlist scan shift of its commit (6,247 s and 6,282 s, side by side); with the shorter scan shift of the tag it is expected to take about 5 h 20 min. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
 | `make own-checks` | The project's own checks on the final databases |
 | `make own-checks-eco` | The same checks on the ECO databases, with the parasitics of their sign-off on the updated kit |
