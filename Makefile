@@ -65,13 +65,18 @@ signoff-levels: signoff-quad signoff-top signoff-quad-eco signoff-top-eco own-ch
 QUAD_SIGNOFF_CORES ?= $(CORES)
 TOP_SIGNOFF_CORES ?= $(CORES)
 
-# A level's sign-off runs again only when its GDS, its configuration or the pending list is newer than its report
+# A level's sign-off runs again when its GDS, its configuration or the pending list is newer than its report, or when
+# it ran with other SIGNOFF_ARGS: a finished sign-off writes its arguments beside its report, so that a release run
+# does not keep the reports of a run without --release.
+signoff_args_equal = [ "$$(cat $(1)/signoff.args 2>/dev/null)" = "$(strip $(SIGNOFF_ARGS))" ]
+signoff_args_write = echo "$(strip $(SIGNOFF_ARGS))" > $(1)/signoff.args
 signoff_run = if [ $(SIGNOFF_OUT)/$(1)/report.json -nt $(2)/6_final.gds ] && [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/$(1).toml ] && \
-	  [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/pending ]; then \
+	  [ $(SIGNOFF_OUT)/$(1)/report.json -nt signoff/pending ] && $(call signoff_args_equal,$(SIGNOFF_OUT)/$(1)); then \
 	  echo "Sign-off of $(1) is newer than its database: $$(tail -1 $(SIGNOFF_OUT)/$(1)/signoff.log)"; \
 	else \
 	  mkdir -p $(SIGNOFF_OUT) && set -o pipefail && signoff run signoff/$(1).toml -j $(3) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) \
-	    2>&1 | tee $(SIGNOFF_OUT)/$(1).log && cp $(SIGNOFF_OUT)/$(1).log $(SIGNOFF_OUT)/$(1)/signoff.log; \
+	    2>&1 | tee $(SIGNOFF_OUT)/$(1).log && cp $(SIGNOFF_OUT)/$(1).log $(SIGNOFF_OUT)/$(1)/signoff.log && \
+	  $(call signoff_args_write,$(SIGNOFF_OUT)/$(1)); \
 	fi
 
 signoff-quad: quad-final

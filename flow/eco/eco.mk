@@ -131,18 +131,20 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_QUAD_RESULT
 top-eco: quad-eco-abstract $(ECO_TOP_RESULTS)/6_final.gds
 
 # Sign-off of the ECO variants, each against its frozen database and on the updated kit's extraction rules
-# A variant's sign-off runs again only when its GDS, its configuration or the pending list is newer than its report.
+# A variant's sign-off runs again when its GDS, its configuration or the pending list is newer than its report, or when
+# it ran with other SIGNOFF_ARGS.
 project_path = $(patsubst $(ROI_PROJECT_DIR)/%,%,$(abspath $(1)))
 eco_signoff = if [ $(SIGNOFF_OUT)/$(1)_eco/report.json -nt $(2)/6_final.gds ] && \
 	  [ $(SIGNOFF_OUT)/$(1)_eco/report.json -nt signoff/$(1).toml ] && \
 	  [ $(SIGNOFF_OUT)/$(1)_eco/report.json -nt signoff/$(1).eco.toml ] && \
-	  [ $(SIGNOFF_OUT)/$(1)_eco/report.json -nt signoff/pending ]; then \
+	  [ $(SIGNOFF_OUT)/$(1)_eco/report.json -nt signoff/pending ] && $(call signoff_args_equal,$(SIGNOFF_OUT)/$(1)_eco); then \
 	  echo "Sign-off of the $(1) ECO is newer than its database: $$(tail -1 $(SIGNOFF_OUT)/$(1)_eco/signoff.log)"; \
 	else \
 	  mkdir -p $(SIGNOFF_OUT) && set -o pipefail && \
 	  signoff run signoff/$(1).toml -D variant=eco -D kit=$(call project_path,$(KIT_HOME)) $(4) -j $(3) \
 	    $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1)_eco 2>&1 | tee $(SIGNOFF_OUT)/$(1)_eco.log && \
-	  cp $(SIGNOFF_OUT)/$(1)_eco.log $(SIGNOFF_OUT)/$(1)_eco/signoff.log; \
+	  cp $(SIGNOFF_OUT)/$(1)_eco.log $(SIGNOFF_OUT)/$(1)_eco/signoff.log && \
+	  $(call signoff_args_write,$(SIGNOFF_OUT)/$(1)_eco); \
 	fi
 
 signoff-quad-eco: quad-eco

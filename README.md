@@ -113,11 +113,13 @@ Left open in release 1.1:
   `make release` from an empty `build/` at the tag is expected to take
   about 5 h 20 min on 15 cores (*Release runs*, sections "Release run of
   1.1" and "Scan shift on the logic that can reach a shift").
-- a level's sign-off runs again only when its GDS, its configuration or
-  the pending list is newer than its report, not when `SIGNOFF_ARGS`
-  change: `make release` in a build where `make signoff` has finished
-  would keep the reports without `--release`. A release run therefore
-  starts from an empty `build/`, as the release runs on record did.
+- at the tag, a level's sign-off runs again only when its GDS, its
+  configuration or the pending list is newer than its report, not when
+  `SIGNOFF_ARGS` change: `make release` in a build where `make signoff`
+  has finished would keep the reports without `--release`, so a release
+  run of 1.1 starts from an empty `build/`, as the release runs on record
+  did. After the tag, each sign-off writes its arguments beside its report
+  (`signoff.args`) and runs again when they differ.
 - clock gates inferred in the partition's units (a further 5.5 mW at the
   tree stage, but the channel B mouth overflowed in global routing), and
   the breakdown from sign-off's power of the top after the late update of
