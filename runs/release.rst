@@ -57,6 +57,26 @@ from its start, and ``make handoff``.
    took 2,199 s on T16-E against 8,917 s, the same make is expected to end
    about 5 hours 20 minutes after its start.
 
+Second release run of 1.1, at the tag's content (P19, T18, P19-E and T18-E)
+--------------------------------------------------------------------------
+
+``make release`` ran once more in a fresh clone at 4050f95, with an empty
+build folder, without a stop; 4050f95 differs from the tag ``v1.1`` only in
+run records and the README, and from 4094576 in the scan shift's own
+check as well. It ran beside the end of the first release run and one CI
+run, at a lower priority.
+
+1. Each level's final database is byte for byte that of the first release
+   run (equal SHA-256): P19 is P18, T18 is T17, P19-E is P18-E and T18-E is
+   T17-E.
+2. Every level said SIGNOFF PASS under ``--release``: P19 with 30 checks,
+   P19-E with 31, T18 with 31 and T18-E with 32.
+3. Every own check passed on all four levels, the scan shift on the logic
+   that can reach a shift among them (all 20 chains at slow and fast on
+   both states, 1,766 s frozen and 1,943 s ECO), and ``make handoff`` wrote
+   and read back every view of all four levels.
+4. The make took 4 hours 43 minutes from its start to its end.
+
 Release 1.1 record run
 ----------------------
 

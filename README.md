@@ -126,7 +126,12 @@ Left open in release 1.1:
   release 1.0 (T10r-E).
 
 To rebuild release 1.1: `git checkout v1.1`, then `make release` in a
-clone with an empty `build/` (the Makefile sets its own parallelism).
+clone with an empty `build/` (the Makefile sets its own parallelism). A
+second release run at 4050f95, whose files differ from the tag's only in
+run records and the README, ran so without a stop in 4 h 43 min on 15
+cores and rebuilt every database byte for byte (runs P19, T18, P19-E and
+T18-E; *Release runs*, section "Second release run of 1.1, at the tag's
+content").
 
 To rebuild release 1.0: `git checkout v1.0`, then `make -j6 release` in a
 clone with an empty `build/` (about 5 h 20 min on 15 cores; that tag's
