@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?= --record
 PYTHON_EXE ?= python3
 
-.PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths
+.PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths directed
 .PHONY: release signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
 .PHONY: utilization hold-buffers idle-power tm2-spacing clock-report area-growth
 .PHONY: own-checks-eco scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco
@@ -38,7 +38,7 @@ model:
 	bash model/run.sh
 
 # Checks of every landing
-ci: bench mutants quad-widths early-quad early-top own-checks-test reset-x
+ci: bench mutants quad-widths directed early-quad early-top own-checks-test reset-x
 
 # Sign-off of every level from a clean checkout, then the project's own checks
 # The top is built on views written from the routed partition, and its sign-off reads the partition's run. The ECO of
@@ -216,3 +216,7 @@ pictures:
 # Partition at 2, 3 and 4 pixels per cycle, outside sign-off since it sets parameters
 quad-widths:
 	bash tests/quad_widths.sh
+
+# Directed cases of a tag wrap over an undecided slot and of a commit pending across slots
+directed:
+	bash tests/directed.sh

@@ -57,7 +57,7 @@ levels from one scripted flow*.
        released as lost (narrowed by DR-12). Age is kept in a list of its
        own.
      - The Murphi message model at a reduced tag width,
-       ``+test=overflow``
+       ``+test=overflow``, ``roi_wrap_tb`` in ``tests/directed.sh``
    * - DR-5
      - The ``test_mode`` reset bypass sat before the partition's boundary
        register, which scan put on a chain, so shifted zeros cleared the
@@ -139,7 +139,8 @@ levels from one scripted flow*.
        start. Each frame's payload ends with the settings version applied
        at its start and a flag for a pedestal row written during its
        decode.
-     - ``+test=config``, ``+test=windows``
+     - ``+test=config``, ``+test=windows``, ``roi_commit_tb`` in
+       ``tests/directed.sh``
    * - DR-14
      - A 4-bit width code had 17 meanings, widths 1 to 16 and the end.
      - Serious
