@@ -314,6 +314,8 @@ module roi_slot_manager (
       if (allocated[s]) begin
         slot_state_next[s] = WRITING;
         slot_accepted_next[s] = 1'b0;
+      end else if (released[s]) begin
+        slot_state_next[s] = FREE;
       end else if (read_finished[s]) begin
         slot_state_next[s] = FREE;
       end else if (issued[s]) begin
