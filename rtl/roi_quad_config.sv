@@ -34,13 +34,16 @@ module roi_quad_config (
   logic        register_write;
   logic        commit;
   logic        apply;
-  logic        staged_dirty;
-  logic [7:0]  staged_version;
   logic [47:0] staged_gain;
   logic [31:0] staged_offset;
   logic [3:0]  staged_enable;
   logic [79:0] staged_bounds;
-  logic [63:0] staged_mask;
+  logic [7:0]  committed_version;
+  logic [47:0] committed_gain;
+  logic [31:0] committed_offset;
+  logic [3:0]  committed_enable;
+  logic [79:0] committed_bounds;
+  logic [63:0] committed_mask;
   logic [31:0] row_inside [4];
 
   // Register the configuration bus at its pins
@@ -61,10 +64,8 @@ module roi_quad_config (
   assign register_write = command_valid & (command_op == OP_REGISTER);
   assign commit = command_valid & (command_op == OP_COMMIT);
 
-  // Apply a clean commit once decode has drained
-  // A register write after a commit marks the staging copy dirty, so a later
-  // packet is never applied half written; its own commit follows within cycles.
-  assign apply = settings_pending & ~staged_dirty & decode_idle;
+  // Apply a commit once decode has drained
+  assign apply = settings_pending & decode_idle;
 
   // Write the staging copy
   always_ff @(posedge config_clk or negedge rst_n) begin
@@ -100,35 +101,37 @@ module roi_quad_config (
     end
   end
 
-  // Track commits
+  // Copy the staged registers at a commit
+  // Writes after a commit go to the staging copy and wait for their own
+  // commit, while the committed copy waits for the next slot start.
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       settings_pending <= 1'b0;
-      staged_dirty <= 1'b0;
-      staged_version <= 8'd0;
-    end else begin
-      if (commit) begin
-        settings_pending <= 1'b1;
-        staged_version <= command_data[7:0];
-      end else if (apply) begin
-        settings_pending <= 1'b0;
-      end
-      if (commit) begin
-        staged_dirty <= 1'b0;
-      end else if (register_write) begin
-        staged_dirty <= 1'b1;
-      end
+      committed_version <= 8'd0;
+      committed_gain <= {3{16'h1000}};
+      committed_offset <= '0;
+      committed_enable <= 4'b0001;
+      committed_bounds <= {60'd0, 5'd31, 5'd31, 5'd0, 5'd0};
+    end else if (commit) begin
+      settings_pending <= 1'b1;
+      committed_version <= command_data[7:0];
+      committed_gain <= staged_gain;
+      committed_offset <= staged_offset;
+      committed_enable <= staged_enable;
+      committed_bounds <= staged_bounds;
+    end else if (apply) begin
+      settings_pending <= 1'b0;
     end
   end
 
-  // Find the rows inside each staged window
+  // Find the rows inside each committed window
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       for (int y = 0; y < 32; y++) begin
-        row_inside[w][y] = staged_enable[w]
-                         & (staged_bounds[20*w+5 +: 5] <= 5'(y))
-                         & (5'(y) <= staged_bounds[20*w+15 +: 5])
-                         & (staged_bounds[20*w +: 5] <= staged_bounds[20*w+10 +: 5]);
+        row_inside[w][y] = committed_enable[w]
+                         & (committed_bounds[20*w+5 +: 5] <= 5'(y))
+                         & (5'(y) <= committed_bounds[20*w+15 +: 5])
+                         & (committed_bounds[20*w +: 5] <= committed_bounds[20*w+10 +: 5]);
       end
     end
   end
@@ -136,18 +139,18 @@ module roi_quad_config (
   // Mark each half row that meets an enabled window
   always_comb begin
     for (int h = 0; h < 64; h++) begin
-      staged_mask[h] = 1'b0;
+      committed_mask[h] = 1'b0;
       for (int w = 0; w < 4; w++) begin
         if (h % 2 == 0) begin
-          staged_mask[h] = staged_mask[h] | (row_inside[w][h/2] & ~staged_bounds[20*w+4]);
+          committed_mask[h] = committed_mask[h] | (row_inside[w][h/2] & ~committed_bounds[20*w+4]);
         end else begin
-          staged_mask[h] = staged_mask[h] | (row_inside[w][h/2] & staged_bounds[20*w+14]);
+          committed_mask[h] = committed_mask[h] | (row_inside[w][h/2] & committed_bounds[20*w+14]);
         end
       end
     end
   end
 
-  // Apply the staged settings together
+  // Apply the committed settings together
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       gain <= {3{16'h1000}};
@@ -157,12 +160,12 @@ module roi_quad_config (
       version <= 8'd0;
       row_mask <= {64{1'b1}};
     end else if (apply) begin
-      gain <= staged_gain;
-      offset <= staged_offset;
-      window_enable <= staged_enable;
-      window_bounds <= staged_bounds;
-      version <= staged_version;
-      row_mask <= staged_mask;
+      gain <= committed_gain;
+      offset <= committed_offset;
+      window_enable <= committed_enable;
+      window_bounds <= committed_bounds;
+      version <= committed_version;
+      row_mask <= committed_mask;
     end
   end
 
