@@ -77,6 +77,11 @@ export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Bound the placer's step at 1.02 in place of the stock 1.05. The channel and north band regions reach an overflow
+# under 0.2 in the first iterations, while the core's wire length still grows threefold, so a small rise of a region's
+# overflow reads as a divergence (GPL-0307). At 1.05 and 1.03 it stopped the placement, at 1.04 the routability pass
+# spread the cells by 96% and cost 1.1 ns of slack, and at 1.02 the placer ends with the wire length of the stock step.
+export MAX_PLACE_STEP_COEF = 1.02
 # Four chains of core_clk registers, stitched by location once the cells are placed
 export SCAN_CHAINS = core_clk:0,1,2,3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_placed.tcl
