@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: all ci bench mutants early-quad early-top model clean pictures quad-widths directed
 .PHONY: release signoff signoff-levels signoff-quad signoff-top own-checks own-checks-test reset-x scan-shift flat-timing
-.PHONY: utilization hold-buffers idle-power tm2-spacing clock-report area-growth
+.PHONY: utilization hold-buffers idle-power tm2-spacing clock-report area-growth floorplan floorplan-test
 .PHONY: own-checks-eco scan-shift-eco flat-timing-eco utilization-eco hold-buffers-eco idle-power-eco tm2-spacing-eco
 .PHONY: clock-report-eco footprint footprint-eco footprint-reference footprint-test
 
@@ -88,10 +88,16 @@ signoff-top: top-final signoff-quad
 # The project's own checks of what sign-off does not measure
 # Each waits for the databases or for sign-off's parasitics that it reads, so that they can run beside the flow.
 own-checks: reset-x scan-shift flat-timing utilization hold-buffers idle-power tm2-spacing clock-report banned-cells \
-  footprint
+  footprint floorplan
 
 reset-x:
 	bash scripts/check_reset_x.sh
+
+# Each level's placed database against the floorplan targets, once the level is final, so that the check reads no
+# stage that the flow is writing
+floorplan: quad-final top-final
+	$(call floorplan_check,$(QUAD_FLOW),roi_quad,$(QUAD_RESULTS))
+	$(call floorplan_check,$(TOP_FLOW),roi_top,$(TOP_RESULTS))
 
 scan-shift: signoff-quad signoff-top
 	bash tests/scan_shift.sh $(QUAD_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
@@ -194,6 +200,10 @@ footprint-reference:
 # A moved pin must fail the footprint check; outside CI, on the final databases
 footprint-test: quad-final
 	bash tests/footprint.sh roi_quad $(QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
+
+# Channels and margins over 30 um must fail the floorplan check; outside CI, on the placed top
+floorplan-test: top-place
+	bash tests/floorplan.sh $(TOP_RESULTS)/3_place.odb
 
 # Bad inputs that the own checks must reject; the layout cases need a final partition
 own-checks-test:

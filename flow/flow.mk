@@ -131,9 +131,12 @@ quad-final: quad-route
 quad-report: quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
 
+# Floorplan check of each placed level
+floorplan_check = $(1) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/check_floorplan.tcl \
+  CHECK_LEVEL=$(2) CHECK_DB=$(3)/3_place.odb RUN_LOG_NAME_STEM=3_check_floorplan
+
 quad-check: quad-place
-	$(QUAD_FLOW) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/check_floorplan.tcl \
-	  CHECK_LEVEL=roi_quad CHECK_DB=$(QUAD_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_check_floorplan
+	$(call floorplan_check,$(QUAD_FLOW),roi_quad,$(QUAD_RESULTS))
 
 # Write each corner's timing view in a session of its own, so that no view takes another corner's delays.
 # The views come from the placed partition unless ABSTRACT_STAGE=6_final asks for the routed one.
@@ -213,8 +216,7 @@ top-report: top-place
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_FLOW_DIR)/common/report_timing.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_report
 
 top-check: top-place
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROI_PROJECT_DIR)/scripts/check_floorplan.tcl \
-	  CHECK_LEVEL=roi_top CHECK_DB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_check_floorplan
+	$(call floorplan_check,$(TOP_FLOW),roi_top,$(TOP_RESULTS))
 
 # Partition through global placement, as CI runs it
 flow-ci: quad-check

@@ -176,6 +176,9 @@ if {$level eq "roi_quad"} {
   }
   check "memory count" [expr {$i == 5}] "$i memories, expected 5"
 } else {
+  # Hold channels and margins to at most 30 um and within one track of it
+  set spacing_high 30.0
+  set spacing_low [expr {$spacing_high - 0.48}]
   set row {}
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "roi_quad"} {
@@ -189,14 +192,17 @@ if {$level eq "roi_quad"} {
     set box [$inst getBBox]
     set gap [expr {$previous eq "" ? [microns [expr {[$box xMin] - [$die xMin]}]] : [microns [expr {[$box xMin] - [$previous xMax]}]]}]
     set north [microns [expr {[$die yMax] - [$box yMax]}]]
-    check "partition $i" [expr {[string match "*u_quad$i" [$inst getName]] && [$inst getOrient] eq "R0" && abs($gap - 30.0) < 0.5 && abs($north - 30.0) < 0.5}] \
-      [format "%s %s, %.2f um from its west neighbour, %.2f um from the north edge" [$inst getName] [$inst getOrient] $gap $north]
+    set spaced [expr {$gap > $spacing_low && $gap <= $spacing_high && $north > $spacing_low && $north <= $spacing_high}]
+    check "partition $i" [expr {[string match "*u_quad$i" [$inst getName]] && [$inst getOrient] eq "R0" && $spaced}] \
+      [format "%s %s, %.2f um from its west neighbour, %.2f um from the north edge, %.2f to %.2f um expected" \
+        [$inst getName] [$inst getOrient] $gap $north $spacing_low $spacing_high]
     set previous $box
     incr i
   }
   if {$previous ne ""} {
     set east [microns [expr {[$die xMax] - [$previous xMax]}]]
-    check "east margin" [expr {abs($east - 30.0) < 0.5}] [format "%.2f um from the east edge" $east]
+    check "east margin" [expr {$east > $spacing_low && $east <= $spacing_high}] \
+      [format "%.2f um from the east edge, %.2f to %.2f um expected" $east $spacing_low $spacing_high]
   }
   check "partition count" [expr {$i == 4}] "$i partitions, expected 4"
 }
@@ -232,21 +238,6 @@ foreach net {VDD VSS} {
   }
 }
 check "supply pins" [expr {[lsort -unique $supply_layers] eq $supply_layer}] "on [lsort -unique $supply_layers], expected $supply_layer"
-
-# TopMetal2 lines narrow enough that TM2.bR, 5 um of spacing beside lines over 5 um wide, never applies
-if {$level eq "roi_top"} {
-  set wide 0
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2" && min([$wire getDX], [$wire getDY]) > 5 * $unit} {
-          incr wide
-        }
-      }
-    }
-  }
-  check "TopMetal2 widths" [expr {$wide == 0}] "$wide TopMetal2 supply lines wider than 5 um"
-}
 
 # Scan chains
 # Follow each chain from its scan_in port through buffers and scan inputs to its scan_out port. Every scan flip-flop

@@ -8,9 +8,10 @@ if {$master eq "NULL"} {
 set quad_width [ord::dbu_to_microns [$master getWidth]]
 set quad_height [ord::dbu_to_microns [$master getHeight]]
 
-# Round the spacing to tracks and the south strip to rows, so that the partitions' pins land on the top's tracks
-set spacing_x [expr {round($::env(TOP_SPACING) / 0.48) * 0.48}]
-set spacing_y [expr {round($::env(TOP_SPACING) / 0.42) * 0.42}]
+# Take the spacing in whole tracks and the south strip in whole rows, so that the partitions' pins land on the top's
+# tracks and no channel or margin is wider than the spacing
+set spacing_x [expr {floor($::env(TOP_SPACING) / 0.48) * 0.48}]
+set spacing_y [expr {floor($::env(TOP_SPACING) / 0.42) * 0.42}]
 set south_strip [expr {ceil($::env(TOP_SOUTH_STRIP) / 3.78) * 3.78}]
 set die_width [expr {4 * $quad_width + 5 * $spacing_x}]
 set die_height [expr {$south_strip + $quad_height + $spacing_y}]
