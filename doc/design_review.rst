@@ -204,7 +204,7 @@ levels from one scripted flow*.
        from each synthesis.
      - Minor
      - Both outlines are fixed as numbers: a partition die of 1,633.92 x
-       1,632.96 um (2.668 mm2) and a top of 6,686.88 x 1,874.46 um.
+       1,632.96 um (2.668 mm2) and a top of 6,684.48 x 1,874.46 um.
      - Runs P9 and T7
    * - R-8
      - ``pix_sof`` reaches every partition pin and is not read there.

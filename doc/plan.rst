@@ -372,32 +372,33 @@ removed only with the next RTL change that a run's report calls for.
 Top
 ~~~
 
-The four partitions stand in a row at R0, 30 um apart and 30 um from the
-north, west and east edges. A strip about 210 um high along the south edge
-holds the top's logic. The outline script rounds the spacing to whole
-routing tracks (0.48 um across, 0.42 um up) and the strip to whole rows, so
-that the partitions' pins land on the top's tracks. With partitions of
-1,633.92 x 1,632.96 um the outline is:
+The four partitions stand in a row at R0, with channels and margins of at
+most 30 um to each other and to the north, west and east edges. A strip
+about 210 um high along the south edge holds the top's logic. The outline
+script takes the spacing in whole routing tracks (0.48 um across, 0.42 um
+up), rounded down, and the strip in whole rows, so that the partitions' pins
+land on the top's tracks. With partitions of 1,633.92 x 1,632.96 um the
+outline is:
 
-* spacing across 63 tracks (30.24 um), north margin 71 tracks (29.82 um),
+* spacing across 62 tracks (29.76 um), north margin 71 tracks (29.82 um),
   south strip 56 rows (211.68 um)
-* width 4 x 1,633.92 + 5 x 30.24 = 6,686.88 um
+* width 4 x 1,633.92 + 5 x 29.76 = 6,684.48 um
 * height 211.68 + 1,632.96 + 29.82 = 1,874.46 um
 * area 12.53 mm2, within the locked 12.9 mm2
-* aspect ratio 6,686.88 / 1,874.46 = 3.57
+* aspect ratio 6,684.48 / 1,874.46 = 3.57
 
-Partition q has its lower left corner at (30.24 + 1,664.16q, 211.68) um. The
-channels between partitions are plain and 30.24 um wide. The band along the
+Partition q has its lower left corner at (29.76 + 1,663.68q, 211.68) um. The
+channels between partitions are plain and 29.76 um wide. The band along the
 north edge, 29.82 um high, holds the input buffers of the pixel ports, each
 data bus above its partition, and the buffered ``pix_valid`` and
 ``pix_sof`` nets to the four partitions. Only ``pix_valid`` and ``pix_sof``
-also run down the central channel (x = 3,328.32 to 3,358.56 um), on upper
+also run down the central channel (x = 3,327.36 to 3,357.12 um), on upper
 metal, to the slot manager.
 
 In the south strip, the decoder and the decision port registers are at the
 west end, the slot manager at the centre, and each framer below its
 partition's output pins, next to its lane pins. The strip covers
-6,686.88 x 211.68 = 1,415,500 um2. In run T6 the top's 49,640 cells took
+6,684.48 x 211.68 = 1,415,000 um2. In run T6 the top's 49,640 cells took
 961,000 um2, 56% of the core outside the partitions. The strip also
 carries the buses that run along it, the 78 bits of ``cfg_*`` from the west
 end and the 11 bits of ``wr_*`` from the centre to all four partitions.
