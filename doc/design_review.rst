@@ -70,9 +70,9 @@ levels from one scripted flow*.
        delays at slow and fast. It fails when the bypass is removed, and
        passes through all 20 chains on runs P9 and T7, and P10 and T8.
    * - DR-6
-     - At 3 or 2 pixels per cycle a frame decodes in 342 or 512 cycles
+     - At 3 or 2 pixels per cycle a frame decodes in 596 or 512 cycles
        against one accepted frame every 258, so the accepted rate settles
-       near 351 or 234 kHz.
+       near 201 or 234 kHz.
      - Serious
      - None in the design. The specification states that only 4 meets the
        target, and a smaller value leaves the target open with its figure.

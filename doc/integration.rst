@@ -367,8 +367,10 @@ Configuration master
    write all 256 rows of every quadrant before frames are accepted. A core
    reset keeps the pedestals but returns the registers and the settings
    version to their reset values, so send the registers again after it.
-   Load pedestals between bursts, because each row written while a frame is
-   decoded takes the whole throughput margin of that frame.
+   Load pedestals and send register packets between bursts, because each
+   row written while a frame is decoded takes the whole throughput margin of
+   that frame, and each register packet committed during a burst delays the
+   next slot by at least 16 cycles.
 
 Open items
 ----------

@@ -45,8 +45,9 @@ Release timing
    sampled high, starting at 1. The logic of the domain is out of reset
    after edge 3. The first pixel word, decision or downlink word that is
    accepted is the one sampled at edge 4 of ``core_clk``. Anything presented
-   earlier is ignored. ``lane<q>_valid`` stays low up to edge 4 of
-   ``link_clk``, so the first lane transfer is at edge 5 at the earliest.
+   earlier is ignored and not counted. ``lane<q>_valid`` stays low up to
+   edge 4 of ``link_clk``, so the first lane transfer is at edge 5 at the
+   earliest.
 
 Minimum length
    Hold each reset low for at least 4 cycles of ``core_clk`` and 4 cycles of
@@ -69,7 +70,7 @@ Core reset alone
    last), then presents one closing word with ``last`` and the cut flag (see
    `Lane frames`_). This holds also when the lane presents no word because
    its FIFO is empty. Because the link side sees the reset through a
-   synchronizer, it may send a few more words of the frame first, so a cut
+   synchronizer, it may send up to two more words of the frame first, so a cut
    frame is always a leading part of the whole frame followed by the closing
    word. The link side then stays idle until the core reset has ended and a
    new frame arrives.
@@ -84,7 +85,9 @@ Link reset alone
    the first frame whose first payload word arrives after it has seen the
    link reset end. The first frame that the lane sends after each link reset
    that its core side saw outside its own reset has the discard flag set in
-   its header, whether or not data were discarded.
+   its header, whether or not data were discarded. A core reset clears a
+   discard flag that no frame has carried yet. After a link reset that
+   overlapped a core reset, the discard flag of the first frame is free.
 
 Both resets
    Each domain behaves as above, and no closing word is sent, because the
@@ -278,7 +281,10 @@ Decision timing
    frame's allocation, and one presented one cycle before, with it, or
    later is applied after it. In particular a slot that is vetoed in cycle
    t can be taken by a frame that starts in cycle t+2. The bench measures
-   this figure as ``slot_release_cycles``.
+   this figure as ``slot_release_cycles``. The last word of a frame, sampled
+   in cycle s+127, ends its write in cycle s+128. A break by ``pix_valid``
+   low sampled in cycle b is applied in cycle b+1, after a decision applied
+   in that cycle.
 
 Pairs that meet
    The outcome of each pair of events on one slot follows from the rules
@@ -336,7 +342,8 @@ four bits are not 0xC are ignored.
 A header with another count, a nonzero reserved bit, or a zero mask makes the
 packet bad at once, and the decoder looks for a header again from the next
 word. An address word with a nonzero bit in 15:5 names an address outside
-the map, so the packet is bad. Bits 15:8 of a row word are ignored. A packet has no time-out, so a packet cut
+the map, so the packet is bad, but it still runs to its check word and is
+counted once. Bits 15:8 of a row word are ignored. A packet has no time-out, so a packet cut
 short takes the next words of the downlink as its own and most likely fails
 its check. The check word is the CRC-16 with polynomial 0x1021, initial value
 0xFFFF, no reflection and no final inversion, over all earlier words of the
@@ -349,17 +356,27 @@ selected quadrant and then increments the 8-bit settings version, which
 wraps. Every quadrant takes the new version, including those outside the
 mask. Each partition applies the staged settings together at its next slot
 start, or at once when it holds no slot to read, so that every pixel of a
-slot is decoded with the settings applied at that slot's start, including
-the pixels still in the pipeline when the next slot starts. Where two
+slot is decoded with the settings applied at that slot's start. With a
+commit pending, the next slot waits until the previous slot has left the
+decode pipeline. At 4 pixels per cycle that costs 16 cycles when the lane
+keeps up, and more when the lane holds the output back, so send register
+packets between bursts. Where two
 commits arrive before a slot start, the slot is decoded with the later set
 and reports the later version. The version that was applied at a slot's start is sent at the end
 of that frame's payload.
 
+A packet's operations take effect in the partitions within 12 core cycles
+after its check word is sampled: register writes in the staging copy, the
+commit as pending settings and a pedestal row in the memory. A core reset
+before then can lose them. Pedestal memory keeps only the rows already
+written.
+
 A good pedestal packet writes one row of the pedestal memory of each selected
 quadrant. The write takes a cycle in which decode does not read that memory,
 and decode pauses for one pair of cycles to give it. It takes effect from
-the next read of that row. A frame during whose decode a pedestal row was
-written carries the pedestal flag at the end of its payload.
+the next read of that row. A frame during whose decode a row of its own
+quadrant's pedestal memory was written carries the pedestal flag at the end
+of its payload.
 
 Quadrant registers
    All registers are 16 bits. Reset values give unit gain, no offset, and
@@ -399,11 +416,13 @@ Quadrant registers
       * - 6 + 2w
         - ``WIN<w>_LO``
         - 0x0000
-        - ``{3'b0, y0[4:0], 3'b0, x0[4:0]}``
+        - ``{3'b0, y0[4:0], 3'b0, x0[4:0]}`` (bits 15:13 and 7:5 are
+          ignored)
       * - 7 + 2w
         - ``WIN<w>_HI``
         - 0x1F1F (w = 0), 0x0000
-        - ``{3'b0, y1[4:0], 3'b0, x1[4:0]}``
+        - ``{3'b0, y1[4:0], 3'b0, x1[4:0]}`` (bits 15:13 and 7:5 are
+          ignored)
 
    Addresses 14 to 31 are not in the map. x is the column and y the row.
    Window bounds are inclusive. A window whose x0 > x1 or y0 > y1 holds no
@@ -450,7 +469,8 @@ flag (1 bit), then zeros up to the end of the 64-bit word. The bits run from
 bit 63 of a partition output word downwards and continue into the next word.
 A frame with no kept pixel is one word that starts with the end code. A
 pedestal row is taken as written during a frame's decode when it is written
-between the first and the last memory read of that frame.
+between the first and the last memory read of that frame. For a frame that
+keeps no pixel the flag carries no meaning.
 
 Reading skips each run of 16 pixels (half a row) that lies outside every
 enabled window, so a frame whose windows cover part of the rows takes less
@@ -510,7 +530,8 @@ lane sends 40 bits per core cycle. With frames every 129 cycles and every
 second frame accepted, one accepted frame arrives every 258 cycles. The
 block then delivers every accepted frame, at 465 kHz or more, when each
 frame's lane output is at most 60% of the raw sample bits, no pedestal row
-is loaded during the burst, and one limit holds for the whole frame: either
+is loaded and no register packet is committed during the burst, and one
+limit holds for the whole frame: either
 no run of four rows that are read holds more than 62.5% of their raw bits
 (the reader sets the pace), or every such run holds at least 62.5% (the
 lane sets the pace). A frame that puts dense rows ahead of a long run of
@@ -640,11 +661,16 @@ Read commands
    tag queue at two. The partition reads one slot at a time
    in pairs of cycles, bank A on odd cycles and bank B on even ones, so a
    read never meets a write on one macro. In each group of 16 pixels it
-   reads pixels 0-3, 8-11, 4-7 and 12-15. It starts the next slot in the
-   cycle after the last read of the previous one.
+   reads pixels 0-3, 8-11, 4-7 and 12-15. A slot starts at its first memory
+   read, which is when pending settings are applied. The partition starts
+   the next slot in the cycle after the last read of the previous one, or,
+   when a commit is pending, once the previous slot has left the decode
+   pipeline.
 
 Configuration bus
-   Operations arrive one per cycle at most. A pedestal row write may come
+   Operations arrive one per cycle at most. Bits of ``cfg_addr`` and
+   ``cfg_data`` that an operation does not use are ignored. A pedestal row
+   write may come
    at any time, at most one every seven cycles; the partition holds it and
    writes it in the next pair of cycles in which decode does not read the
    pedestal memory, pausing decode for that pair. A commit makes the staged
@@ -653,5 +679,6 @@ Configuration bus
 
 Output stream
    A word is transferred when ``out_valid`` and ``out_ready`` are both high.
-   Every slot that is read gives exactly one run of words that ends with
+   Once ``out_valid`` is high, it and the word stay unchanged until the
+   transfer. Every slot that is read gives exactly one run of words that ends with
    ``out_last``.

@@ -40,7 +40,9 @@ A frame passes these units in each partition:
    reads pixels 0-3, 8-11, 4-7 and 12-15, and a reorder buffer of four half
    words restores raster order. It skips every half row that lies outside
    all enabled windows. Pauses are always whole pairs, so the bank phase is
-   kept, and the next slot starts in the cycle after the last read.
+   kept, and the next slot starts in the cycle after the last read. With a
+   commit pending it starts only once the previous slot has left the decode
+   pipeline, 16 cycles later when the lane keeps up.
 4. The pedestal macro is read in step with the slot, one row of four
    pedestals for each half word. Gain code 00 subtracts the pixel's
    pedestal, and codes 01 and 11 subtract the quadrant's offset for that
@@ -65,8 +67,8 @@ that no frame is decoded with two sets of settings.
 decode datapath from the reorder buffer to the packer. The memory reads stay
 64 bits wide for every value, and a narrower datapath makes the reader pause
 in whole pairs while the reorder buffer is full. A full frame then decodes
-in 1,024 / ``PIXELS_PER_CYCLE`` cycles, rounded up. Only the value 4 meets
-the throughput budget below.
+in 256 cycles at 4 pixels per cycle, 596 at 3 and 512 at 2. Only the value
+4 meets the throughput budget below.
 
 Top
 ~~~
@@ -697,9 +699,13 @@ Frames every 129 cycles with every second frame accepted give one accepted
 frame every 258 cycles, which is 120 MHz / 258 = 465 kHz. A full frame
 decodes in 1,024 / 4 = 256 cycles, which leaves 2 cycles of margin. This is
 why reads never wait on writes and successive slots follow with no gap. At
-3 or 2 pixels per cycle a frame takes 342 or 512 cycles, and the accepted
-rate would settle near 351 or 234 kHz. Note that each pedestal row written
-during a frame's decode takes a pair of cycles, which is the whole margin.
+3 or 2 pixels per cycle a frame takes 596 or 512 cycles, and the accepted
+rate would settle near 201 or 234 kHz. Note that each pedestal row written
+during a frame's decode takes a pair of cycles, which is the whole margin,
+and each register packet committed during a burst delays the next slot
+start by at least 16 cycles. With a one-pair packet during every accepted
+frame, accepted frames are lost, and with one during every fourth the rate
+is 461 kHz.
 
 A lane carries 32 bits at 150 MHz, which is 40 bits per core cycle. A frame
 at 60% of its 16,384 raw sample bits is 9,830 payload bits plus 128 bits of
