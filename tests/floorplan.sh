@@ -34,7 +34,9 @@ read_db $database
 set block [ord::get_db_block]
 set track [expr {round(0.48 * [\$block getDbUnitsPerMicron])}]
 set die [\$block getDieArea]
-\$block setDieArea [odb::Rect [\$die xMin] [\$die yMin] [expr {[\$die xMax] + 5 * \$track}] [\$die yMax]]
+set wide [odb::Rect]
+\$wide init [\$die xMin] [\$die yMin] [expr {[\$die xMax] + 5 * \$track}] [\$die yMax]
+\$block setDieArea \$wide
 set moved 0
 foreach inst [\$block getInsts] {
   if {[regexp {u_quad(\d)\$} [\$inst getName] -> index]} {
