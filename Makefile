@@ -181,9 +181,10 @@ clock-report-eco: $(SRAM_VIEWS) signoff-quad-eco signoff-top-eco
 	  BLOCK_LIBERTY_FAST=$(ECO_QUAD_HOME)/abstract/roi_quad_fast.lib \
 	  bash scripts/clock_report.sh $(ECO_TOP_RESULTS)/6_final.odb constraints/roi_top.func.sdc constraints/roi_top.shift.sdc
 
-# Footprint of each level against release 1.0's: outline, pins and their order, supply feed points and macros
-# equal, so that a later release's views drop in for 1.0's. The references in runs/footprint were written by
-# footprint-reference from the final databases of a rebuild of tag v1.0.
+# Footprint of each level against its reference: outline, pins and their order, supply feed points and macros
+# equal, so that a later release's views drop in for the reference's. The partition's reference was written by
+# footprint-reference from the final database of a rebuild of tag v1.0. The top's was written from the placed top of
+# the layout with 29.76 um channels, since its outline and every pin east of the west edge moved with them.
 FOOTPRINT_REFERENCE = runs/footprint
 footprint: quad-final top-final
 	bash scripts/check_footprint.sh roi_quad $(QUAD_RESULTS)/6_final.odb $(FOOTPRINT_REFERENCE)/roi_quad.txt
