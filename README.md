@@ -19,6 +19,37 @@ run's databases.
 
 ## Status
 
+The RTL of this commit is not signed off. After release 1.1 it mends two
+faults, each with a directed bench in `tests/directed.sh` that fails on
+release 1.1's RTL: the slot manager now frees a slot that a tag wrap
+releases even when a lower slot is free, and a partition keeps a copy of
+the committed settings, so a register write after a pending commit no
+longer holds its next slot. The top's channels and margins are now 29.76 um
+(62 tracks) in place of 30.24 um, its die 6,684.48 x 1,874.46 um, and
+`make signoff` runs the floorplan check of both placed levels, which now
+fails a channel or margin over 30 um. The partition's placer takes a step
+bound of 1.02, since the stock bound stopped the new netlist's placement
+(*Layout of the slot and settings mends*, among the run records).
+
+Both levels are being laid out again from synthesis by one `make signoff`
+(runs P20, T19, P20-E and T19-E). When this commit was made, P20 was
+signed off and the top was in detailed routing:
+
+| Figure | Target | P20 (partition, frozen) | T19 (top, frozen) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, one pin over its capacitance limit (`u_ped_mem` `A_DOUT[33]`, 69.72 fF against 64 fF at slow); 27 other checks pass | not reached |
+| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept | +0.457 / +0.055 / +0.034 ns | not reached |
+| Power at full load | at most 89.2 mW (partition ECO) | 83.479 mW | not reached |
+| Static IR drop | 1.0% (partition) | 0.061% | not reached |
+| Channels and margins of the top | at most 30 um | - | 29.76 um across, 29.82 um north, on the placed top (floorplan check passes) |
+| Directed benches | pass | pass (`tests/directed.sh`) | pass |
+
+Until the run ends and its levels pass, release 1.1 (below) is the
+signed-off design, with release 1.1's RTL. The items of this layout that
+are open are listed under "Left open after release 1.1" below.
+
+### Release 1.1
+
 Release 1.1 is made and tagged `v1.1`; release 1.0 is tagged `v1.0`.
 Release 1.1 recovers power at release 1.0's outlines, pins, memories and
 supply feeds, so that its views drop in for 1.0's. What it changes, with
@@ -125,6 +156,19 @@ Left open in release 1.1:
   the breakdown from sign-off's power of the top after the late update of
   release 1.0 (T10r-E).
 
+Left open after release 1.1:
+
+- the new layout (P20, T19, P20-E, T19-E) has not ended: P20's one
+  capacitance miss at the pedestal memory's `A_DOUT[33]`, whose four
+  capture registers stand about 180 um east of the pin, stands in the
+  pending list; the repair rounds did not mend it, and an ECO round on the
+  routed partition is the next step. The top, both ECOs, the own checks and
+  the hand-off views of this layout have not been run to their end.
+- the placer's divergence test can stop a later partition netlist at any
+  step bound, since the channel regions start below its overflow threshold.
+- the function checks' testbench holds no test of the two mended faults,
+  since that testbench is kept unchanged; the directed benches cover them.
+
 To rebuild release 1.1: `git checkout v1.1`, then `make release` in a
 clone with an empty `build/` (the Makefile sets its own parallelism). A
 second release run at 4050f95, whose files differ from the tag's only in
@@ -211,7 +255,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
+| `make ci` | The test command: testbench, coverage and mutants through `signoff`, the partition at 2, 3 and 4 pixels per cycle, the directed benches of a tag wrap and of a pending commit (`tests/directed.sh`), the partition through global placement with the floorplan check, the early sign-off checks of both levels, the four-state reset simulation, and the bad inputs of the own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, with the top built on views of the routed partition, then `signoff run` on each level and the project's own checks. It runs six jobs side by side (`SIGNOFF_JOBS`) with pinned thread counts, whatever `-j` is given, and took about 5 h 10 min on 15 cores in release 1.0's run. In 1.1's record run it took 6 h 53 min with the partition's stages up to the clock tree already built (about 7 h 5 min expected from an empty `build/`), of which the scan shift's timed simulations after the last sign-off took about 2 h 30 min; with the scan shift on the logic that can reach a shift they took 33 minutes on that run's frozen levels. |
 | `make release` | The release run: `make signoff` with `signoff run --release` at every level, frozen and ECO, then `make handoff`. Sign-off then holds each level's figures to the record in `runs/signoff.csv`, so a `make signoff` of the same commit writes the record first, and the record is committed. Release 1.0's run took 5 h 17 min. Release 1.1's took 6 h 21 min without its stop, with the whole-netlist scan shift of its commit (6,247 s and 6,282 s, side by side); with the shorter scan shift of the tag it is expected to take about 5 h 20 min. |
 | `make quad-final`, `make top-final` | Each level to its final database and GDS |
@@ -241,6 +285,7 @@ each has been seen to fail on a bad input:
 | TopMetal2 wide-line spacing | `scripts/tm2_spacing.py` | two lines 4 um apart (`tests/tm2_spacing.sh`) |
 | Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run outside CI on final databases) |
 | No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
+| Floorplan targets of each placed level: utilization, keep-outs, pin sides, memory column, partition row with channels and margins of at most 30 um, routing and supply pin layers, scan chains | `scripts/check_floorplan.tcl` (CI on the partition, `make signoff` on both levels) | channels and margins of 30.24 um (`make floorplan-test`, run outside CI on a placed top) |
 | Footprint equal to release 1.0's: outline, pins with their shapes and edge order, supply feed points, macros | `scripts/check_footprint.sh` | one signal pin moved by 2 um (`make footprint-test`, run outside CI on a final database) |
 | Router markers in the repair rounds' stop rule | `flow/common/route_markers.tcl` | a report whose markers name no net, a stage without a report, and a count read as zero (`tests/route_markers.sh`) |
 
