@@ -804,6 +804,72 @@ that decided something.
      - 0
      - 872,146
      - Release runs
+   * - PG1
+     - 593baf8 to 03a7d0f
+     - ``roi_quad`` with the settings copy, placer step bound 1.05 (stock)
+     - global placement stopped (GPL-0307 at iteration 220)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Layout of the slot and settings mends
+   * - PG2
+     - 593baf8 to 03a7d0f
+     - ``roi_quad``, step bound 1.03, at 8 and 14 threads
+     - global placement stopped (GPL-0307 at iteration 320)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Layout of the slot and settings mends
+   * - PG3
+     - 593baf8 to 03a7d0f
+     - ``roi_quad``, step bound 1.04
+     - placement, 96% routability inflation
+     - -0.887
+     - -2.486
+     - -0.709 / -0.297 (before the tree)
+     - 
+     - 
+     - 652,019
+     - Layout of the slot and settings mends
+   * - PG4
+     - 593baf8 to 03a7d0f
+     - ``roi_quad``, step bound 1.02 (taken)
+     - placement
+     - +0.208
+     - 0
+     - -0.704 / -0.296 (before the tree)
+     - 
+     - 
+     - 646,500
+     - Layout of the slot and settings mends
+   * - P20
+     - 1b004b2 (design and flow files)
+     - ``roi_quad`` with both mends, ``make signoff`` from synthesis
+     - sign-off SIGNOFF FAIL: electrical, one memory output pin at 69.72 fF against 64 fF; four rounds, the stop rule not passed on that pin; 83.479 mW
+     - +0.457
+     - 0
+     - +0.055 / +0.034
+     - 0
+     - 0
+     - 700,160
+     - Layout of the slot and settings mends
+   * - T19
+     - 1b004b2 (design and flow files)
+     - ``roi_top`` on P20's views, 29.76 um channels
+     - detailed route when the run was last read; floorplan check of the placed top passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Layout of the slot and settings mends
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database
