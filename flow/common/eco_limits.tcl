@@ -66,10 +66,11 @@ proc eco_buffer_limits {fraction} {
         set port $bterm
       }
     }
+    # A memory's output takes its buffer at the memory's pin, so that the pin drives only the buffer
     if {$port ne ""} {
       lassign [$port getFirstPinLocation] - x y
-    } elseif {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
-      puts "Limits: $pin at $value against $limit has no cell driver to buffer"
+    } elseif {$driver eq ""} {
+      puts "Limits: $pin at $value against $limit has no driver to buffer"
       continue
     } else {
       lassign [$driver getAvgXY] - x y
