@@ -859,6 +859,17 @@ that decided something.
      - 0
      - 700,160
      - Layout of the slot and settings mends
+   * - PE1
+     - memory-driven limit repair (after 9dd89da)
+     - ``roi_quad`` trial: one more repair round on a copy of P20's last round
+     - round's stop rule passes, not filled or signed off
+     - +0.486 (stop rule)
+     - 0
+     - +0.030 (stop rule)
+     -
+     - 0 (router)
+     -
+     - Layout of the slot and settings mends
    * - T19
      - 1b004b2 (design and flow files)
      - ``roi_top`` on P20's views, 29.76 um channels

@@ -136,7 +136,22 @@ memory's pin. Every repair round saw the miss and left it:
 
 The rounds' limit repair buffered only nets driven by a cell or an input
 port. It now also buffers a net driven by a memory, with the buffer at the
-memory's pin. Release 1.1's partition met the limit by its placement alone.
+memory's pin (commit after 9dd89da). Release 1.1's partition met the limit
+by its placement alone. Trial PE1 ran one more round with that repair on a
+copy of P20's last round:
+
+.. code-block:: text
+
+   Limits: u_ped_mem/u_macro/A_DOUT[33] at 0.07 against 0.06,
+           u_ped_mem/limit_buffer19120 (sg13g2_buf_4) after u_ped_mem/u_macro
+   Limits: u_ped_mem/u_macro/A_DOUT[38] at 0.06 against 0.06,
+           u_ped_mem/limit_buffer19121 (sg13g2_buf_4) after u_ped_mem/u_macro
+   Repair check of 5_8_eco: PASS setup 0.486 ns (target 0.250), hold 0.030 ns,
+   slew 0, capacitance 0, fanout 0, clock slew 0, route markers 0
+
+PE1 was not filled, signed off or used by the top; P20 and the top built
+on it keep the miss until the partition is routed again with this
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +187,9 @@ the registers, 2.620, 1.153 and 1.681 ns at slow, fast and typical, equal
 the first writing), with their file times set back to their first writing.
 The top's later stages read these views. ``make signoff`` itself runs the
 floorplan check without that prerequisite.
+
+When this record was last read, T19's first repair round had read setup
+-0.299 ns, hold -0.025 ns and 136 slew misses on its routed database.
 
 Not run yet on this layout: the top's routing, sign-off and ECO, the
 partition ECO's sign-off, the own checks and the hand-off views.

@@ -161,8 +161,10 @@ Left open after release 1.1:
 - the new layout (P20, T19, P20-E, T19-E) has not ended: P20's one
   capacitance miss at the pedestal memory's `A_DOUT[33]`, whose four
   capture registers stand about 180 um east of the pin, stands in the
-  pending list; the repair rounds did not mend it, and an ECO round on the
-  routed partition is the next step. The top, both ECOs, the own checks and
+  pending list. The repair rounds skipped nets driven by a memory; they now
+  buffer them at the memory's pin, which cleared the miss in one trial
+  round on a copy of P20 (PE1), but P20 and the top on its views were built
+  before that change. The top, both ECOs, the own checks and
   the hand-off views of this layout have not been run to their end.
 - the placer's divergence test can stop a later partition netlist at any
   step bound, since the channel regions start below its overflow threshold.
