@@ -860,7 +860,7 @@ that decided something.
      - 700,160
      - Layout of the slot and settings mends
    * - PE1
-     - memory-driven limit repair (after 9dd89da)
+     - b04057d (memory-driven limit repair)
      - ``roi_quad`` trial: one more repair round on a copy of P20's last round
      - round's stop rule passes, not filled or signed off
      - +0.486 (stop rule)

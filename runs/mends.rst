@@ -136,7 +136,7 @@ memory's pin. Every repair round saw the miss and left it:
 
 The rounds' limit repair buffered only nets driven by a cell or an input
 port. It now also buffers a net driven by a memory, with the buffer at the
-memory's pin (commit after 9dd89da). Release 1.1's partition met the limit
+memory's pin (commit b04057d). Release 1.1's partition met the limit
 by its placement alone. Trial PE1 ran one more round with that repair on a
 copy of P20's last round:
 
