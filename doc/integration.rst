@@ -410,14 +410,14 @@ T8, whose floorplan and supply grid T17 keeps.
      - Figure
      - Run
    * - Outline of ``roi_top``
-     - 6,686.88 x 1,874.46 um
-     - T17
+     - 6,684.48 x 1,874.46 um (release 1.1: 6,686.88 um wide)
+     - T19, placed
    * - Outline of ``roi_quad``
      - 1,633.92 x 1,632.96 um
      - P18
    * - Lower left corner of partition q (R0)
-     - (30.24 + 1,664.16 q, 211.68) um
-     - T17
+     - (29.76 + 1,663.68 q, 211.68) um (release 1.1: 30.24 + 1,664.16 q)
+     - T19, placed
    * - TopMetal2 supply straps
      - 46 pairs, 10 um wide at a 40.49 um pitch, VSS from y = 21.52 um,
        and each VDD strap 5.2 um clear of the VSS strap below it
