@@ -873,13 +873,24 @@ that decided something.
    * - T19
      - 1b004b2 (design and flow files)
      - ``roi_top`` on P20's views, 29.76 um channels
-     - detailed route when the run was last read; floorplan check of the placed top passes
+     - second repair round when the machine ended the run; floorplan check of the placed top passes
+     - +0.117 (stop rule, first round)
+     - 
+     - -0.005 (stop rule, first round)
      - 
      - 
      - 
-     - 
-     - 
-     - 
+     - Layout of the slot and settings mends
+   * - P21
+     - 51e5057, sign-off again at f2410ca
+     - ``roi_quad``, ``make signoff`` from P20's filled route with the memory-driven limit repair
+     - sign-off SIGNOFF PASS, 28 checks; two rounds, the stop rule passes; 83.480 mW
+     - +0.456
+     - 0
+     - +0.054 / +0.040
+     - 0
+     - 0
+     - 700,153
      - Layout of the slot and settings mends
    * - T10-R
      - 76a412f

@@ -188,8 +188,83 @@ the first writing), with their file times set back to their first writing.
 The top's later stages read these views. ``make signoff`` itself runs the
 floorplan check without that prerequisite.
 
-When this record was last read, T19's first repair round had read setup
--0.299 ns, hold -0.025 ns and 136 slew misses on its routed database.
+T19's first repair round read setup -0.299 ns, hold -0.025 ns and 136
+slew misses on its routed database, and its second setup +0.117 ns, hold
+-0.005 ns and five clock pins over 0.2 ns. The machine ended the run in
+T19's second round; T19, P20-E's sign-off and T19-E were not finished,
+and the partition was routed again with the memory-driven limit repair
+(below).
 
-Not run yet on this layout: the top's routing, sign-off and ECO, the
-partition ECO's sign-off, the own checks and the hand-off views.
+Second layout run (P21, T20, P21-E and T20-E)
+---------------------------------------------
+
+A second ``make signoff`` ran in a fresh clone of commit 51e5057. Of its
+inputs, only ``flow/common/eco_limits.tcl`` differed from P20's, and only
+the repair rounds read it, so the partition's stages up to its filled
+route (``5_3_fillcell``) were taken from P20's build, byte for byte, with
+their file times set after the checkout in their first order; make then
+started at the partition's repair rounds. Each later stage ran from that
+point on, on the pinned thread counts of ``make signoff``.
+
+The rounds of P21 read, with the new repair buffering two memory outputs:
+
+.. code-block:: text
+
+   Limits: u_ped_mem/u_macro/A_DOUT[33] at 0.07 against 0.06,
+           u_ped_mem/limit_buffer17998 (sg13g2_buf_4) after u_ped_mem/u_macro
+   Limits: u_ped_mem/u_macro/A_DOUT[38] at 0.06 against 0.06,
+           u_ped_mem/limit_buffer17999 (sg13g2_buf_4) after u_ped_mem/u_macro
+   Repair rounds: 5_3_fillcell FAIL setup 0.350 ns (target 0.250), hold -0.153 ns,
+   slew 0, capacitance 2, fanout 4, clock slew 9, route markers 0
+   Repair rounds: 5_4_eco FAIL setup 0.471 ns (target 0.250), hold -0.091 ns,
+   slew 0, capacitance 0, fanout 1, clock slew 1, route markers 0
+   Repair rounds: 5_5_eco PASS setup 0.471 ns (target 0.250), hold 0.030 ns,
+   slew 0, capacitance 0, fanout 0, clock slew 0, route markers 0
+
+The stop rule passed after two rounds, where P20's four rounds ended on
+the memory pin. P21's first sign-off passed every item but one:
+``electrical`` failed its pending row, since nothing failed under it any
+more. The row was removed (commit f2410ca), the clone was brought to that
+commit, and ``make signoff`` started again in the same build: the
+partition's sign-off ran again, and the other levels went on from their
+last finished stage.
+
+.. code-block:: text
+
+   SIGNOFF PASS roi_quad: 28 passed; not applicable: lock, frozen, rebuilt,
+   levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P21
+     - P20
+     - Release 1.1 (P18)
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS, 30 checks (``--release``)
+   * - Setup WNS, slow
+     - +0.456 ns
+     - +0.457 ns
+     - +0.419 ns
+   * - Hold WNS, slow / fast
+     - +0.054 / +0.040 ns
+     - +0.055 / +0.034 ns
+     - +0.082 / +0.031 ns
+   * - Power, full load (typical)
+     - 83.480 mW
+     - 83.479 mW
+     - 82.967 mW
+   * - Static IR drop (VDD)
+     - 0.061%
+     - 0.061%
+     - 0.071%
+   * - Cell area
+     - 700,153 um2
+     - 700,160 um2
+     - 678,016 um2
+
+The ``lock`` check is not applicable in the clone, which has no lock
+beside it; ``make ci`` runs it.

@@ -7,18 +7,18 @@ roi_quad,bench_idle_end_ns,111200
 roi_quad,bench_idle_start_ns,106200
 roi_quad,bench_output_bits_pct,57.91
 roi_quad,bench_slot_release_cycles,2
-roi_quad,cell_area_um2,678016
+roi_quad,cell_area_um2,700153
 roi_quad,core_area_um2,2.64017e+06
 roi_quad,die_area_um2,2.66813e+06
 roi_quad,excepted_endpoints,0
 roi_quad,exceptions,4
-roi_quad,hold_slack_ns,0.031087
+roi_quad,hold_slack_ns,0.039562
 roi_quad,period_ns,8.333
-roi_quad,power_mw,82.9666
-roi_quad,setup_slack_ns,0.419194
-roi_quad,synth_cells,33960
-roi_quad,timed_endpoints,20734
-roi_quad,wire_length_um,2.74582e+06
+roi_quad,power_mw,83.4801
+roi_quad,setup_slack_ns,0.456367
+roi_quad,synth_cells,34449
+roi_quad,timed_endpoints,21712
+roi_quad,wire_length_um,2.71329e+06
 roi_quad-eco,bench_accepted_frame_rate_khz,465.14
 roi_quad-eco,bench_accepted_frames_lost,0
 roi_quad-eco,bench_full_load_end_ns,103211

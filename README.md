@@ -31,17 +31,19 @@ fails a channel or margin over 30 um. The partition's placer takes a step
 bound of 1.02, since the stock bound stopped the new netlist's placement
 (*Layout of the slot and settings mends*, among the run records).
 
-Both levels are being laid out again from synthesis by one `make signoff`
-(runs P20, T19, P20-E and T19-E). When this commit was made, P20 was
-signed off and the top was in detailed routing:
+The partition was laid out again from synthesis (P20), and routed again
+from P20's filled route once the repair rounds buffered memory-driven nets
+(P21); the top is being laid out on P21's views by the same
+`make signoff` (runs P21, T20, P21-E and T20-E). When this commit was
+made, P21 was signed off and the top was in detailed routing:
 
-| Figure | Target | P20 (partition, frozen) | T19 (top, frozen) |
+| Figure | Target | P21 (partition, frozen) | T20 (top, frozen) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, one pin over its capacitance limit (`u_ped_mem` `A_DOUT[33]`, 69.72 fF against 64 fF at slow); 27 other checks pass | not reached |
-| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept | +0.457 / +0.055 / +0.034 ns | not reached |
-| Power at full load | at most 89.2 mW (partition ECO) | 83.479 mW | not reached |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not reached |
+| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept | +0.456 / +0.054 / +0.040 ns | not reached |
+| Power at full load | at most 89.2 mW (partition ECO) | 83.480 mW | not reached |
 | Static IR drop | 1.0% (partition) | 0.061% | not reached |
-| Channels and margins of the top | at most 30 um | - | 29.76 um across, 29.82 um north, on the placed top (floorplan check passes) |
+| Channels and margins of the top | at most 30 um | - | 29.76 um across, 29.82 um north, on the placed top T19 (floorplan check passes) |
 | Directed benches | pass | pass (`tests/directed.sh`) | pass |
 
 Until the run ends and its levels pass, release 1.1 (below) is the
@@ -158,14 +160,11 @@ Left open in release 1.1:
 
 Left open after release 1.1:
 
-- the new layout (P20, T19, P20-E, T19-E) has not ended: P20's one
-  capacitance miss at the pedestal memory's `A_DOUT[33]`, whose four
-  capture registers stand about 180 um east of the pin, stands in the
-  pending list. The repair rounds skipped nets driven by a memory; they now
-  buffer them at the memory's pin, which cleared the miss in one trial
-  round on a copy of P20 (PE1), but P20 and the top on its views were built
-  before that change. The top, both ECOs, the own checks and
-  the hand-off views of this layout have not been run to their end.
+- the new layout (P21, T20, P21-E, T20-E) has not ended: the top, both
+  ECOs, the own checks and the hand-off views of this layout have not been
+  run to their end. P20's one capacitance miss at the pedestal memory's
+  `A_DOUT[33]` is gone in P21, whose repair rounds buffer a memory-driven
+  net at the memory's pin.
 - the placer's divergence test can stop a later partition netlist at any
   step bound, since the channel regions start below its overflow threshold.
 - the function checks' testbench holds no test of the two mended faults,
