@@ -892,6 +892,17 @@ that decided something.
      - 0
      - 700,153
      - Layout of the slot and settings mends
+   * - P21-E
+     - 51e5057
+     - ``roi_quad`` after the late kit update, on P21
+     - sign-off SIGNOFF PASS, 29 checks; no banned cell to swap, one round, the stop rule passes; 85.173 mW
+     - +0.281
+     - 0
+     - +0.269 / +0.072
+     - 0
+     - 0
+     - 701,340
+     - Layout of the slot and settings mends
    * - T10-R
      - 76a412f
      - ``roi_top`` trial: two repair rounds that keep unchanged nets' wires, on a copy of T10's routed database

@@ -266,5 +266,17 @@ last finished stage.
      - 700,160 um2
      - 678,016 um2
 
+P21-E, the late kit update on P21, swapped no banned cell, and its first
+repair round passed the stop rule (setup +0.281 ns, hold 0.000 ns at the
+round's check). Its sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS roi_quad-eco: 29 passed; not applicable: lock, rebuilt,
+   levels, faults, record
+
+with setup +0.281 ns, hold +0.269 / +0.072 ns at slow / fast, 85.173 mW
+(at most 89.2 mW), static IR drop 0.066% and 701,340 um2 of cells.
+
 The ``lock`` check is not applicable in the clone, which has no lock
 beside it; ``make ci`` runs it.

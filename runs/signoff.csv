@@ -27,18 +27,18 @@ roi_quad-eco,bench_idle_end_ns,111200
 roi_quad-eco,bench_idle_start_ns,106200
 roi_quad-eco,bench_output_bits_pct,57.91
 roi_quad-eco,bench_slot_release_cycles,2
-roi_quad-eco,cell_area_um2,679658
+roi_quad-eco,cell_area_um2,701340
 roi_quad-eco,core_area_um2,2.64017e+06
 roi_quad-eco,die_area_um2,2.66813e+06
 roi_quad-eco,excepted_endpoints,0
 roi_quad-eco,exceptions,4
-roi_quad-eco,hold_slack_ns,0.033215
+roi_quad-eco,hold_slack_ns,0.071989
 roi_quad-eco,period_ns,8.333
-roi_quad-eco,power_mw,84.6586
-roi_quad-eco,setup_slack_ns,0.414746
-roi_quad-eco,synth_cells,33960
-roi_quad-eco,timed_endpoints,20734
-roi_quad-eco,wire_length_um,2.74215e+06
+roi_quad-eco,power_mw,85.1731
+roi_quad-eco,setup_slack_ns,0.280973
+roi_quad-eco,synth_cells,34449
+roi_quad-eco,timed_endpoints,21712
+roi_quad-eco,wire_length_um,2.71385e+06
 roi_top,bench_accepted_frame_rate_khz,465.14
 roi_top,bench_accepted_frames_lost,0
 roi_top,bench_full_load_end_ns,103211

@@ -35,16 +35,17 @@ The partition was laid out again from synthesis (P20), and routed again
 from P20's filled route once the repair rounds buffered memory-driven nets
 (P21); the top is being laid out on P21's views by the same
 `make signoff` (runs P21, T20, P21-E and T20-E). When this commit was
-made, P21 was signed off and the top was in detailed routing:
+made, P21 and its ECO P21-E were signed off and the top T20 was in its
+repair rounds:
 
-| Figure | Target | P21 (partition, frozen) | T20 (top, frozen) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not reached |
-| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept | +0.456 / +0.054 / +0.040 ns | not reached |
-| Power at full load | at most 89.2 mW (partition ECO) | 83.480 mW | not reached |
-| Static IR drop | 1.0% (partition) | 0.061% | not reached |
-| Channels and margins of the top | at most 30 um | - | 29.76 um across, 29.82 um north, on the placed top T19 (floorplan check passes) |
-| Directed benches | pass | pass (`tests/directed.sh`) | pass |
+| Figure | Target | P21 (partition, frozen) | P21-E (partition, ECO) | T20 (top, frozen) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | not reached |
+| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept by the frozen level | +0.456 / +0.054 / +0.040 ns | +0.281 / +0.269 / +0.072 ns | not reached |
+| Power at full load | at most 89.2 mW (partition ECO) | 83.480 mW | 85.173 mW | not reached |
+| Static IR drop | 1.0% (partition) | 0.061% | 0.066% | not reached |
+| Channels and margins of the top | at most 30 um | - | - | 29.76 um across, 29.82 um north, on the placed top T19 (floorplan check passes) |
+| Directed benches | pass | pass (`tests/directed.sh`) | the same RTL | pass |
 
 Until the run ends and its levels pass, release 1.1 (below) is the
 signed-off design, with release 1.1's RTL. The items of this layout that
