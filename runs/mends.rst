@@ -278,5 +278,84 @@ round's check). Its sign-off:
 with setup +0.281 ns, hold +0.269 / +0.072 ns at slow / fast, 85.173 mW
 (at most 89.2 mW), static IR drop 0.066% and 701,340 um2 of cells.
 
+T20, the top, was built from synthesis on the views written from P21's
+final database. Its global route had no overflow, and detailed routing
+took 66 minutes. Its rounds read:
+
+.. code-block:: text
+
+   Repair rounds: 5_3_fillcell FAIL setup -0.087 ns (target 0.000), hold -0.033 ns,
+   slew 141, capacitance 1, fanout 2, clock slew 19, route markers 0
+   Repair rounds: 5_4_eco FAIL setup 0.138 ns (target 0.000), hold -0.007 ns,
+   slew 0, capacitance 1, fanout 1, clock slew 5, route markers 0
+   Repair rounds: 5_5_eco FAIL setup 0.191 ns (target 0.000), hold 0.031 ns,
+   slew 0, capacitance 0, fanout 0, clock slew 5, route markers 0
+   Repair rounds: 5_6_eco FAIL setup 0.191 ns (target 0.000), hold 0.031 ns,
+   slew 0, capacitance 0, fanout 0, clock slew 5, route markers 0
+
+The rounds ended at their limit of three with five clock pins over the
+rounds' own bound of 0.2 ns at slow, as release 1.1's top did; sign-off's
+clock slew check passes (94.0 ps at typical, at most 150 ps). T20-E, the
+late kit update on T20 and P21-E's views, swapped no banned cell; its
+first check read setup -0.279 ns with the updated wire capacitance, and
+its three rounds ended at setup +0.152 ns, hold +0.030 ns and seven clock
+pins over 0.2 ns. Their sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS roi_top: 29 passed; not applicable: lock, frozen, rebuilt,
+   faults, record
+   SIGNOFF PASS roi_top-eco: 30 passed; not applicable: lock, rebuilt,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T20
+     - T20-E
+     - Release 1.1 (T17 / T17-E)
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 / 32 checks (``--release``)
+   * - Setup WNS, slow
+     - +0.191 ns
+     - +0.152 ns
+     - +0.157 / +0.164 ns
+   * - Hold WNS, slow / fast
+     - +0.107 / +0.031 ns
+     - +0.061 / +0.030 ns
+     - +0.135 / +0.032, +0.142 / +0.031 ns
+   * - Output hold at the lane ports, fast
+     - +0.107 ns
+     - +0.092 ns
+     - +0.099 / +0.090 ns
+   * - Power, full load (typical), partitions included
+     - 381.46 mW
+     - 389.79 mW (at most 403.4 mW)
+     - 378.98 / 387.29 mW
+   * - Static IR drop (VDD)
+     - 0.673%
+     - 0.693%
+     - 0.68% / 0.70%
+   * - Cell area
+     - 875,152 um2
+     - 875,468 um2
+     - 871,787 / 872,146 um2
+
+The project's own checks ran in the same ``make signoff`` and passed on
+all four levels: the floorplan check of both placed levels (channels and
+margins of the top at most 30 um), scan shift of all 20 chains at slow
+and fast, flat timing (``func`` setup +0.191 ns on T20 and +0.152 ns on
+T20-E at slow, hold +0.031 and +0.030 ns at fast), the clock report,
+utilization (52.790% on P21, 52.835% on P21-E; top cell fill 49.544% and
+49.562%), hold buffers (2.18%, 2.29%, 0.39% and 0.40% of cell area),
+idle power (partition 5.2% and 5.3%, top 10.9% on T20 and 11.2% on
+T20-E, against 15%), TopMetal2 spacing, banned cells, the footprint
+against release 1.0's and the four-state reset simulation. The top's
+idle ratio stays above the 10% that release 1.1 aimed at, and stays in
+the pending list.
+
 The ``lock`` check is not applicable in the clone, which has no lock
 beside it; ``make ci`` runs it.

@@ -47,19 +47,19 @@ roi_top,bench_idle_end_ns,111200
 roi_top,bench_idle_start_ns,106200
 roi_top,bench_output_bits_pct,57.91
 roi_top,bench_slot_release_cycles,2
-roi_top,cell_area_um2,871787
-roi_top,core_area_um2,1.24434e+07
-roi_top,die_area_um2,1.25343e+07
+roi_top,cell_area_um2,875152
+roi_top,core_area_um2,1.24389e+07
+roi_top,die_area_um2,1.25298e+07
 roi_top,excepted_endpoints,1228
 roi_top,exceptions,15
-roi_top,hold_slack_ns,0.031641
+roi_top,hold_slack_ns,0.03058
 roi_top,max_delays_ns,6.666
 roi_top,period_ns,8.333
-roi_top,power_mw,378.975
-roi_top,setup_slack_ns,0.156658
-roi_top,synth_cells,32558
+roi_top,power_mw,381.462
+roi_top,setup_slack_ns,0.191036
+roi_top,synth_cells,32689
 roi_top,timed_endpoints,31394
-roi_top,wire_length_um,3.21141e+06
+roi_top,wire_length_um,3.25322e+06
 roi_top-eco,bench_accepted_frame_rate_khz,465.14
 roi_top-eco,bench_accepted_frames_lost,0
 roi_top-eco,bench_full_load_end_ns,103211
@@ -68,16 +68,16 @@ roi_top-eco,bench_idle_end_ns,111200
 roi_top-eco,bench_idle_start_ns,106200
 roi_top-eco,bench_output_bits_pct,57.91
 roi_top-eco,bench_slot_release_cycles,2
-roi_top-eco,cell_area_um2,872146
-roi_top-eco,core_area_um2,1.24434e+07
-roi_top-eco,die_area_um2,1.25343e+07
+roi_top-eco,cell_area_um2,875468
+roi_top-eco,core_area_um2,1.24389e+07
+roi_top-eco,die_area_um2,1.25298e+07
 roi_top-eco,excepted_endpoints,1228
 roi_top-eco,exceptions,15
-roi_top-eco,hold_slack_ns,0.030693
+roi_top-eco,hold_slack_ns,0.030323
 roi_top-eco,max_delays_ns,6.666
 roi_top-eco,period_ns,8.333
-roi_top-eco,power_mw,387.295
-roi_top-eco,setup_slack_ns,0.163575
-roi_top-eco,synth_cells,32558
+roi_top-eco,power_mw,389.79
+roi_top-eco,setup_slack_ns,0.151687
+roi_top-eco,synth_cells,32689
 roi_top-eco,timed_endpoints,31394
-roi_top-eco,wire_length_um,3.21094e+06
+roi_top-eco,wire_length_um,3.25266e+06
