@@ -357,5 +357,12 @@ against release 1.0's and the four-state reset simulation. The top's
 idle ratio stays above the 10% that release 1.1 aimed at, and stays in
 the pending list.
 
+``make handoff`` then wrote the views of all four levels in the same
+build and read each back: every level's check passed, and the setup and
+hold slack of the views with each corner's resolved constraints equalled
+sign-off's to within 1 ps in ``func`` and ``shift`` at every corner. The
+layout pictures in this folder were drawn from P21 and T20 by ``make
+pictures``.
+
 The ``lock`` check is not applicable in the clone, which has no lock
 beside it; ``make ci`` runs it.

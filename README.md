@@ -9,19 +9,19 @@ cut to its windows and packed, on one 32-bit lane per quadrant at 150 MHz.
 
 ![Routed partition](runs/roi_quad_routed.png)
 
-The routed partition of release 1.1 (run P18, whose database is byte for
-byte that of P17, from which the picture was drawn): the five
-memories stand against the west edge with their pins facing the two
-channels, the logic column runs east of them, and no signal wire crosses
-a memory on Metal5. The routed top (run T17, drawn from T16) is in
-`runs/roi_top_routed.png`. `make pictures` wrote both from the record
-run's databases.
+The routed partition of run P21, the partition of the current RTL: the
+five memories stand against the west edge with their pins facing the two
+channels, and the logic column runs east of them. The routed top (run
+T20, on P21's views) is in `runs/roi_top_routed.png`, and both placed
+levels beside them. `make pictures` wrote all four from that run's
+databases.
 
 ## Status
 
-The RTL of this commit is not signed off. After release 1.1 it mends two
-faults, each with a directed bench in `tests/directed.sh` that fails on
-release 1.1's RTL: the slot manager now frees a slot that a tag wrap
+The RTL of this commit is signed off at both levels, frozen and after the
+kit's late update, by `make signoff`; it is not a release. After release
+1.1 it mends two faults, each with a directed bench in `tests/directed.sh`
+that fails on release 1.1's RTL: the slot manager now frees a slot that a tag wrap
 releases even when a lower slot is free, and a partition keeps a copy of
 the committed settings, so a register write after a pending commit no
 longer holds its next slot. The top's channels and margins are now 29.76 um
@@ -33,23 +33,35 @@ bound of 1.02, since the stock bound stopped the new netlist's placement
 
 The partition was laid out again from synthesis (P20), and routed again
 from P20's filled route once the repair rounds buffered memory-driven nets
-(P21); the top is being laid out on P21's views by the same
-`make signoff` (runs P21, T20, P21-E and T20-E). When this commit was
-made, P21 and its ECO P21-E were signed off and the top T20 was in its
-repair rounds:
+(P21); the top was then laid out on P21's views (T20), and both took the
+kit's late update as an ECO (P21-E and T20-E). One `make signoff` at
+commit f2410ca, whose design and flow files are those of this commit,
+signed off all four levels and ran every own check on them
+(*Layout of the slot and settings mends*, sections "Layout run" and
+"Second layout run", among the run records). `runs/signoff.csv` holds its
+figures.
 
-| Figure | Target | P21 (partition, frozen) | P21-E (partition, ECO) | T20 (top, frozen) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | not reached |
-| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept by the frozen level | +0.456 / +0.054 / +0.040 ns | +0.281 / +0.269 / +0.072 ns | not reached |
-| Power at full load | at most 89.2 mW (partition ECO) | 83.480 mW | 85.173 mW | not reached |
-| Static IR drop | 1.0% (partition) | 0.061% | 0.066% | not reached |
-| Channels and margins of the top | at most 30 um | - | - | 29.76 um across, 29.82 um north, on the placed top T19 (floorplan check passes) |
-| Directed benches | pass | pass (`tests/directed.sh`) | the same RTL | pass |
+| Figure | Target | P21 (partition, frozen) | P21-E (partition, ECO) | T20 (top, frozen) | T20-E (top, ECO) |
+|---|---|---|---|---|---|
+| Sign-off (`make signoff`, not `--release`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Setup / hold WNS (hold slow / fast) | 0, and 0.25 ns of setup kept by the frozen partition | +0.456 / +0.054 / +0.040 ns | +0.281 / +0.269 / +0.072 ns | +0.191 / +0.107 / +0.031 ns | +0.152 / +0.061 / +0.030 ns |
+| Power at full load, sign-off | ECO at most 89.2 mW (partition), 403.4 mW (top) | 83.480 mW | 85.173 mW | 381.46 mW | 389.79 mW |
+| Idle against full-load standard-cell power | at most 15%; top ECO 10% in release 1.1's aim | 5.2% (2.773 of 53.489 mW) | 5.3% (2.917 of 55.161 mW) | 10.9% (5.161 of 47.514 mW) | 11.2% (5.491 of 49.070 mW): 10% missed, pending |
+| Static IR drop (VDD) | 1.0% (partition), 2.0% (top) | 0.061% | 0.066% | 0.673% | 0.693% |
+| Channels and margins of the top | at most 30 um | - | - | 29.76 um across, 29.82 um north, on the placed top T20 (floorplan check passes) | the same outline |
+| Outline, pins, memories and feeds equal to the reference (`scripts/check_footprint.sh`) | partition: release 1.0's; top: the placed top of T19, 2.40 um narrower than 1.0's | equal | equal | equal | equal |
+| Own checks | pass | pass | pass | pass | pass |
+| Directed benches (`tests/directed.sh`) | pass | pass | the same RTL | pass | the same RTL |
+| Hand-off views, each read back (`make handoff`) | every view | written and read back, timing equal to sign-off | written and read back, timing equal to sign-off | written and read back, timing equal to sign-off | written and read back, timing equal to sign-off |
 
-Until the run ends and its levels pass, release 1.1 (below) is the
-signed-off design, with release 1.1's RTL. The items of this layout that
-are open are listed under "Left open after release 1.1" below.
+The own checks that passed on all four levels: the floorplan check of
+both placed levels, scan shift (all 20 chains at slow and fast), flat
+timing, clock report, utilization (52.790% and 52.835%; top cell fill
+49.544% and 49.562%), hold buffers (2.18%, 2.29%, 0.39% and 0.40% of cell
+area), idle power, TopMetal2 spacing, banned cells and footprint, and the
+four-state reset simulation on the RTL. No release run (`make release`,
+with `--release`) has been made of this RTL; release 1.1 (below) is the
+last release, with release 1.1's RTL.
 
 ### Release 1.1
 
@@ -161,15 +173,18 @@ Left open in release 1.1:
 
 Left open after release 1.1:
 
-- the new layout (P21, T20, P21-E, T20-E) has not ended: the top, both
-  ECOs, the own checks and the hand-off views of this layout have not been
-  run to their end. P20's one capacitance miss at the pedestal memory's
-  `A_DOUT[33]` is gone in P21, whose repair rounds buffer a memory-driven
-  net at the memory's pin.
+- the top's idle ratio: 10.9% on T20 and 11.2% on T20-E, against the 10%
+  that release 1.1 aimed at; the specification's 15% holds. The item stays
+  in the pending list.
+- the repair rounds' stop rule did not pass at the top's last round in T20
+  (five clock pins over the rounds' bound of 0.2 ns at slow) nor in T20-E
+  (seven); sign-off's clock slew check passes on both.
 - the placer's divergence test can stop a later partition netlist at any
   step bound, since the channel regions start below its overflow threshold.
 - the function checks' testbench holds no test of the two mended faults,
   since that testbench is kept unchanged; the directed benches cover them.
+- P21-E's worst hold at slow (+0.269 ns) is far above P21's (+0.054 ns);
+  the cause was not looked into, and both pass.
 
 To rebuild release 1.1: `git checkout v1.1`, then `make release` in a
 clone with an empty `build/` (the Makefile sets its own parallelism). A
@@ -288,7 +303,7 @@ each has been seen to fail on a bad input:
 | Clock insertion, skew, memory lead | `scripts/clock_report.sh` | a database without a tree, a clock net without parasitics, a late memory clock, a late read enable and a slow partition clock edge (`tests/clock_report.sh`, run outside CI on final databases) |
 | No banned cell after the late kit update | `scripts/check_banned_cells.tcl` | a database with one cell swapped to a banned one |
 | Floorplan targets of each placed level: utilization, keep-outs, pin sides, memory column, partition row with channels and margins of at most 30 um, routing and supply pin layers, scan chains | `scripts/check_floorplan.tcl` (CI on the partition, `make signoff` on both levels) | channels and margins of 30.24 um (`make floorplan-test`, run outside CI on a placed top) |
-| Footprint equal to release 1.0's: outline, pins with their shapes and edge order, supply feed points, macros | `scripts/check_footprint.sh` | one signal pin moved by 2 um (`make footprint-test`, run outside CI on a final database) |
+| Footprint equal to its reference: outline, pins with their shapes and edge order, supply feed points, macros (the partition's is release 1.0's; the top's, written from a placed top with 29.76 um channels, is 2.40 um narrower than 1.0's) | `scripts/check_footprint.sh` | one signal pin moved by 2 um (`make footprint-test`, run outside CI on a final database) |
 | Router markers in the repair rounds' stop rule | `flow/common/route_markers.tcl` | a report whose markers name no net, a stage without a report, and a count read as zero (`tests/route_markers.sh`) |
 
 ## Documents
