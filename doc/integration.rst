@@ -199,12 +199,14 @@ the point that every port budget counts from. In flat timing the mean
 arrival at each partition's registers is within 0.16 ns of the top's.
 
 The Liberty views also carry a clock tree path for each clock pin. For
-``core_clk`` the top's views give a range that ends short of the top's
-latest registers at slow (4.698 against 4.775 ns) and covers none of them at
-fast (see `Figures`_), so take the insertion delays from the clock report's
-rows rather than from the views. The partition's views include the wire
-delay of its tree, but their mean register arrival at slow is 2.375 ns,
-against the 2.713 ns that the clock report measures on the layout.
+``core_clk`` the top's views give a rising-edge range that ends near the
+partition clock pins (1.608 to 1.721 ns at slow) and covers none of the
+top's registers (4.320 to 4.745 ns at slow), with a falling-edge maximum of
+4.685 ns at slow (see `Figures`_), so take the insertion delays from the
+clock report's rows rather than from the views. The partition's views
+include the wire delay of its tree, but their mean register arrival at slow
+is 2.620 ns, against the 2.909 ns that the clock report measures on the
+layout.
 
 Resets
 ~~~~~~
@@ -375,21 +377,27 @@ Configuration master
 Open items
 ----------
 
-Release 1.1 is made: one ``make release`` from a clean checkout signed
-off the partition P18, the top T17 on its views and both ECOs for the
-late kit update, P18-E and T17-E, under ``--release``, passed every own
-check of the project on all four, and wrote and read back every view
-described here (see *Release runs*, section "Release run of 1.1"). Its
-outline, pins with their shapes and edge order, supply feed points and
-macro placement equal release 1.0's at both levels, so its views drop in
-for 1.0's. These items are still open; none of them changes a view.
+The layout described here is not a release. One ``make signoff``, without
+sign-off's release bars (``--release``), signed off the partition P21, the
+top T20 on its views and both ECOs for the late kit update, P21-E and
+T20-E. The same make ran every own check of the project, and each passed on
+all four levels (see *Layout of the slot and settings mends*, section
+"Second layout run (P21, T20, P21-E and T20-E)"). ``make handoff`` then
+wrote every view described here and read each one back. Release 1.1 is
+still the last release. Its RTL differs from this layout's by the two
+faults mended since then. The partition's outline, pins with their shapes
+and edge order, supply feed points and macro placement equal those of
+releases 1.0 and 1.1. The top is 2.40 um narrower than in release 1.1,
+because its channels and margins are 29.76 um, and every pin off its west
+edge has moved. The top's views therefore do not drop in for release
+1.1's. These items are still open, and none of them changes a view.
 
-* The top's idle standard-cell power is 12.1% of its full load on T17-E,
-  against the 10% that release 1.1 aimed at; the specification's 15%
+* The top's idle standard-cell power is 10.9% of its full load on T20 and
+  11.2% on T20-E. Release 1.1 aimed at 10%, and the specification's 15%
   holds.
-* The repair rounds' own check reads one cloned clock gate of the
-  configuration decoder without parasitics; the clock report, which
-  escapes names first, reads it whole.
+* The repair rounds' own check reads one cloned clock gate and one cloned
+  clock net of the configuration decoder without parasitics. The clock
+  report, which escapes names first, reads them whole.
 * The scan shift and the hand-off's power table judge only databases
   inside the project, since they tie sign-off's parasitics and power to the
   database through sign-off's recorded inputs.
@@ -397,11 +405,11 @@ for 1.0's. These items are still open; none of them changes a view.
 Figures
 -------
 
-The figures come from release 1.1: P18 is the signed-off partition, T17 the
-top built on its views, and P18-E and T17-E their ECOs on the updated kit.
-Each of them is byte for byte the database of the record run of 1.1 (P17,
-T16, P17-E and T16-E). One row comes from the earlier run T7, and one from
-T8, whose floorplan and supply grid T17 keeps.
+The figures come from the layout described here: P21 is the signed-off
+partition, T20 the top built on its views, and P21-E and T20-E their ECOs
+on the updated kit. Where the top's outline and partition places changed,
+release 1.1's figure is given beside T20's. One row comes from the earlier
+run T7, and one from T8, whose TopMetal2 supply straps T20 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -411,151 +419,155 @@ T8, whose floorplan and supply grid T17 keeps.
      - Run
    * - Outline of ``roi_top``
      - 6,684.48 x 1,874.46 um (release 1.1: 6,686.88 um wide)
-     - T19, placed
+     - T20
    * - Outline of ``roi_quad``
      - 1,633.92 x 1,632.96 um
-     - P18
+     - P21
    * - Lower left corner of partition q (R0)
      - (29.76 + 1,663.68 q, 211.68) um (release 1.1: 30.24 + 1,664.16 q)
-     - T19, placed
+     - T20
    * - TopMetal2 supply straps
      - 46 pairs, 10 um wide at a 40.49 um pitch, VSS from y = 21.52 um,
        and each VDD strap 5.2 um clear of the VSS strap below it
-     - T8 (T17 has the same floorplan and grid)
+     - T8 (T20 has the same count, width, pitch and places, across its
+       narrower die)
    * - Supply pin shapes
      - The last 10 um of each strap at the west and east edges, 92 shapes
        for each net
-     - T17
+     - T20
    * - Static IR drop, partition
-     - 0.071% on VDD (0.85 mV), 0.074% on VSS (0.89 mV)
-     - P18
+     - 0.061% on VDD (0.73 mV), 0.052% on VSS (0.63 mV)
+     - P21
    * - Static IR drop, top, fed at the west and east strap ends
-     - 0.68% on VDD (8.17 mV), 0.82% on VSS (9.83 mV)
-     - T17
+     - 0.673% on VDD (8.08 mV), 0.752% on VSS (9.03 mV)
+     - T20
    * - ``core_clk`` to the top's registers, min / mean / max
-     - 4.401 / 4.561 / 4.879 ns slow, 1.788 / 1.872 / 2.013 ns fast
-     - T17, clock report
+     - 4.320 / 4.438 / 4.745 ns slow, 1.780 / 1.825 / 1.952 ns fast
+     - T20, clock report
    * - ``link_clk`` to the top's registers, min / mean / max
-     - 2.327 / 2.515 / 2.749 ns slow, 1.004 / 1.063 / 1.133 ns fast
-     - T17, clock report
+     - 2.431 / 2.638 / 2.916 ns slow, 1.074 / 1.134 / 1.213 ns fast
+     - T20, clock report
    * - ``core_clk`` to the partitions' clock pins
-     - 2.026 to 2.093 ns slow, 0.818 to 0.843 ns fast
-     - T17, clock report
+     - 1.683 to 1.796 ns slow, 0.670 to 0.709 ns fast
+     - T20, clock report
    * - Partition clock pin to its registers, min / mean / max
-     - 2.473 / 2.718 / 3.061 ns slow, 1.036 / 1.128 / 1.265 ns fast
-     - P18, clock report
+     - 2.664 / 2.909 / 3.241 ns slow, 1.122 / 1.233 / 1.360 ns fast
+     - P21, clock report
    * - Partition clock pin to its SRAM clock pins
-     - 1.694 to 2.011 ns slow, 0.694 to 0.823 ns fast
-     - P18, clock report
+     - 1.838 to 2.238 ns slow, 0.793 to 0.934 ns fast
+     - P21, clock report
    * - Mean arrival that the port budgets count from, ``core_clk``
-     - 4.561 ns slow, 2.828 ns typical, 1.872 ns fast
-     - T17
+     - 4.438 ns slow, 2.756 ns typical, 1.825 ns fast
+     - T20
    * - Mean arrival that the port budgets count from, ``link_clk``
-     - 2.515 ns slow, 1.580 ns typical, 1.063 ns fast
-     - T17
+     - 2.638 ns slow, 1.668 ns typical, 1.134 ns fast
+     - T20
    * - Mean arrival at each partition's registers against the top's, flat
        timing
-     - -0.147 to -0.081 ns slow, -0.021 to +0.005 ns fast
-     - T17 on P18
-   * - Clock tree path in the top's Liberty views, ``core_clk``
-     - 1.949 to 4.801 ns slow, 1.205 to 2.983 ns typical, 0.790 to 1.985 ns
+     - -0.133 to -0.019 ns slow, -0.003 to +0.035 ns fast
+     - T20 on P21
+   * - Clock tree path in the top's Liberty views, ``core_clk``, rising
+       edge
+     - 1.608 to 1.721 ns slow, 0.989 to 1.056 ns typical, 0.643 to 0.681 ns
+       fast (the falling edge's latest path at slow is 4.685 ns)
+     - T20
+   * - Clock tree path in the top's Liberty views, ``link_clk``, rising
+       edge
+     - 2.325 to 2.810 ns slow, 1.500 to 1.743 ns typical, 1.038 to 1.177 ns
        fast
-     - T17
-   * - Clock tree path in the top's Liberty views, ``link_clk``
-     - 2.188 to 2.610 ns slow, 1.402 to 1.621 ns typical, 0.959 to 1.087 ns
+     - T20
+   * - Clock tree path in the partition's Liberty views, rising edge
+     - 1.549 to 2.953 ns slow, 1.017 to 1.881 ns typical, 0.713 to 1.280 ns
        fast
-     - T17
-   * - Clock tree path in the partition's Liberty views
-     - 1.353 to 2.719 ns slow, 0.881 to 1.723 ns typical, 0.597 to 1.168 ns
-       fast
-     - P18
+     - P21
    * - Mean register arrival written beside the partition's views, which the
        top's tree was balanced to
-     - 2.377 ns slow, 1.515 ns typical, 1.031 ns fast
-     - P18
+     - 2.620 ns slow, 1.681 ns typical, 1.153 ns fast
+     - P21
    * - Worst setup and hold slack, partition
-     - Setup +0.419 ns slow, hold +0.082 ns slow and +0.031 ns fast
-     - P18
+     - Setup +0.456 ns slow, hold +0.054 ns slow and +0.040 ns fast
+     - P21
    * - Worst setup and hold slack, top (sign-off, partitions timed by their
        views)
-     - Setup +0.157 ns slow from the slot manager's write slot register to
-       a slot's clock gate, hold +0.135 ns slow and +0.032 ns fast
-     - T17
+     - Setup +0.191 ns slow from the slot manager's ``next_tag`` register to
+       a slot's clock gate, hold +0.107 ns slow and +0.031 ns fast
+     - T20
    * - Output hold slack at the top's lane ports, fast
-     - +0.099 ns
-     - T17
-   * - Largest load at slow, top (limit 600 fF)
-     - 534.3 fF, and no pin over the limit
-     - T17
+     - +0.107 ns
+     - T20
+   * - Load nearest its limit at slow, top
+     - 221.3 fF against 300 fF at a CRC register of lane 1, and no pin over
+       its limit
+     - T20
    * - Flat timing across the levels in ``func``
-     - Setup +0.157 ns slow, at the same slot manager path, hold +0.082 ns
+     - Setup +0.191 ns slow, at the same slot manager path, hold +0.054 ns
        slow and +0.031 ns fast
-     - T17 on P18
+     - T20 on P21
    * - Flat hold at the partitions' inputs
-     - +0.187 ns slow, +0.049 ns fast, both on ``pix_data``
-     - T17 on P18
+     - +0.467 ns slow, +0.156 ns fast, both on ``pix_data``
+     - T20 on P21
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, partition
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - P18, P18-E
+     - P21, P21-E
    * - Setup and hold slack with each corner's resolved constraints
        against sign-off, top
      - Equal to within 1 ps in ``func`` and ``shift`` at slow, typical
        and fast
-     - T17, T17-E
+     - T20, T20-E
    * - Setup slack at typical with the slow corner's resolved constraints,
        top
      - 1.575 ns against sign-off's 1.636 ns in ``func``
      - T7
    * - Standard-cell power of one partition at the typical corner, full
        load in sign-off's power check
-     - 53.68 mW (82.97 mW with its SRAMs)
-     - P18
+     - 54.19 mW (83.48 mW with its SRAMs)
+     - P21
    * - Idle standard-cell power of one partition against full load, idle
        power check
-     - 4.6% (2.412 of 52.963 mW)
-     - P18
+     - 5.2% (2.773 of 53.489 mW)
+     - P21
    * - Standard-cell power of the top's own cells at the typical corner,
        full load in sign-off's power check
-     - 47.11 mW
-     - T17
+     - 47.54 mW
+     - T20
    * - Idle standard-cell power of the top's own cells against full load,
        idle power check
-     - 11.7% (5.518 of 47.083 mW)
-     - T17
+     - 10.9% (5.161 of 47.514 mW)
+     - T20
    * - Power of the whole block at full load, SRAMs included
-     - 378.98 mW at the typical corner
-     - T17 on P18
+     - 381.46 mW at the typical corner
+     - T20 on P21
    * - Scan chain lengths
-     - 1,148, 1,148, 1,148 and 1,149 registers in each partition, 2,038,
-       2,039 and 2,039 on chains 16 to 18, and 629 on chain 19
-     - P18, T17
-   * - Sign-off verdict, ``--release``
-     - PASS for the partition and for the top
-     - P18, T17
+     - 1,189 registers on each chain of a partition, 2,038, 2,039 and
+       2,039 on chains 16 to 18, and 629 on chain 19
+     - P21, T20
+   * - Sign-off verdict, without ``--release``
+     - PASS for the partition (28 checks) and for the top (29 checks)
+     - P21, T20
    * - Sign-off of the partition's ECO on the updated kit
-     - PASS under ``--release``, with setup +0.415 ns slow and hold
-       +0.088 ns slow and +0.033 ns fast
-     - P18-E
+     - PASS without ``--release`` (29 checks), with setup +0.281 ns slow
+       and hold +0.269 ns slow and +0.072 ns fast
+     - P21-E
    * - Power of one partition at full load on the updated kit, SRAMs
        included
-     - 84.66 mW; idle standard-cell power 4.7% (2.588 of 54.638 mW)
-     - P18-E
+     - 85.17 mW, and idle standard-cell power 5.3% (2.917 of 55.161 mW)
+     - P21-E
    * - Sign-off of the top's ECO on the updated kit
-     - PASS under ``--release``, with setup +0.164 ns slow and hold
-       +0.142 ns slow and +0.031 ns fast
-     - T17-E on P18-E
+     - PASS without ``--release`` (30 checks), with setup +0.152 ns slow
+       and hold +0.061 ns slow and +0.030 ns fast
+     - T20-E on P21-E
    * - Mean arrival that the port budgets count from, ``core_clk``, ECO top
-     - 4.722 ns slow, 2.923 ns typical, 1.928 ns fast
-     - T17-E
+     - 4.601 ns slow, 2.855 ns typical, 1.884 ns fast
+     - T20-E
    * - Static IR drop, ECO top, fed at the west and east strap ends
-     - 0.847% on VSS (10.16 mV), 0.70% on VDD (8.41 mV)
-     - T17-E
+     - 0.777% on VSS (9.33 mV), 0.693% on VDD (8.31 mV)
+     - T20-E
    * - Power of the whole block at full load on the updated kit, SRAMs
        included
-     - 387.29 mW at the typical corner
-     - T17-E on P18-E
+     - 389.79 mW at the typical corner
+     - T20-E on P21-E
    * - Idle standard-cell power of the ECO top's own cells against full load
-     - 12.1% (5.893 of 48.634 mW)
-     - T17-E
+     - 11.2% (5.491 of 49.070 mW)
+     - T20-E

@@ -353,7 +353,7 @@ utilization (52.790% on P21, 52.835% on P21-E; top cell fill 49.544% and
 49.562%), hold buffers (2.18%, 2.29%, 0.39% and 0.40% of cell area),
 idle power (partition 5.2% and 5.3%, top 10.9% on T20 and 11.2% on
 T20-E, against 15%), TopMetal2 spacing, banned cells, the footprint
-against release 1.0's and the four-state reset simulation. The top's
+against its reference and the four-state reset simulation. The top's
 idle ratio stays above the 10% that release 1.1 aimed at, and stays in
 the pending list.
 
