@@ -882,7 +882,7 @@ that decided something.
      - 
      - Layout of the slot and settings mends
    * - P21
-     - 51e5057, sign-off again at f2410ca
+     - 51e5057, sign-off again at f2410ca and 794b914
      - ``roi_quad``, ``make signoff`` from P20's filled route with the memory-driven limit repair
      - sign-off SIGNOFF PASS, 28 checks; two rounds, the stop rule passes; 83.480 mW
      - +0.456
@@ -893,7 +893,7 @@ that decided something.
      - 700,153
      - Layout of the slot and settings mends
    * - P21-E
-     - 51e5057, sign-off at f2410ca
+     - 51e5057, sign-off at f2410ca and 794b914
      - ``roi_quad`` after the late kit update, on P21
      - sign-off SIGNOFF PASS, 29 checks; no banned cell to swap, one round, the stop rule passes; 85.173 mW
      - +0.281
@@ -904,7 +904,7 @@ that decided something.
      - 701,340
      - Layout of the slot and settings mends
    * - T20
-     - 51e5057, sign-off at f2410ca
+     - 51e5057, sign-off at f2410ca and 794b914
      - ``roi_top`` on P21's views, 29.76 um channels
      - sign-off SIGNOFF PASS, 29 checks; three rounds, the stop rule not passed (five clock pins over 0.2 ns at slow); 381.46 mW
      - +0.191
@@ -915,7 +915,7 @@ that decided something.
      - 875,152
      - Layout of the slot and settings mends
    * - T20-E
-     - 51e5057, sign-off at f2410ca
+     - 51e5057, sign-off at f2410ca and 794b914
      - ``roi_top`` after the late kit update, on T20 and P21-E's views
      - sign-off SIGNOFF PASS, 30 checks; no banned cell to swap, three rounds, the stop rule not passed (seven clock pins over 0.2 ns at slow); 389.79 mW
      - +0.152

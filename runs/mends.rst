@@ -364,5 +364,12 @@ sign-off's to within 1 ps in ``func`` and ``shift`` at every corner. The
 layout pictures in this folder were drawn from P21 and T20 by ``make
 pictures``.
 
+The pending list's top idle row was then restated with T20 and T20-E's
+figures (commit 0ee1312), and the clone was brought to commit 794b914, whose
+design and flow files are those of f2410ca. ``make signoff`` in the same
+build found every database up to date, signed off the four levels again
+with the same verdicts, checks and figures (``runs/signoff.csv`` unchanged)
+and ran every own check again, each passing, in about 2 h 30 min.
+
 The ``lock`` check is not applicable in the clone, which has no lock
 beside it; ``make ci`` runs it.

@@ -36,10 +36,13 @@ from P20's filled route once the repair rounds buffered memory-driven nets
 (P21); the top was then laid out on P21's views (T20), and both took the
 kit's late update as an ECO (P21-E and T20-E). One `make signoff` at
 commit f2410ca, whose design and flow files are those of this commit,
-signed off all four levels and ran every own check on them
+signed off all four levels and ran every own check on them. Once the
+pending list's top idle row was restated with this layout's figures, the
+same make at commit 794b914 signed off the four levels again, with the
+same verdicts and figures, and ran every own check again, each passing
 (*Layout of the slot and settings mends*, sections "Layout run" and
-"Second layout run", among the run records). `runs/signoff.csv` holds its
-figures.
+"Second layout run", among the run records). `runs/signoff.csv` holds
+their figures.
 
 | Figure | Target | P21 (partition, frozen) | P21-E (partition, ECO) | T20 (top, frozen) | T20-E (top, ECO) |
 |---|---|---|---|---|---|
